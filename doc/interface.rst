@@ -1,0 +1,414 @@
+Interface
+=========
+
+This page gives everything that is seen at the ports and registers of ``hdr_top`` and ``hdr_lane``.
+The computation behind them is defined in :doc:`spec`.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 1.1 GHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``m_axi_ar*``
+     -
+     - out/in
+     - ``clk``
+     - ``arid[2:0]``, ``araddr[39:0]``, ``arlen[7:0]``, ``arsize[2:0]``, ``arburst[1:0]``, ``arlock``, ``arcache[3:0]``, ``arprot[2:0]``, ``arvalid``, ``arready``
+   * - ``m_axi_r*``
+     -
+     - in/out
+     - ``clk``
+     - ``rid[2:0]``, ``rdata[511:0]``, ``rresp[1:0]``, ``rlast``, ``rvalid``, ``rready``
+   * - ``m_axi_aw*``
+     -
+     - out/in
+     - ``clk``
+     - ``awid[2:0]``, ``awaddr[39:0]``, ``awlen[7:0]``, ``awsize[2:0]``, ``awburst[1:0]``, ``awlock``, ``awcache[3:0]``, ``awprot[2:0]``, ``awvalid``, ``awready``
+   * - ``m_axi_w*``
+     -
+     - out/in
+     - ``clk``
+     - ``wdata[511:0]``, ``wstrb[63:0]``, ``wlast``, ``wvalid``, ``wready``
+   * - ``m_axi_b*``
+     -
+     - in/out
+     - ``clk``
+     - ``bid[2:0]``, ``bresp[1:0]``, ``bvalid``, ``bready``
+   * - ``ahb_hclk``
+     - 1
+     - in
+     -
+     - register clock, 400 MHz
+   * - ``ahb_hresetn``
+     - 1
+     - in
+     - ``hclk``
+     - register reset, active low, released on an ``ahb_hclk`` edge
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     -
+     - in
+     - ``hclk``
+     - AHB-Lite subordinate inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     -
+     - out
+     - ``hclk``
+     - AHB-Lite subordinate outputs
+   * - ``irq``
+     - 1
+     - out
+     - ``hclk``
+     - interrupt, active high, level
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     -
+     - scan shift enable; test mode (reset synchronizer bypass)
+   * - ``scan_in``, ``scan_out``
+     - 84
+     - in, out
+     -
+     - scan chains: bits ``16L`` to ``16L + 15`` are lane ``L``'s, bits 64 to 83 the top's own
+
+AXI outputs that never change hold ``ARID = AWID = 0``, ``ARLEN = AWLEN = 0``, ``ARSIZE = AWSIZE = 6``, ``ARBURST = AWBURST = 1`` (INCR), ``ARLOCK = AWLOCK = 0``, ``ARCACHE = AWCACHE = 4'b0011``, ``ARPROT = AWPROT = 0`` and ``WLAST = 1``.
+The AXI data bus is little-endian: byte ``k`` of a beat is ``data[8k + 7 : 8k]``.
+``m_axi_bready`` is high whenever the core is out of reset.
+
+Lane ports
+----------
+
+All lane ports are on ``clk``, and all stand on the lane's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - clock; reset, active low, synchronous (registered once in the lane)
+   * - ``in_valid``, ``in_ready``
+     - 1
+     - in, out
+     - fill link handshake
+   * - ``in_data``
+     - 128
+     - in
+     - fill word
+   * - ``in_kind``
+     - 2
+     - in
+     - 0 descriptor, 1 raw, 2 region; 3 is never sent
+   * - ``out_valid``, ``out_ready``
+     - 1
+     - out, in
+     - result link handshake
+   * - ``out_data``
+     - 128
+     - out
+     - merged word or vector record
+   * - ``out_kind``
+     - 1
+     - out
+     - 0 merged word, 1 vector record
+   * - ``cfg_gain``
+     - 16
+     - in
+     - ``GAIN``
+   * - ``cfg_sat_level``, ``cfg_noise_floor``
+     - 16
+     - in
+     - ``SAT_LEVEL``, ``NOISE_FLOOR``
+   * - ``cfg_ghost_threshold``
+     - 24
+     - in
+     - ``GHOST_THRESHOLD``
+   * - ``cfg_ghost_slope``
+     - 5
+     - in
+     - ``GHOST_SLOPE``
+   * - ``cfg_recursion_weight``, ``cfg_motion_penalty``
+     - 8
+     - in
+     - ``RECURSION_WEIGHT``, ``MOTION_PENALTY``
+   * - ``cfg_exposure``, ``cfg_first_frame``
+     - 1
+     - in
+     - ``CTRL.EXPOSURE``, ``CTRL.FIRST_FRAME``
+   * - ``tile_req``
+     - 1
+     - out
+     - one-cycle pulse for each tile the lane can take
+   * - ``idle``
+     - 1
+     - out
+     - no tile held: no fill, search, merge or output word in progress
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - scan shift enable; test mode
+   * - ``scan_in``, ``scan_out``
+     - 16
+     - in, out
+     - scan chains
+
+The ``cfg_*`` inputs are static while the lane holds a tile.
+
+Fill link
+~~~~~~~~~
+
+A word moves when ``in_valid`` and ``in_ready`` are both high on a ``clk`` edge.
+The sender keeps ``in_valid``, ``in_data`` and ``in_kind`` until the word moves.
+The sender sends a tile only against a ``tile_req`` pulse that it has not used yet, and sends its 321 words in the order of :doc:`spec` (Fill order).
+Each ``tile_req`` pulse stands for one tile; the sender counts them.
+
+.. list-table:: Descriptor word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - ``px``, signed pixels
+   * - 15:8
+     - ``py``, signed pixels
+   * - 23:16
+     - ``rox``, signed pixels
+   * - 31:24
+     - ``roy``, signed pixels
+   * - 37:32
+     - ``tx``, tile column in the lane (information only)
+   * - 48:40
+     - ``ty``, tile row (information only)
+   * - 127:49
+     - zero
+
+Result link
+~~~~~~~~~~~
+
+A word moves when ``out_valid`` and ``out_ready`` are both high on a ``clk`` edge, and the lane keeps ``out_valid``, ``out_data`` and ``out_kind`` until it moves.
+For each tile the lane sends 32 words of block 0 (tile rows 0 to 15, words ``g = 0`` then ``g = 1`` of each row), then 32 words of block 1 (``g = 2`` then ``g = 3``), then one vector record.
+Tiles come back in the order in which they were filled.
+
+.. list-table:: Vector record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0, 15:8
+     - block 0 ``vx``, ``vy``, signed pixels
+   * - 31:16
+     - block 0 SAD
+   * - 39:32, 47:40
+     - block 1 ``vx``, ``vy``
+   * - 63:48
+     - block 1 SAD
+   * - 127:64
+     - zero
+
+While ``cfg_first_frame`` is high, bits 63:0 are zero too.
+
+Registers
+---------
+
+The registers sit on the AHB-Lite port in the ``hclk`` domain.
+Every access completes with zero wait states and an OKAY response, whatever its size, so ``ahb_hreadyout`` stays high and ``ahb_hresp`` stays low.
+Every access is taken as a 32-bit access to the word at ``haddr[11:2]``.
+A read of an unlisted address returns zero, and a write to one is ignored.
+A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``) is ignored while ``STATUS.PENDING`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ``CTRL``
+     - [0] ``START``, [1] ``FIRST_FRAME``, [2] ``EXPOSURE``
+     - RW, ``START`` W1
+     - 0
+     - writing 1 to ``START`` requests a frame; ``START`` reads 0; ``FIRST_FRAME`` and ``EXPOSURE`` are settings
+   * - 0x004
+     - ``STATUS``
+     - [0] ``PENDING``, [1] ``BUSY``, [2] ``CORE_RESET``
+     - RO
+     - 0, 0, 1
+     - a start waits for the core; a frame runs; the core is in reset
+   * - 0x008
+     - ``INT_STATUS``
+     - [0] ``DONE``, [1] ``ERROR``
+     - W1C
+     - 0
+     - frame done; AXI error response or refused start
+   * - 0x00C
+     - ``INT_ENABLE``
+     - [1:0]
+     - RW
+     - 0
+     - ``irq = |(INT_STATUS & INT_ENABLE)``
+   * - 0x010
+     - ``GEOMETRY``
+     - [5:0] ``T``, [24:16] ``R``
+     - RW
+     - 60, 270
+     - tiles a lane row, tile rows
+   * - 0x014, 0x018
+     - ``RAW_BASE``
+     - low [31:6], high [7:0]
+     - RW
+     - 0
+     - raw frame, bits 39:6 of the address
+   * - 0x01C, 0x020
+     - ``REF_BASE``
+     - as above
+     - RW
+     - 0
+     - reference (previous merged) frame
+   * - 0x024, 0x028
+     - ``OUT_BASE``
+     - as above
+     - RW
+     - 0
+     - output merged frame
+   * - 0x02C, 0x030
+     - ``VEC_IN_BASE``
+     - as above
+     - RW
+     - 0
+     - previous frame's vectors
+   * - 0x034, 0x038
+     - ``VEC_OUT_BASE``
+     - as above
+     - RW
+     - 0
+     - this frame's vectors
+   * - 0x03C
+     - ``STRIDE``
+     - [19:6]
+     - RW
+     - 15,360
+     - line stride in bytes, a multiple of 64
+   * - 0x040
+     - ``GAIN``
+     - [15:0]
+     - RW
+     - 0x0100
+     - 8.8 fixed point
+   * - 0x044
+     - ``SAT_LEVEL``
+     - [15:0]
+     - RW
+     - 0xFFC0
+     - raw saturation level
+   * - 0x048
+     - ``NOISE_FLOOR``
+     - [15:0]
+     - RW
+     - 0x0040
+     - raw noise floor
+   * - 0x04C
+     - ``GHOST_THRESHOLD``
+     - [23:0]
+     - RW
+     - 0x001000
+     - radiance difference below which no ghost is seen
+   * - 0x050
+     - ``GHOST_SLOPE``
+     - [4:0]
+     - RW
+     - 4
+     - right shift of the excess difference
+   * - 0x054
+     - ``RECURSION_WEIGHT``
+     - [7:0]
+     - RW
+     - 0x40
+     - weight of the new frame, in 1/256
+   * - 0x058
+     - ``MOTION_PENALTY``
+     - [7:0]
+     - RW
+     - 4
+     - added to the SAD for each 2-pixel step from the predictor
+   * - 0x05C
+     - ``CYCLES``
+     - [31:0]
+     - RO
+     - 0
+     - ``clk`` cycles of the last completed frame, start to done
+   * - 0x060
+     - ``STALLS``
+     - [31:0]
+     - RO
+     - 0
+     - cycles of that frame with ``m_axi_rvalid`` high and ``m_axi_rready`` low
+
+Frame start and done
+~~~~~~~~~~~~~~~~~~~~
+
+Writing 1 to ``CTRL.START`` sets ``STATUS.PENDING`` unless it is already set or ``STATUS.CORE_RESET`` is set, in which case the write is ignored.
+A start with ``T`` outside 1 to 60 or ``R`` outside 2 to 270 is refused: ``INT_STATUS.ERROR`` is set and nothing starts.
+The core takes a pending start only when it is idle, so a start written while a frame runs is held until that frame ends.
+The core then copies every setting, checks for four ``clk`` cycles that no AHB reset overlapped the copy, starts the frame and clears ``STATUS.PENDING``.
+Settings may be written again from then on, and the running frame keeps its copy.
+When the frame is done, ``INT_STATUS.DONE`` is set, and ``CYCLES`` and ``STALLS`` are updated together.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` alone
+     - The engine stops at once and outstanding AXI transfers are abandoned: from the assertion of ``rst_n`` on, no AXI handshake completes, and every AXI valid and ready is low until ``rst_n`` is released. The NoC bridge on this port shares the clock and is reset with ``rst_n``. The registers keep their values, ``STATUS.CORE_RESET`` reads 1 until 16 ``clk`` cycles after the release, a pending start is dropped (``STATUS.PENDING`` clears) and no ``DONE`` is raised for the stopped frame.
+   * - ``ahb_hresetn`` alone
+     - Every register returns to its reset value and ``irq`` falls. A running frame finishes on its copied settings and writes its results, but raises no ``DONE`` and does not update ``CYCLES``. A start being copied when the reset arrives is discarded. The next start is held until that frame ends.
+   * - an access in the first ``hclk`` cycle after ``ahb_hresetn`` is released
+     - It is taken as in any other cycle.
+   * - a lane's ``rst_n``
+     - Only with the core reset: the lane drops every tile and pulses ``tile_req`` twice after the release.
+
+Order where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``START`` written while ``PENDING`` is set
+     - ignored
+   * - settings written while ``PENDING`` is set
+     - ignored
+   * - a write of 1 to ``INT_STATUS.DONE`` in the cycle in which a frame completes
+     - the new ``DONE`` wins and stays set
+   * - the AR and AW channels
+     - independent; the engine never reads an address that it writes in the same frame, provided that ``OUT_BASE`` and ``VEC_OUT_BASE`` regions overlap neither ``RAW_BASE``, ``REF_BASE`` nor ``VEC_IN_BASE`` regions
+   * - staging macro shared by the four lanes
+     - each lane owns a fixed quarter, so lanes never meet on an address
+   * - search plane written by the unpacker and read by the search engine in one cycle
+     - the write goes first and the search stalls for that cycle
