@@ -1,0 +1,29 @@
+include = "signoff/hdr_lane.limits.toml"
+design = "designs/hdr_lane.json"
+
+[files]
+synth = "build/hdr_lane/synth/hdr_lane.v"
+def = "build/hdr_lane/final/hdr_lane.def"
+gds = "build/hdr_lane/final/hdr_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/hdr_lane/hdr_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/hdr_lane/hdr_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
