@@ -353,3 +353,78 @@ Full scan uses ``SDFH`` flops, which have only QN, so chains invert.
 Chains stay inside one lane or the top and inside one clock domain, with at most 500 flops a chain, planned at 450.
 Each lane has 16 chains, and the top has 20 of its own, so the top has 84 scan inputs and outputs.
 Clock gates are the kit's ICG cells behind ``hdr_clock_gate``, with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The lane is a rectangle near 1:1.4 with every signal pin on its south edge, facing the spine.
+Its area follows from the standard cells, the macros and a utilization of 52%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 4 x ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 2,809
+   * - 4 x ``fakeram7_128x64`` (16.72 x 21.6 um)
+     - 1,445
+   * - standard cells, about 26,000 at 0.142 um2
+     - 3,700
+   * - total / 0.52
+     - 15,300
+
+A width of 104 um and a height of 146 um give 15,184 um2.
+The macros stand in two columns at the west and east edges with their pins, which the kit's views have on the west side, facing the centre, so the west column is mirrored.
+From the south, the west column holds search plane A, B and reference A low and high; the east column holds raw tile A, B and reference B low and high.
+Each column is 127 um of macros and leaves about 19 um for halos and the keep-out at the south edge.
+The unpacker, the link registers and the packer sit along the south edge by the pins, the search engine beside the search plane, the blend beside the raw tile, and the aligner between the two reference buffers, whose halves are stacked so that the capture registers of the warped read sit at their pins.
+The lane routes on M1 to M5, with M1 and M2 rails, M3 and M5 straps and its supply pins on M5.
+
+The top is about 456 x 202 um.
+The lanes stand in a row on the north, 4 x 104 um with three 10 um channels and 5 um margins.
+The spine on the south, about 50 um high, holds each lane's vector macro (8.36 x 42 um) under that lane, the staging pair in the middle with ``hdr_read_dist`` and ``hdr_writeback``, and ``hdr_regs`` at the west end.
+The AXI pins stand on the south edge with ``clk`` at its middle, and the AHB-Lite port, ``irq``, ``rst_n``, ``scan_en`` and ``test_mode`` on the west edge.
+The top routes signals on M1 to M7, and M8 and M9 form the power mesh, which drops to the lanes' M5 supply pins through M6 and M7.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the top's south edge.
+The insertion delay from that pin to any register or macro clock pin of the hierarchy is at most 590 ps and the skew at most 100 ps, because the ISP and NoC neighbours share this clock at that latency.
+The budget gives the lane's own tree about 250 ps from its south-edge pin and the top's tree about 300 ps from the top's pin to each lane's pin, balanced against the spine's registers and macros.
+Each lane's eight macro clock pins hang on its register tree, not on a macro tree of their own.
+
+Power
+-----
+
+The static IR drop limit of 2% per rail is shared between the levels, because their drops add: 0.6% for the lane and 1.4% for the top.
+Each 256-word macro is budgeted at 2.5 mW and each 128-word macro at 1.8 mW.
+Bumps of each rail stand on a 40 um pitch, and each feeds the M9 mesh as points along its pad's footprint.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - core period, SS 0.63 V 100 C
+     - 0.909 ns; setup uncertainty 30 ps, hold 8 ps at SS and FF; 5% OCV, 10% on macros with a typical view only
+   * - AXI ports
+     - 364 ps (40%) input and output, from the mean clock arrival
+   * - AHB-Lite, ``irq``
+     - 1.25 ns of 2.5 ns
+   * - scan shift
+     - 100 MHz, ports 40%
+   * - insertion delay, skew
+     - 590 ps and 100 ps through the hierarchy, macro clock pins included
+   * - IR drop
+     - lane 0.6%, top 1.4%
+   * - SLVT share
+     - at most 32% of cells at each level
+   * - cells
+     - lane 26,000, top 14,000; 118,000 placed in all
+   * - throughput
+     - 905 pixels per 1,000 cycles a lane and 3,619 at the top, with reads returned 100 cycles after issue
