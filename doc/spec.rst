@@ -102,7 +102,9 @@ A vector ``(vx, vy)`` is given in pixels and is always even.
 The predictor ``(px, py)`` of a tile is taken from the previous frame's vector of block 0 of the same tile:
 
 * ``px = clamp(floor((vx + 4) / 8) * 8, -8, 16)``
-* ``py = clamp(vy, -6, 8)``
+* ``py = clamp(vy', -6, 8)``, where ``vy'`` is ``vy`` with bit 0 cleared
+
+The engine writes only even vectors, so clearing bit 0 matters only for a vector buffer that software wrote itself.
 
 While ``CTRL.FIRST_FRAME`` is set, the predictor is ``(0, 0)`` and no vectors are read.
 
