@@ -13,21 +13,62 @@
     "rtl/lane/hdr_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "hdr_lane_tb",
-    "files": ["tb/hdr_lane_tb.sv"],
+    "files": [
+      "tb/hdr_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/lane"],
+    "data": [
+      "tests/cases/lane"
+    ],
     "seconds": 30,
-    "plusargs": ["+case=lane_workload +latency=100"]
+    "plusargs": [
+      "+case=lane_workload +latency=100",
+      "+case=lane_first",
+      "+case=lane_long",
+      "+case=lane_short",
+      "+case=lane_edge_west +backpressure=30 +gaps=20 +seed=1",
+      "+case=lane_edge_east +backpressure=60 +gaps=30 +seed=2",
+      "+case=lane_bfp_max",
+      "+case=lane_short +latency=1 +backpressure=80 +seed=3",
+      "+case=lane_long +reset=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/hdr_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/hdr_lane/config.mk", "sdc": ["flow/hdr_lane/hdr_lane_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": 905},
-  "lineage": {"kind": "own", "documents": ["Implementation of Hyperspectral Inversion Algorithms on FPGA: Hardware Comparison using High Level Synthesis"]}
+  "flow": {
+    "config": "flow/hdr_lane/config.mk",
+    "sdc": [
+      "flow/hdr_lane/hdr_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": 905
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Implementation of Hyperspectral Inversion Algorithms on FPGA: Hardware Comparison using High Level Synthesis"
+    ]
+  }
 }
