@@ -226,11 +226,15 @@ Search engine
 
 At ``SAD_WIDTH = 32`` the engine compares 8 samples of one block row against 4 candidates a cycle.
 For each ``dy`` it walks the eight block rows, and for each row the four groups of four ``dx`` values, so one block takes 8 x 8 x 4 = 256 cycles.
-The 23 region samples that one row of 16 candidates needs start at a multiple of four samples and span at most four plane words, which the engine reads one a cycle into a row register while it compares the previous row.
-The block's 64 raw samples are held in registers, copied once for each candidate group so that no sample drives more than about eight difference cells.
+The 23 region samples that one row of 16 candidates needs start at a multiple of four samples.
+The engine reads only the plane words that the row's in-frame candidates touch, which is three for a region that the clamp did not move, one a cycle into a row register while it compares the previous row.
+The spare cycle of each row absorbs the unpacker's writes of the same plane buffer.
+The block's 64 raw samples are held in a register bank, and each block row is loaded once into a row register, so that no sample drives more than four difference cells at 32 and six at 48.
+A ``dy`` pass whose rows lie outside the region is neither read nor compared, because none of its candidates can win.
 
-At ``SAD_WIDTH = 48`` the engine compares 6 candidates a cycle in three groups, but the single-port plane still delivers one row in four cycles, so the block still takes 256 cycles.
-48 therefore adds cells and no speed, and 32 is the chosen value.
+At ``SAD_WIDTH = 48`` the engine compares 6 candidates a cycle in three groups, and a block row takes three cycles where its reads allow.
+On interior tiles at 100 cycles' read latency the lane then runs at 953 pixels a kcycle against 926 at 32, for about 2,300 more cells.
+Because 32 meets the 905 that 8K120 needs and lies nearer the planned 26,000 cells, 32 is the chosen value.
 
 The search plane is single-ported.
 While the engine searches block 0 of the tile that is still filling, the unpacker's writes of region luma rows 16 to 31 take priority, and the engine stalls for the cycle.
@@ -246,13 +250,15 @@ In steady state a lane overlaps three tiles:
 * the search of block 1 of tile ``k - 1`` and then block 0 of tile ``k``;
 * the merge (align, blend, pack) of tile ``k - 1``, block 0 and then block 1.
 
-The merge of a tile starts when its block 0 vector is known and enters block 1 only when its block 1 vector is known.
+The merge of a tile starts when its block 0 vector is known and its fill is complete, and enters block 1 only when its block 1 vector is known.
+The fill must be complete because a search can finish before region rows 30 and 31 arrive, and their writes would then meet the merge's reads of the same reference buffer.
 A lane pulses ``tile_req`` once for each buffer that becomes free: twice after reset, and once whenever both the search and the merge of a tile have finished with its buffer.
 Data is therefore never returned to a lane that cannot take it, and ``in_ready`` stays high during a fill except for a stall of the output link.
 
 The merge of tile ``k + 2`` follows the merge of tile ``k`` by the request latency ``Lr``, the 192 critical words, 256 search cycles and the pipeline ``d``, while the merge of tile ``k + 1`` fills the gap.
 Two tiles therefore take ``512 + Lr + 192 + 256 + d`` cycles.
 With ``Lr = 100`` and ``d`` about 40, a tile takes about 550 cycles, or 930 pixels per 1,000 cycles against the 905 that 8K120 needs.
+The lane registers its ``cfg_*`` inputs and derives ``CLIP`` from them in the following cycles, so the settings must be stable for 8 cycles before a tile's descriptor arrives.
 
 Top
 ---
