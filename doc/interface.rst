@@ -171,7 +171,7 @@ All lane ports are on ``clk``, and all stand on the lane's south edge.
      - in, out
      - scan chains
 
-The ``cfg_*`` inputs are static while the lane holds a tile.
+The ``cfg_*`` inputs are static while the lane holds a tile and for 8 cycles before a descriptor moves.
 
 Fill link
 ~~~~~~~~~
