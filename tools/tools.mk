@@ -1,0 +1,79 @@
+# Tools of the flow
+# Synthesis is gatesyn, layout laypnr (under OpenROAD-flow-scripts),
+# simulation Poppy and equivalence eqcheck. Nothing outside tools/ names them.
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+SYNTH_THREADS ?= 4
+SYNTH_EFFORT ?= medium
+SYNTH_MARGIN ?= 20
+LAYOUT_THREADS ?= 4
+PLACE_THREADS ?= 8
+
+# Synthesize one level
+# $(call synthesize,TOP,OUT_DIR,SDC,FILES,PARAMETERS)
+define synthesize
+	mkdir -p $(2)
+	@echo "synthesis of $(1) $(5) into $(2)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_SDC_DIRS="/opt/signoff" \
+	SYNTH_FILES="$(4)" SYNTH_PARAMETERS="$(5)" SYNTH_LIBS="$(SLOW_LIB_FILES)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN=$(SYNTH_MARGIN) \
+	/usr/bin/time -f "%e s, %M kB" -o $(2)/runtime.txt $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
+	@grep -E "FLOW-040|PROOF-001" $(2)/synth.log
+endef
+
+# Run stages of the layout flow on one level
+# $(call layout,CONFIG,BUILD_DIR,THREADS,TARGETS)
+define layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/$(1) BUILD_DIR=$(CURDIR)/$(BUILD) \
+	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(3) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  WORK_HOME=$(CURDIR)/$(2) RESULTS_DIR=$(CURDIR)/$(2)/results LOG_DIR=$(CURDIR)/$(2)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(2)/reports OBJECTS_DIR=$(CURDIR)/$(2)/objects \
+	  $(4)
+endef
+
+# Run a script of layout commands in the flow's setting of one level
+# $(call layout_script,CONFIG,BUILD_DIR,SCRIPT,LOG)
+define layout_script
+	$(call layout,$(1),$(2),$(LAYOUT_THREADS),run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(4))
+endef
+
+# Write a database as DEF
+# $(call write_def,ODB,DEF)
+define write_def
+	LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) \
+	  flow/common/write_def.tcl > $(2).log 2>&1 || (tail -20 $(2).log; false)
+endef
+
+# Write the netlist of a database, and a copy without scan outputs
+# $(call write_netlist,ODB,NETLIST,NETLIST_FOR_EQUIVALENCE)
+define write_netlist
+	mkdir -p $(dir $(3))
+	LAYOUT_DB=$(1) NETLIST=$(2) NETLIST_FOR_EQUIVALENCE=$(3) $(LAYPNR) -exit -no_init -no_splash \
+	  -threads $(LAYOUT_THREADS) flow/common/write_netlist.tcl > $(2).log 2>&1 || (tail -20 $(2).log; false)
+endef
+
+# Prove a netlist equal to the RTL, scan held off and scan outputs dropped
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one folder below.
+# $(call equivalence,TOP,FOLDER,RTL_FILES,NETLIST,STAGES)
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
+	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; false)
+	cp $(4) $(2)/in/netlist.v
+	cp -r $(5) $(2)/in/stages
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(shell echo $(SLOW_LIB_FILES) | sed 's/ /, /g')]" \
+	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: [clk]" \
+	  "constants: {scan_en: 0, test_mode: 0}" "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
+	  "hints: [in/stages]" "threads: $(LAYOUT_THREADS)" "budget_wall_s: 1200" \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -3 run.log; exit $$status
+endef
