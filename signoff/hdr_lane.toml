@@ -27,3 +27,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Lane ports are internal links, each one wire from a register in the
+# spine under the lane, so each side gets 40% of the period.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
