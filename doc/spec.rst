@@ -366,7 +366,7 @@ Floorplan
 ---------
 
 The lane is a rectangle near 1:1.4 with every signal pin on its south edge, facing the spine.
-Its area follows from the standard cells, the macros and a utilization of 52%:
+Its core follows from the standard cells, the macros and a utilization of 52%:
 
 .. list-table::
    :header-rows: 1
@@ -377,21 +377,24 @@ Its area follows from the standard cells, the macros and a utilization of 52%:
      - 2,809
    * - 4 x ``fakeram7_128x64`` (16.72 x 21.6 um)
      - 1,445
-   * - standard cells, about 26,000 at 0.142 um2
-     - 3,700
+   * - standard cells after synthesis (26,852 cells at ``SAD_WIDTH`` 32)
+     - 4,253
+   * - growth of the 7,492 flops into scan flops
+     - 546
    * - total / 0.52
-     - 15,300
+     - 17,410
 
-A width of 104 um and a height of 146 um give 15,184 um2.
+The plan's 104 x 146 um rested on 3,700 um2 of cells.
+With the synthesized area the core is 111.51 x 156.06 um (1:1.40), and a margin of 1.08 um makes the die 113.67 x 158.22 um.
 The macros stand in two columns at the west and east edges with their pins, which the kit's views have on the west side, facing the centre, so the west column is mirrored.
 From the south, the west column holds search plane A, B and reference A low and high; the east column holds raw tile A, B and reference B low and high.
-Each column is 127 um of macros and leaves about 19 um for halos and the keep-out at the south edge.
+Each column is 127 um of macros set flush with the north corners of the core, which leaves a strip of about 27 um at the south edge for the link logic by the pins.
 The unpacker, the link registers and the packer sit along the south edge by the pins, the search engine beside the search plane, the blend beside the raw tile, and the aligner between the two reference buffers, whose halves are stacked so that the capture registers of the warped read sit at their pins.
 The lane routes on M1 to M5, with M1 and M2 rails, M3 and M5 straps and its supply pins on M5.
 
-The top is about 456 x 202 um.
-The lanes stand in a row on the north, 4 x 104 um with three 10 um channels and 5 um margins.
-The spine on the south, about 50 um high, holds each lane's vector macro (8.36 x 42 um) under that lane, the staging pair in the middle with ``hdr_read_dist`` and ``hdr_writeback``, and ``hdr_regs`` at the west end.
+The top's outline follows from the lane's: four lanes in a row on the north with three 10 um channels and 5 um margins, over a spine about 50 um high, which gives about 495 x 218 um (the plan's 456 x 202 um rested on the smaller lane).
+About 1,300 nets cross the middle of the spine, and 50 um is about the least height that carries them below 80% of the routing.
+The spine holds each lane's vector macro (8.36 x 42 um) under that lane, lying on its side so that it does not wall off the spine, the staging pair in the middle with ``hdr_read_dist`` and ``hdr_writeback``, and ``hdr_regs`` at the west end.
 The AXI pins stand on the south edge with ``clk`` at its middle, and the AHB-Lite port, ``irq``, ``rst_n``, ``scan_en`` and ``test_mode`` on the west edge.
 The top routes signals on M1 to M7, and M8 and M9 form the power mesh, which drops to the lanes' M5 supply pins through M6 and M7.
 
