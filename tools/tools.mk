@@ -77,3 +77,13 @@ define equivalence
 	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status
 endef
+
+# Run a bench in four states from unknown start values
+# The simulator exits non-zero on an error or a failed assertion.
+# $(call four_state,TOP,FILES,LOG)
+define four_state
+	mkdir -p $(dir $(3))
+	$(POPPY) sim $(2) --top $(1) --seed 1 > $(3) 2>&1 || (tail -20 $(3); false)
+	grep -q "XCHECK PASS" $(3) || (tail -20 $(3); false)
+	tail -3 $(3)
+endef
