@@ -121,6 +121,17 @@ lane-early: $(LANE_RESULTS)/3_place.odb
 	signoff run $(LANE_SIGNOFF) --early $(LANE_RESULTS)/3_place.def
 
 # ---------------------------------------------------------------------------
+# Four-state check: no control output unknown after each reset
+
+TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hdr_top.json"))["files"]))')
+SIM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_128x64.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: xcheck
+xcheck:
+	$(call four_state,hdr_top_xcheck_tb,$(TOP_RTL) $(SIM_MODELS) tests/hdr_top_xcheck_tb.sv,$(BUILD)/xcheck/xcheck.log)
+
+# ---------------------------------------------------------------------------
 # Checks over both levels
 
 .PHONY: check-memories
