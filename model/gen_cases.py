@@ -310,10 +310,10 @@ def workload_cases(written):
     write_lane_case("lane_workload", frames[2], traces[2], 1, written)
     report_vectors("lane_workload", traces[2])
 
-    # Top workload, T=8 R=2
+    # Top workload, full 8K width, T=60 R=2
     session = Session(102)
-    frames = sequence_settings(session, 8, 2, 2 * 4 * 8 * 32, exposures, base)
-    width, height = model.frame_size(8, 2)
+    frames = sequence_settings(session, 60, 2, 2 * 4 * 60 * 32, exposures, base)
+    width, height = model.frame_size(60, 2)
     scene = workload_scene(width, height, 12)
     raws = expose_frames(scene, exposures, session.rng)
     fill_first_reference(session, frames[0])
@@ -611,6 +611,91 @@ def bfp_case(written):
     write_lane_case("lane_bfp_max", settings, trace, 3, written)
 
 
+# Edge tiles of a frame one tile wide
+
+NARROW_ROWS = 16
+NARROW_WEST_PREDICTORS = ((8, 2), (8, -4), (-8, 6), (8, 0), (0, -6), (8, 4), (16, -2), (8, 8))
+NARROW_EAST_PREDICTORS = ((-8, 4), (0, -2), (-8, -6), (8, 8), (-8, 0), (16, 2), (-8, -4), (0, 6))
+
+
+def narrow_motion(rng, block, px, py, rox, roy, avoid):
+    # Draw an in-frame vector of the block's search range other than the one to avoid
+    while True:
+        vx = px + 2 * int(rng.integers(-8, 8))
+        vy = py + 2 * int(rng.integers(-4, 4))
+        column = model.BLOCK_SIZE * block + vx - rox
+        row = vy - roy
+        inside = 0 <= column <= model.REGION_WIDTH - model.BLOCK_SIZE \
+            and 0 <= row <= model.REGION_HEIGHT - model.TILE_HEIGHT
+        if inside and (vx, vy) != avoid:
+            return vx, vy
+
+
+def narrow_case(written, name, lane, settings, predictors, radiance, rng):
+    # Move every block on its own, so that block 1's vector changes from one tile of a
+    # buffer to the next
+    width, height = model.frame_size(1, NARROW_ROWS)
+    radiance = np.clip(np.rint(radiance), 0, model.FULL_SCALE).astype(np.int64)
+    reference_words = model.pack_values(radiance.reshape(height, width // 8, 8))
+    reference = model.unpack_words(reference_words).reshape(height, width)
+
+    # Cut each tile's region from the reference and move its raw blocks
+    kinds = []
+    words = []
+    block1_vectors = [None, None]
+    for index, (tx, ty) in enumerate(model.tile_order(1, NARROW_ROWS)):
+        tile_x, tile_y = model.tile_origin(lane, tx, ty, 1)
+        px, py = predictors[index % len(predictors)]
+        ox, oy, rox, roy = model.region_origin(tile_x, tile_y, px, py, width, height)
+        region_words = reference_words[oy:oy + model.REGION_HEIGHT, ox // 8:ox // 8 + 8]
+        raw = np.zeros((model.TILE_HEIGHT, model.TILE_WIDTH))
+        for block in range(2):
+            avoid = block1_vectors[index % 2] if block == 1 else None
+            vx, vy = narrow_motion(rng, block, px, py, rox, roy, avoid)
+            if block == 1:
+                block1_vectors[index % 2] = (vx, vy)
+            left = tile_x + model.BLOCK_SIZE * block + vx
+            patch = reference[tile_y + vy:tile_y + vy + model.TILE_HEIGHT,
+                              left:left + model.BLOCK_SIZE]
+            columns = slice(model.BLOCK_SIZE * block, model.BLOCK_SIZE * (block + 1))
+            raw[:, columns] = patch * 256 / settings.gain
+        raw = np.clip(np.rint(raw * rng.normal(1.0, 0.004, raw.shape)), 0, 65535).astype(np.int64)
+        descriptor = model.encode_descriptor(px, py, rox, roy, tx, ty)
+        tile_kinds, tile_words = model.assemble_fill(descriptor, region_words,
+                                                     model.raw_words_from_pixels(raw))
+        kinds.append(tile_kinds)
+        words.append(tile_words)
+
+    kinds = np.concatenate(kinds)
+    words = np.concatenate(words)
+    result_kinds, result_words = model.lane_process(kinds, words, settings)
+    trace = model.FrameTrace(fill_kinds={lane: kinds}, fill_words={lane: words},
+                             result_kinds={lane: result_kinds}, result_words={lane: result_words})
+    write_lane_case(name, settings, trace, lane, written)
+
+
+def narrow_cases(written):
+    width, height = model.frame_size(1, NARROW_ROWS)
+    base = model.Settings(tiles=1, rows=NARROW_ROWS, stride=2 * width)
+
+    # West edge at a fractional gain. With a predictor of 8, block 1 reads four plane words
+    # a row, so its search can end after the merge has finished block 0.
+    rng = np.random.default_rng(701)
+    settings = replace(base, gain=0x02C9, ghost_threshold=0x000400, recursion_weight=0x60,
+                       motion_penalty=1)
+    narrow_case(written, "lane_narrow_west", 0, settings, NARROW_WEST_PREDICTORS,
+                texture(rng, height, width, 4.0), rng)
+
+    # East edge of a short exposure at a gain near full scale, with radiance from the noise
+    # floor to the top of the log-luma range
+    rng = np.random.default_rng(702)
+    settings = replace(base, gain=0xB3A7, ghost_threshold=0x020000, ghost_slope=9,
+                       recursion_weight=0x38, motion_penalty=5, exposure=1)
+    radiance = 0.4 * texture(rng, height, width, 1.0) \
+        * np.exp2(14 * smooth_noise(rng, height, width, 6) - 3)
+    narrow_case(written, "lane_narrow_east", 3, settings, NARROW_EAST_PREDICTORS, radiance, rng)
+
+
 def main():
     for directory in (LANE_DIRECTORY, TOP_DIRECTORY):
         directory.mkdir(parents=True, exist_ok=True)
@@ -623,6 +708,7 @@ def main():
     bfp_case(written)
     multi_case(written)
     workload_cases(written)
+    narrow_cases(written)
     total = 0
     for path in sorted(written):
         size = path.stat().st_size

@@ -11,11 +11,13 @@ module hdr_lane_tb;
   localparam int RESET_CYCLES = 8;
   localparam int RESET_ACTED = 3;
   localparam int QUIET_CYCLES = 1024;
-  localparam int IDLE_SLACK = 8;
+  localparam int IDLE_AFTER_RESET = 2;
   localparam int HANG_CYCLES = 20000;
   localparam int MAX_CYCLES = 2000000;
   localparam int DRAIN_CYCLES = 64;
+  localparam int QUEUE_STALL = 64;
   localparam int MAX_REPORTS = 4;
+  localparam int MIN_PIXELS_PER_KCYCLE = 905;
 
   // Run options
   string case_name = "lane_workload";
@@ -25,6 +27,7 @@ module hdr_lane_tb;
   int gaps = 0;
   int seed = 1;
   int reset_run = 0;
+  int reset_tile = 0;
   logic is_workload = 1'b0;
 
   // Case data
@@ -102,7 +105,7 @@ module hdr_lane_tb;
   int mismatches = 0;
   int quiet = QUIET_CYCLES;
   int idle_run = 0;
-  logic held_before = 1'b0;
+  int stall_left = 0;
   int last_progress = 0;
   int drain = 0;
   int fill_waits = 0;
@@ -210,6 +213,7 @@ module hdr_lane_tb;
     void'($value$plusargs("gaps=%d", gaps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset=%d", reset_run));
+    void'($value$plusargs("reset_tile=%d", reset_tile));
     for (int i = 0; i + 8 <= case_name.len(); i++) begin
       if (case_name.substr(i, i + 7) == "workload") begin
         is_workload = 1'b1;
@@ -222,8 +226,8 @@ module hdr_lane_tb;
     if (latency < 1) begin
       latency = 1;
     end
-    $display("hdr_lane_tb: case %s, period %0.3f ns, latency %0d, backpressure %0d%%, gaps %0d%%, seed %0d, reset %0d",
-             case_name, period_ns, latency, backpressure, gaps, seed, reset_run);
+    $display("hdr_lane_tb: case %s, period %0.3f ns, latency %0d, backpressure %0d%%, gaps %0d%%, seed %0d, reset %0d at tile %0d",
+             case_name, period_ns, latency, backpressure, gaps, seed, reset_run, reset_tile);
 
     // Read the case files
     base = {"tests/cases/lane/", case_name};
@@ -302,14 +306,17 @@ module hdr_lane_tb;
     logic held;
     logic moved_in;
     logic moved_out;
+    logic reset_point;
     logic trigger;
     int pixels;
     int window;
 
     cycle <= cycle + 1;
 
-    // Apply random backpressure
-    if (backpressure > 0) begin
+    // Apply random backpressure, or hold the result link ahead of a reset
+    if (stall_left > 0) begin
+      out_ready <= 1'b0;
+    end else if (backpressure > 0) begin
       out_ready <= percent_roll() >= backpressure;
     end else begin
       out_ready <= 1'b1;
@@ -333,7 +340,6 @@ module hdr_lane_tb;
         records <= 0;
         quiet <= QUIET_CYCLES;
         idle_run <= 0;
-        held_before <= 1'b0;
         last_progress <= cycle;
         if (!reset_done) begin
           first_release <= cycle + 1;
@@ -434,21 +440,28 @@ module hdr_lane_tb;
         quiet <= quiet + 1;
       end
 
-      // Check idle against the tiles held
+      // Check idle against the tiles held in every cycle. The lane registers rst_n and idle
+      // once each, so idle settles two cycles after a release.
       held = tiles_in > records;
-      if (held != held_before) begin
-        idle_run <= 0;
-      end else if (idle_run < IDLE_SLACK) begin
+      if (idle_run < IDLE_AFTER_RESET) begin
         idle_run <= idle_run + 1;
       end
-      held_before <= held;
-      if (idle_run >= IDLE_SLACK && idle !== !held) begin
+      if (idle_run >= IDLE_AFTER_RESET && idle !== !held) begin
         fail($sformatf("idle is %b with %0d tiles held at cycle %0d", idle, tiles_in - records, cycle));
       end
 
-      // Reset the lane in the middle of a fill and a merge
-      trigger = reset_run != 0 && !reset_done && send_word >= 150 && send_word <= 300
-                && out_index % OUT_WORDS >= 1 && out_index % OUT_WORDS <= 60;
+      // Reset the lane in the middle of a fill and a merge, from tile reset_tile on. The
+      // second mode first holds out_ready low until the result queue is full.
+      reset_point = reset_run != 0 && !reset_done && stall_left == 0 && send_word >= 150 && send_word <= 300
+                    && out_index / OUT_WORDS >= reset_tile
+                    && out_index % OUT_WORDS >= 1 && out_index % OUT_WORDS <= 60;
+      if (reset_run == 2 && reset_point) begin
+        stall_left <= QUEUE_STALL;
+        $display("hdr_lane_tb: result link held low from cycle %0d", cycle + 1);
+      end else if (stall_left > 0) begin
+        stall_left <= stall_left - 1;
+      end
+      trigger = (reset_run == 1 && reset_point) || stall_left == 1;
       if (trigger) begin
         $display("hdr_lane_tb: reset at cycle %0d, filling tile %0d word %0d, returning tile %0d word %0d",
                  cycle + 1, send_tile, send_word, out_index / OUT_WORDS, out_index % OUT_WORDS);
@@ -484,9 +497,14 @@ module hdr_lane_tb;
                      pixels, window, pixels * 1000 / window);
           end
 
-          // Report the throughput of a clean workload run only
+          // Report the throughput of a clean workload run only, and hold it to the budget,
+          // which assumes a request latency of 100 cycles
           if (tiles >= 3 && backpressure == 0 && gaps == 0 && reset_run == 0 && is_workload) begin
             $display("FIGURE pixels_per_kcycle %0d", pixels * 1000 / window);
+            if (latency <= 100 && pixels * 1000 / window < MIN_PIXELS_PER_KCYCLE) begin
+              fail($sformatf("%0d pixels a 1000 cycles, below the %0d that 8K120 needs",
+                             pixels * 1000 / window, MIN_PIXELS_PER_KCYCLE));
+            end
           end
           $display("FIGURE cycles %0d", record_cycle[tiles - 1] - first_release + 1);
           $display("hdr_lane_tb: %0d tiles, %0d words checked, fill link waited %0d cycles, result link %0d",
