@@ -25,24 +25,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ahb_hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ahb_hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "hdr_top_tb",
-    "files": ["tb/hdr_top_tb.sv"],
+    "files": [
+      "tb/hdr_top_tb_axi_memory.sv",
+      "tb/hdr_top_tb_ahb.sv",
+      "tb/hdr_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/top"],
+    "data": [
+      "tests/cases/top"
+    ],
     "seconds": 30,
-    "plusargs": ["+case=top_workload +latency=100"]
+    "plusargs": [
+      "+case=top_workload +latency=100",
+      "+case=top_first",
+      "+case=top_multi",
+      "+case=top_edges",
+      "+case=top_multi +backpressure=40 +seed=5 +error=1",
+      "+case=top_edges +backpressure=70 +latency=7 +seed=2",
+      "+case=top_edges +reset=core +backpressure=20 +seed=3",
+      "+case=top_first +reset=ahb",
+      "+case=top_first +reset=start",
+      "+case=top_workload +backpressure=25 +latency=300 +seed=4",
+      "+case=top_first +latency=1 +backpressure=50 +seed=6"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/hdr_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32",
+    "hdr_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/hdr_top/config.mk", "sdc": ["flow/hdr_top/hdr_top_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": 3619},
-  "lineage": {"kind": "own", "documents": ["Implementation of Hyperspectral Inversion Algorithms on FPGA: Hardware Comparison using High Level Synthesis"]}
+  "flow": {
+    "config": "flow/hdr_top/config.mk",
+    "sdc": [
+      "flow/hdr_top/hdr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": 3619
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Implementation of Hyperspectral Inversion Algorithms on FPGA: Hardware Comparison using High Level Synthesis"
+    ]
+  }
 }

@@ -1,4 +1,4 @@
-include = "signoff/hdr_top.limits.toml"
+include = ["signoff/hdr_top.limits.toml", "signoff/hdr_top.power.toml"]
 design = "designs/hdr_top.json"
 
 [files]
@@ -43,3 +43,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan ports carry no functional data, but every port needs a budget; they
+# take the shift mode's 40% in the functional mode too.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]

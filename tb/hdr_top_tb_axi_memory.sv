@@ -1,0 +1,550 @@
+// AXI4 memory model
+
+`timescale 1ns/1ps
+
+module hdr_top_tb_axi_memory #(
+  parameter int BEATS = 65536
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [2:0]   arid,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  input  logic         arlock,
+  input  logic [3:0]   arcache,
+  input  logic [2:0]   arprot,
+  input  logic         arvalid,
+  output logic         arready,
+
+  output logic [2:0]   rid,
+  output logic [511:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast,
+  output logic         rvalid,
+  input  logic         rready,
+
+  input  logic [2:0]   awid,
+  input  logic [39:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic [2:0]   awsize,
+  input  logic [1:0]   awburst,
+  input  logic         awlock,
+  input  logic [3:0]   awcache,
+  input  logic [2:0]   awprot,
+  input  logic         awvalid,
+  output logic         awready,
+
+  input  logic [511:0] wdata,
+  input  logic [63:0]  wstrb,
+  input  logic         wlast,
+  input  logic         wvalid,
+  output logic         wready,
+
+  output logic [2:0]   bid,
+  output logic [1:0]   bresp,
+  output logic         bvalid,
+  input  logic         bready
+);
+
+  localparam int MAX_FRAMES = 32;
+  localparam int MAX_REPORTS = 8;
+  localparam longint WINDOW_BYTES = longint'(BEATS) * 64;
+
+  // Beat kinds of the region map
+  localparam byte KIND_NONE = 0;
+  localparam byte KIND_INPUT = 1;
+  localparam byte KIND_FRAME = 2;
+  localparam byte KIND_VECTORS = 3;
+
+  // Options
+  int latency = 100;
+  int backpressure = 0;
+  int seed = 1;
+  int error_enable = 0;
+  int error_read_number = -1;
+  int error_write_number = -1;
+
+  // Contents
+  logic [511:0] mem [BEATS];
+  logic [511:0] initial_mem [BEATS];
+  logic [511:0] expected [BEATS];
+  logic [511:0] expected_probe [BEATS];
+  bit           listed [BEATS];
+  bit           written [BEATS];
+  byte          kind [BEATS];
+
+  // Frames seen, for the region map and for reports
+  int           frame_count = 0;
+  longint       frame_out_base [MAX_FRAMES];
+  longint       frame_vec_base [MAX_FRAMES];
+  longint       frame_stride [MAX_FRAMES];
+  int           frame_tiles [MAX_FRAMES];
+  int           frame_rows [MAX_FRAMES];
+
+  // Queues
+  int           read_beat_q [$];
+  longint       read_due_q [$];
+  bit           read_error_q [$];
+  longint       aw_addr_q [$];
+  bit           aw_error_q [$];
+  logic [511:0] w_data_q [$];
+  logic [63:0]  w_strb_q [$];
+  longint       b_due_q [$];
+  bit           b_error_q [$];
+
+  // Counters
+  longint cycle = 0;
+  int     errors = 0;
+  int     reads = 0;
+  int     writes = 0;
+  int     write_requests = 0;
+  int     error_responses = 0;
+  int     outstanding = 0;
+  int     cycles_out_of_reset = 0;
+
+  // Random streams, one a channel
+  localparam int STREAM_AR = 0;
+  localparam int STREAM_R = 1;
+  localparam int STREAM_AW = 2;
+  localparam int STREAM_W = 3;
+  localparam int STREAM_B = 4;
+  logic [31:0] random_state [5];
+
+  task automatic report_error(input string message);
+    errors++;
+    $display("%0t ERROR axi memory: %s", $realtime, message);
+  endtask
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] seed_stream(input int stream);
+    logic [31:0] value;
+    value = 32'(seed) * 32'h9E3779B1 + 32'(stream) * 32'h85EBCA6B + 32'h27D4EB2F;
+    if (value == 0) begin
+      value = 32'h1;
+    end
+    return value;
+  endfunction
+
+  // Read options
+  initial begin
+    void'($value$plusargs("latency=%d", latency));
+    void'($value$plusargs("backpressure=%d", backpressure));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error=%d", error_enable));
+    if (latency < 1) begin
+      latency = 1;
+    end
+    // Answer one early read and one later write with SLVERR, so that a multi-frame case sees them in different frames
+    if (error_enable != 0) begin
+      error_read_number = 40 + (seed % 50);
+      error_write_number = 300 + (seed % 20);
+    end
+    void'($value$plusargs("error_read=%d", error_read_number));
+    void'($value$plusargs("error_write=%d", error_write_number));
+    for (int i = 0; i < 5; i++) begin
+      random_state[i] = seed_stream(i + 1);
+    end
+  end
+
+  // Load memory and expected contents
+  task automatic load(input string prefix, output bit ok);
+    int fd;
+    ok = 1;
+    foreach (mem[i]) begin
+      mem[i] = '0;
+      expected[i] = '0;
+      expected_probe[i] = '1;
+      written[i] = 0;
+      kind[i] = KIND_NONE;
+    end
+    fd = $fopen({prefix, ".mem.hex"}, "r");
+    if (fd == 0) begin
+      report_error($sformatf("cannot open %s.mem.hex", prefix));
+      ok = 0;
+      return;
+    end
+    $fclose(fd);
+    fd = $fopen({prefix, ".exp.hex"}, "r");
+    if (fd == 0) begin
+      report_error($sformatf("cannot open %s.exp.hex", prefix));
+      ok = 0;
+      return;
+    end
+    $fclose(fd);
+    $readmemh({prefix, ".mem.hex"}, mem);
+    $readmemh({prefix, ".exp.hex"}, expected);
+    $readmemh({prefix, ".exp.hex"}, expected_probe);
+
+    // A listed beat loads the same value over zeros and over ones
+    foreach (mem[i]) begin
+      initial_mem[i] = mem[i];
+      listed[i] = (expected[i] == expected_probe[i]);
+    end
+  endtask
+
+  // Region map of one frame
+  function automatic void mark(input longint address, input byte beat_kind);
+    if (address >= 0 && address < WINDOW_BYTES) begin
+      kind[int'(address >> 6)] = beat_kind;
+    end
+  endfunction
+
+  task automatic set_frame(
+    input longint raw_base,
+    input longint ref_base,
+    input longint out_base,
+    input longint vec_in_base,
+    input longint vec_out_base,
+    input longint stride,
+    input int     tiles,
+    input int     rows,
+    input bit     first_frame
+  );
+    int width_beats;
+    int vector_beats;
+    width_beats = tiles * 4;
+    vector_beats = (tiles + 7) / 8;
+    foreach (kind[i]) begin
+      kind[i] = KIND_NONE;
+    end
+
+    // Mark inputs
+    for (int y = 0; y < rows * 16; y++) begin
+      for (int b = 0; b < width_beats; b++) begin
+        mark(raw_base + y * stride + b * 64, KIND_INPUT);
+        mark(ref_base + y * stride + b * 64, KIND_INPUT);
+      end
+    end
+    if (!first_frame) begin
+      for (int b = 0; b < rows * 4 * 8; b++) begin
+        mark(vec_in_base + b * 64, KIND_INPUT);
+      end
+    end
+
+    // Mark outputs
+    for (int y = 0; y < rows * 16; y++) begin
+      for (int b = 0; b < width_beats; b++) begin
+        mark(out_base + y * stride + b * 64, KIND_FRAME);
+      end
+    end
+    for (int lane_row = 0; lane_row < rows * 4; lane_row++) begin
+      for (int b = 0; b < vector_beats; b++) begin
+        mark(vec_out_base + lane_row * 512 + b * 64, KIND_VECTORS);
+      end
+    end
+
+    // Record for reports
+    if (frame_count < MAX_FRAMES) begin
+      frame_out_base[frame_count] = out_base;
+      frame_vec_base[frame_count] = vec_out_base;
+      frame_stride[frame_count] = stride;
+      frame_tiles[frame_count] = tiles;
+      frame_rows[frame_count] = rows;
+      frame_count++;
+    end
+  endtask
+
+  // Place of an address in the frames, for reports
+  function automatic string describe(input longint address);
+    for (int f = frame_count - 1; f >= 0; f--) begin
+      longint offset;
+      longint width_bytes;
+      offset = address - frame_out_base[f];
+      width_bytes = longint'(frame_tiles[f]) * 256;
+      if (offset >= 0 && offset < frame_stride[f] * frame_rows[f] * 16 && offset % frame_stride[f] < width_bytes) begin
+        longint row;
+        longint column;
+        row = offset / frame_stride[f];
+        column = (offset % frame_stride[f]) / 2;
+        return $sformatf("frame %0d output row %0d column %0d (lane %0d, tile %0d,%0d)", f + 1, row, column,
+                         column / (frame_tiles[f] * 32), (column % (frame_tiles[f] * 32)) / 32, row / 16);
+      end
+      offset = address - frame_vec_base[f];
+      if (offset >= 0 && offset < longint'(frame_rows[f]) * 2048) begin
+        return $sformatf("frame %0d vectors tile row %0d lane %0d tiles from %0d", f + 1, offset / 2048,
+                         (offset % 2048) / 512, (offset % 512) / 8);
+      end
+    end
+    return "outside every output region";
+  endfunction
+
+  // Report one beat that differs
+  task automatic report_beat(input string what, input int beat, input logic [511:0] got, input logic [511:0] want);
+    for (int word = 0; word < 4; word++) begin
+      if (got[128 * word +: 128] != want[128 * word +: 128]) begin
+        longint address;
+        address = longint'(beat) * 64 + word * 16;
+        $display("  %s at 0x%06h, %s: got %032h expected %032h", what, address, describe(address),
+                 got[128 * word +: 128], want[128 * word +: 128]);
+        break;
+      end
+    end
+  endtask
+
+  // Compare the whole window with the expected contents
+  task automatic compare(output int mismatches);
+    mismatches = 0;
+    foreach (mem[i]) begin
+      logic [511:0] want;
+      want = listed[i] ? expected[i] : initial_mem[i];
+      if (mem[i] != want) begin
+        if (mismatches < MAX_REPORTS) begin
+          report_beat("mismatch", i, mem[i], want);
+        end
+        mismatches++;
+      end
+    end
+  endtask
+
+  // Compare the beats written since the last clear
+  task automatic compare_written(output int mismatches, output int count);
+    mismatches = 0;
+    count = 0;
+    foreach (mem[i]) begin
+      if (written[i]) begin
+        count++;
+        if (mem[i] != expected[i] || !listed[i]) begin
+          if (mismatches < MAX_REPORTS) begin
+            report_beat("written beat differs", i, mem[i], expected[i]);
+          end
+          mismatches++;
+        end
+      end
+    end
+  endtask
+
+  function automatic void clear_written();
+    foreach (written[i]) begin
+      written[i] = 0;
+    end
+  endfunction
+
+  // Check a read request
+  task automatic check_read(input longint address);
+    if (arid != 0 || arlen != 0 || arsize != 6 || arburst != 1 || arlock != 0 || arcache != 4'b0011
+        || arprot != 0) begin
+      report_error($sformatf("AR fields id %0d len %0d size %0d burst %0d lock %0d cache %0d prot %0d", arid, arlen,
+                             arsize, arburst, arlock, arcache, arprot));
+    end
+    if (address[5:0] != 0) begin
+      report_error($sformatf("AR address 0x%0h not 64-byte aligned", address));
+    end
+    if ((address & 4095) + (longint'(arlen) + 1) * (longint'(1) << arsize) > 4096) begin
+      report_error($sformatf("AR burst at 0x%0h crosses 4 KB", address));
+    end
+    if (address >= WINDOW_BYTES) begin
+      report_error($sformatf("AR address 0x%0h outside the memory", address));
+    end else if (kind[int'(address >> 6)] != KIND_INPUT) begin
+      report_error($sformatf("AR address 0x%0h outside the input regions (%s)", address, describe(address)));
+    end
+  endtask
+
+  // Check a write request and its data, then write
+  task automatic apply_write(input longint address, input logic [511:0] data, input logic [63:0] strobes);
+    int beat;
+    if (address >= WINDOW_BYTES || address[5:0] != 0) begin
+      report_error($sformatf("write to 0x%0h outside the memory or unaligned", address));
+      return;
+    end
+    beat = int'(address >> 6);
+    if (kind[beat] == KIND_FRAME) begin
+      if (strobes != '1) begin
+        report_error($sformatf("frame write at 0x%0h with strobes %016h", address, strobes));
+      end
+    end else if (kind[beat] == KIND_VECTORS) begin
+      int tiles;
+      int first_tile;
+      tiles = frame_tiles[frame_count - 1];
+      first_tile = int'(((address - frame_vec_base[frame_count - 1]) % 512) / 8);
+      for (int t = 0; t < 8; t++) begin
+        logic [7:0] want;
+        want = (first_tile + t < tiles) ? 8'hff : 8'h00;
+        if (strobes[8 * t +: 8] != want) begin
+          report_error($sformatf("vector write at 0x%0h tile %0d strobes %02h, expected %02h", address,
+                                 first_tile + t, strobes[8 * t +: 8], want));
+        end
+      end
+    end else begin
+      report_error($sformatf("write to 0x%0h outside the output regions", address));
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (strobes[i]) begin
+        mem[beat][8 * i +: 8] = data[8 * i +: 8];
+      end
+    end
+    written[beat] = 1;
+  endtask
+
+  function automatic bit stall(input int stream);
+    random_state[stream] = xorshift(random_state[stream]);
+    return (random_state[stream] % 100) < 32'(backpressure);
+  endfunction
+
+  // Channels
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      // Drop every transfer and offer every ready, so that a leak in the gating completes a handshake
+      read_beat_q.delete();
+      read_due_q.delete();
+      read_error_q.delete();
+      aw_addr_q.delete();
+      aw_error_q.delete();
+      w_data_q.delete();
+      w_strb_q.delete();
+      b_due_q.delete();
+      b_error_q.delete();
+      arready <= 1'b1;
+      awready <= 1'b1;
+      wready <= 1'b1;
+      rvalid <= 1'b0;
+      bvalid <= 1'b0;
+      outstanding = 0;
+      cycles_out_of_reset = 0;
+    end else begin
+      cycles_out_of_reset++;
+      if (cycles_out_of_reset > 8 && !bready) begin
+        report_error("bready low out of reset");
+      end
+
+      // Take a read
+      if (arvalid && arready) begin
+        check_read(longint'(araddr));
+        read_beat_q.push_back(int'(araddr[21:6]));
+        read_due_q.push_back(cycle + longint'(latency));
+        read_error_q.push_back(reads == error_read_number);
+        reads++;
+      end
+
+      // Return reads in order
+      if (rvalid && rready) begin
+        if (rresp != 0) begin
+          error_responses++;
+        end
+      end
+      if (!rvalid || rready) begin
+        if (read_due_q.size() > 0 && read_due_q[0] <= cycle + 1 && !stall(STREAM_R)) begin
+          int beat;
+          bit error;
+          beat = read_beat_q.pop_front();
+          void'(read_due_q.pop_front());
+          error = read_error_q.pop_front();
+          rvalid <= 1'b1;
+          rdata <= mem[beat];
+          rresp <= error ? 2'b10 : 2'b00;
+          rlast <= 1'b1;
+          rid <= '0;
+        end else begin
+          rvalid <= 1'b0;
+          rdata <= {16{32'hdeadbeef}};
+          rresp <= 2'b11;
+          rlast <= 1'b0;
+        end
+      end
+
+      // Take write requests and data
+      if (awvalid && awready) begin
+        if (awid != 0 || awlen != 0 || awsize != 6 || awburst != 1 || awlock != 0 || awcache != 4'b0011
+            || awprot != 0) begin
+          report_error($sformatf("AW fields id %0d len %0d size %0d burst %0d lock %0d cache %0d prot %0d", awid, awlen,
+                                 awsize, awburst, awlock, awcache, awprot));
+        end
+        if ((longint'(awaddr) & 4095) + (longint'(awlen) + 1) * (longint'(1) << awsize) > 4096) begin
+          report_error($sformatf("AW burst at 0x%0h crosses 4 KB", awaddr));
+        end
+        aw_addr_q.push_back(longint'(awaddr));
+        aw_error_q.push_back(write_requests == error_write_number);
+        write_requests++;
+      end
+      if (wvalid && wready) begin
+        if (!wlast) begin
+          report_error("W beat without WLAST");
+        end
+        w_data_q.push_back(wdata);
+        w_strb_q.push_back(wstrb);
+      end
+      while (aw_addr_q.size() > 0 && w_data_q.size() > 0) begin
+        apply_write(aw_addr_q.pop_front(), w_data_q.pop_front(), w_strb_q.pop_front());
+        b_due_q.push_back(cycle + 2);
+        b_error_q.push_back(aw_error_q.pop_front());
+        writes++;
+      end
+
+      // Answer writes in order
+      if (bvalid && bready) begin
+        if (bresp != 0) begin
+          error_responses++;
+        end
+      end
+      if (!bvalid || bready) begin
+        if (b_due_q.size() > 0 && b_due_q[0] <= cycle + 1 && !stall(STREAM_B)) begin
+          void'(b_due_q.pop_front());
+          bvalid <= 1'b1;
+          bresp <= b_error_q.pop_front() ? 2'b10 : 2'b00;
+          bid <= '0;
+        end else begin
+          bvalid <= 1'b0;
+          bresp <= 2'b11;
+        end
+      end
+
+      // Draw the readies
+      arready <= !stall(STREAM_AR);
+      awready <= !stall(STREAM_AW);
+      wready <= !stall(STREAM_W);
+
+      outstanding = read_beat_q.size() + aw_addr_q.size() + w_data_q.size() + b_due_q.size();
+    end
+  end
+
+  // Starting values
+  initial begin
+    arready = 1'b1;
+    awready = 1'b1;
+    wready = 1'b1;
+    rvalid = 1'b0;
+    rdata = '0;
+    rresp = 2'b00;
+    rlast = 1'b0;
+    rid = '0;
+    bvalid = 1'b0;
+    bresp = 2'b00;
+    bid = '0;
+  end
+
+  // Handshake rules
+  logic [63:0]  ar_payload;
+  logic [63:0]  aw_payload;
+  logic [576:0] w_payload;
+
+  assign ar_payload = {arid, araddr, arlen, arsize, arburst, arlock, arcache, arprot};
+  assign aw_payload = {awid, awaddr, awlen, awsize, awburst, awlock, awcache, awprot};
+  assign w_payload = {wdata, wstrb, wlast};
+
+  ar_stable : assert property (@(posedge clk) disable iff (!rst_n)
+                               (arvalid && !arready) |=> (arvalid && $stable(ar_payload)))
+    else report_error($sformatf("AR to 0x%0h dropped or changed while waiting", $past(araddr)));
+
+  aw_stable : assert property (@(posedge clk) disable iff (!rst_n)
+                               (awvalid && !awready) |=> (awvalid && $stable(aw_payload)))
+    else report_error($sformatf("AW to 0x%0h dropped or changed while waiting", $past(awaddr)));
+
+  w_stable : assert property (@(posedge clk) disable iff (!rst_n)
+                              (wvalid && !wready) |=> (wvalid && $stable(w_payload)))
+    else report_error("W dropped or changed while waiting");
+
+  reset_quiet : assert property (@(posedge clk) !rst_n |-> !(arvalid || awvalid || wvalid || rready || bready))
+    else report_error("AXI handshake signal high while rst_n is low");
+
+endmodule
