@@ -233,7 +233,7 @@ The registers sit on the AHB-Lite port in the ``hclk`` domain.
 Every access completes with zero wait states and an OKAY response, whatever its size, so ``ahb_hreadyout`` stays high and ``ahb_hresp`` stays low.
 Every access is taken as a 32-bit access to the word at ``haddr[11:2]``.
 A read of an unlisted address returns zero, and a write to one is ignored.
-A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``) is ignored while ``STATUS.PENDING`` is set.
+A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``, and ``CTRL.FIRST_FRAME`` and ``CTRL.EXPOSURE``) is ignored while ``STATUS.PENDING`` is set.
 
 .. list-table::
    :header-rows: 1

@@ -291,14 +291,16 @@ A beat's useful words are the 16-byte words of the region or raw row that it hol
 
 ``hdr_fetch`` keeps one tile of each lane in progress and issues its beats in fill order.
 It serves lanes in turn, and a lane with critical beats left (raw rows and region rows 0 to 15) goes ahead of a lane with only region rows 16 to 31 left.
-After a lane's beat with ``n`` useful words, that lane's next beat waits ``n - 1`` cycles, so that one lane's reads arrive no faster than its link drains them.
+After a lane's beat with ``n`` useful words, that lane's next beat waits at least ``n - 1`` cycles, so that one lane's reads arrive no faster than its link drains them.
+The descriptor counts as one word of the tile's first beat.
 Idle cycles count toward the wait, so a single remaining lane is never held up by the others.
 At frame start, lane ``L``'s first read waits ``L x 128`` cycles, which staggers the lanes by a quarter slot.
 
-The tracker records the lane, the kind and the first and last useful word of each outstanding read.
+The tracker records the lane of each outstanding read and whether it is a vector read.
+The kind and the useful words of a beat follow from the fill order, so ``hdr_read_dist`` regenerates them with a sequencer for each lane instead of storing them, which saves about 1,100 cells.
 Correctness does not rest on the spacing: an R beat waits in the pin register, with ``m_axi_rready`` low, while its lane's beat register still holds words.
 ``m_axi_rready`` therefore drops only when a lane holds ``in_ready`` low.
-The descriptor of a tile is queued for its lane when the tile's first read is issued and is sent ahead of that read's words.
+The descriptor of a tile is queued for its lane, in a queue two deep, when the tile is set up ahead of its first read, and is sent ahead of that read's words.
 
 Vectors
 ~~~~~~~
@@ -342,6 +344,7 @@ Clocks and resets
 In the ``shift`` mode both clocks run at 100 MHz.
 
 Every register resets synchronously, because the kit's scan flops have no asynchronous reset.
+The exceptions are the synchronizer flops that carry the core's status into ``hclk``, which have no reset, so that ``STATUS`` is right in the first cycle after an AHB reset.
 Clock gates are forced open while their domain is in reset, so that gated registers reset too.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, whose flops are the only asynchronously reset flops of the design.
@@ -436,6 +439,6 @@ Budgets
    * - SLVT share
      - at most 32% of cells at each level
    * - cells
-     - lane 26,000, top 14,000; 118,000 placed in all
+     - lane 26,000 planned (26,852 synthesized), top 14,000 planned (19,574 synthesized); the locked limits allow twice the plan
    * - throughput
      - 905 pixels per 1,000 cycles a lane and 3,619 at the top, with reads returned 100 cycles after issue
