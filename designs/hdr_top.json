@@ -65,13 +65,14 @@
       "+case=top_first",
       "+case=top_multi",
       "+case=top_edges",
-      "+case=top_multi +backpressure=40 +seed=5 +error=1",
+      "+case=top_multi +backpressure=40 +seed=5 +error=1 +wstall=100",
       "+case=top_edges +backpressure=70 +latency=7 +seed=2",
       "+case=top_edges +reset=core +backpressure=20 +seed=3",
       "+case=top_first +reset=ahb",
       "+case=top_first +reset=start",
       "+case=top_workload +backpressure=25 +latency=300 +seed=4",
-      "+case=top_first +latency=1 +backpressure=50 +seed=6"
+      "+case=top_first +latency=1 +backpressure=50 +seed=6",
+      "+case=top_bright +wstall=100"
     ],
     "timescale": "1ns/1ps"
   },

@@ -696,6 +696,55 @@ def narrow_cases(written):
     narrow_case(written, "lane_narrow_east", 3, settings, NARROW_EAST_PREDICTORS, radiance, rng)
 
 
+# Bright scene at a high gain
+
+BRIGHT_GAIN = 0xC000
+
+
+def bright_case(written):
+    # Spread the radiance over nine octaves at a gain whose CLIP lets quad sums reach bit 25,
+    # so that every bit of the region and raw quad sums reaches the log-luma codes
+    tiles, rows = 2, 2
+    width, height = model.frame_size(tiles, rows)
+    session = Session(801)
+    settings = model.Settings(tiles=tiles, rows=rows, stride=2 * width, gain=BRIGHT_GAIN,
+                              ghost_threshold=0x040000, ghost_slope=8, recursion_weight=0x40,
+                              motion_penalty=2)
+    settings = replace(settings, ref_base=session.allocate(height * settings.stride),
+                       vec_in_base=session.allocate(rows * model.LANES * model.VECTOR_ROW_BYTES),
+                       **session.frame_buffers(tiles, rows, settings.stride))
+
+    # Brighten a panning scene by a smooth factor of 1 to 512, with flat patches at chosen
+    # log-luma steps in lane 0 and at full scale in lane 3
+    scene = Scene(width, height, 81, pan=(-4, 2))
+    canvas_height, canvas_width = scene.canvas.shape
+    scene.canvas *= np.exp2(9 * smooth_noise(scene.rng, canvas_height, canvas_width, 20))
+    for x, position, fraction in ((4, 18, 5), (22, 19, 3), (40, 20, 1)):
+        scene.add_patch(x, 6, 14, 12, mid_step_level(position, fraction))
+    scene.add_patch(212, 2, 30, 10, 2.0e7)
+    mosaic = np.tile(BAYER_RESPONSE, (height // 2, width // 2))
+    previous = np.clip(np.rint(scene.radiance(0) * mosaic), 0, model.FULL_SCALE).astype(np.int64)
+    model.store_rows(session.memory, settings.ref_base, settings.stride,
+                     model.pack_values(previous.reshape(height, width // 8, 8)))
+    raw = expose(scene.radiance(1), BRIGHT_GAIN >> 8, session.rng)
+    initial, traces = run_case_frames(session, [settings], [raw])
+    write_top_case("top_bright", session, initial, [settings], written)
+
+    # Report how far the quad sums reach
+    limit = model.clip_level(settings.sat_level, settings.gain)
+    reference = model.unpack_words(model.pack_values(previous.reshape(height, width // 8, 8)))
+    sums = model.quad_sums(np.minimum(reference.reshape(height, width), limit))
+    positions = np.frexp(sums.astype(np.float64))[1] - 1
+    lane_columns = tiles * model.TILE_WIDTH // 2
+    lane_positions = sorted({int(value) for value in positions[:, :lane_columns].ravel()})
+    saturated = int((raw >= settings.sat_level).sum())
+    report(f"top_bright: region quad sums up to bit {int(positions.max())}, lane 0 bits "
+           f"{lane_positions[0]} to {lane_positions[-1]}, {saturated} raw pixels at SAT_LEVEL")
+    if positions.max() < 25:
+        raise AssertionError("top_bright: no region quad sum reaches bit 25")
+    report_vectors("top_bright", traces[0])
+
+
 def main():
     for directory in (LANE_DIRECTORY, TOP_DIRECTORY):
         directory.mkdir(parents=True, exist_ok=True)
@@ -709,6 +758,7 @@ def main():
     multi_case(written)
     workload_cases(written)
     narrow_cases(written)
+    bright_case(written)
     total = 0
     for path in sorted(written):
         size = path.stat().st_size

@@ -35,6 +35,7 @@ module hdr_top_tb;
   real     hclk_period_ns = 2.5;
   int      watchdog_us = 200;
   int      backpressure = 0;
+  int      write_stall = 0;
   int      latency = 100;
 
   // Clocks and resets
@@ -543,6 +544,11 @@ module hdr_top_tb;
   function automatic longint frame_timeout();
     longint base;
     base = longint'(shadow_tiles()) * shadow_rows() * 700 + 4000 + 4 * latency;
+
+    // Allow twice the time behind W stall windows
+    if (write_stall > 0) begin
+      base = base * 2;
+    end
     return base * (1 + longint'(backpressure) / 10);
   endfunction
 
@@ -1166,11 +1172,12 @@ module hdr_top_tb;
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("reset=%s", reset_kind));
     void'($value$plusargs("backpressure=%d", backpressure));
+    void'($value$plusargs("wstall=%d", write_stall));
     void'($value$plusargs("latency=%d", latency));
     $timeformat(-9, 1, " ns", 0);
     shadow_reset();
-    $display("case %s, latency %0d, backpressure %0d%%, reset %s, clk %0.3f ns", case_name, latency, backpressure,
-             reset_kind == "" ? "none" : reset_kind, period_ns);
+    $display("case %s, latency %0d, backpressure %0d%%, W stalls of %0d cycles, reset %s, clk %0.3f ns", case_name,
+             latency, backpressure, write_stall, reset_kind == "" ? "none" : reset_kind, period_ns);
     load_case(ok);
     if (ok && first_start() < 0) begin
       report_error("the register list starts no frame");

@@ -62,6 +62,7 @@ module hdr_top_tb_axi_memory #(
   // Options
   int latency = 100;
   int backpressure = 0;
+  int write_stall = 0;
   int seed = 1;
   int error_enable = 0;
   int error_read_number = -1;
@@ -140,6 +141,7 @@ module hdr_top_tb_axi_memory #(
   initial begin
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("backpressure=%d", backpressure));
+    void'($value$plusargs("wstall=%d", write_stall));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error=%d", error_enable));
     if (latency < 1) begin
@@ -391,6 +393,11 @@ module hdr_top_tb_axi_memory #(
     return (random_state[stream] % 100) < 32'(backpressure);
   endfunction
 
+  // Refuse W for write_stall cycles out of every 4 x write_stall, long enough for a lane's result queue to fill
+  function automatic bit write_window();
+    return write_stall > 0 && (cycle % longint'(4 * write_stall)) < longint'(write_stall);
+  endfunction
+
   // Channels
   always @(posedge clk) begin
     cycle++;
@@ -502,7 +509,7 @@ module hdr_top_tb_axi_memory #(
       // Draw the readies
       arready <= !stall(STREAM_AR);
       awready <= !stall(STREAM_AW);
-      wready <= !stall(STREAM_W);
+      wready <= !stall(STREAM_W) && !write_window();
 
       outstanding = read_beat_q.size() + aw_addr_q.size() + w_data_q.size() + b_due_q.size();
     end
