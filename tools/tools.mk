@@ -87,3 +87,13 @@ define four_state
 	grep -q "XCHECK PASS" $(3) || (tail -20 $(3); false)
 	tail -3 $(3)
 endef
+
+# Threads of the clock tree, routing and finish, and of a sign-off run
+ROUTE_THREADS ?= 8
+SIGNOFF_THREADS ?= 8
+
+# Run a plain layout script, its settings given as variables
+# $(call layout_run,SCRIPT,LOG,VARIABLES)
+define layout_run
+	$(3) $(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+endef
