@@ -120,6 +120,85 @@ LANE_SIGNOFF ?= signoff/hdr_lane.toml
 lane-early: $(LANE_RESULTS)/3_place.odb
 	signoff run $(LANE_SIGNOFF) --early $(LANE_RESULTS)/3_place.def
 
+# Clock tree, with the macro clock pins hung on the register tree after it
+LANE_FINAL = $(LANE)/final
+LANE_TREE_SCRIPTS = flow/hdr_lane/backend.mk flow/hdr_lane/post_cts.tcl flow/hdr_lane/parasitics.tcl \
+  flow/hdr_lane/hdr_lane_layout.sdc flow/common/macro_clock_detach.tcl flow/common/macro_clock_attach.tcl
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_TREE_SCRIPTS)
+	$(call layout,$(LANE_CONFIG),$(LANE),$(ROUTE_THREADS),do-cts)
+	$(call write_def,$@,$(LANE_RESULTS)/4_cts.def)
+
+$(LANE)/reports/4_cts_summary.txt: $(LANE_RESULTS)/4_cts.odb flow/common/report_stage.tcl
+	REPORT_STAGE=4_cts $(call layout_script,$(LANE_CONFIG),$(LANE),flow/common/report_stage.tcl,report_4_cts)
+	cat $@
+
+.PHONY: lane-cts
+lane-cts: $(LANE)/reports/4_cts_summary.txt
+
+# Global route, with repair on its parasitics
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(call layout,$(LANE_CONFIG),$(LANE),$(ROUTE_THREADS),do-5_1_grt)
+	$(call write_def,$@,$(LANE_RESULTS)/5_1_grt.def)
+	grep -E "GRT-901[01]|GRT-0018" $(LANE)/logs/5_1_grt.log | tail -3 || true
+
+# Detailed route and filler cells
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call layout,$(LANE_CONFIG),$(LANE),$(ROUTE_THREADS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call write_def,$@,$(LANE_RESULTS)/5_route.def)
+	grep -E "DRT-99(10|11)" $(LANE)/logs/5_2_route.log | tail -2 || true
+
+.PHONY: lane-route
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+# Final database, parasitics, netlist and the flow's GDS merge
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(call layout,$(LANE_CONFIG),$(LANE),$(ROUTE_THREADS),do-finish do-gds)
+
+$(LANE)/reports/6_final_summary.txt: $(LANE_RESULTS)/6_final.odb flow/common/report_stage.tcl
+	REPORT_STAGE=6_final $(call layout_script,$(LANE_CONFIG),$(LANE),flow/common/report_stage.tcl,report_6_final)
+	cat $@
+
+# Hand-off views under the names that the top reads
+$(LANE_FINAL)/hdr_lane.gds: $(LANE_RESULTS)/6_final.odb
+	mkdir -p $(LANE_FINAL)
+	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/hdr_lane.def
+	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/hdr_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL)/hdr_lane.spef
+	cp $(LANE_SDC) $(LANE_FINAL)/hdr_lane.sdc
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+# Abstract for the top, one corner a session
+# The timing views are read from the layout constraints without the port
+# drivers, so that the top's own cells are not counted twice.
+LANE_VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+LANE_VIEW_LIBS_typical = $(TYP_LIB_FILES)
+LANE_VIEW_LIBS_fast = $(FAST_LIB_FILES)
+LANE_VIEW_SETTINGS = LAYOUT_DB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_FINAL)/hdr_lane.spef \
+  VIEW_SDC=flow/hdr_lane/hdr_lane_layout.sdc LANE_FUNC_SDC=$(LANE_SDC)
+
+$(LANE_FINAL)/hdr_lane_%.lib: $(LANE_FINAL)/hdr_lane.gds flow/common/write_abstract.tcl $(LANE_SDC) flow/hdr_lane/hdr_lane_layout.sdc
+	$(call layout_run,flow/common/write_abstract.tcl,$(LANE)/logs/abstract_$*.log,$(LANE_VIEW_SETTINGS) VIEW_LIBS="$(LANE_VIEW_LIBS_$*)" VIEW_LIB=$@ VIEW_LIBRARY=hdr_lane_$*)
+
+$(LANE_FINAL)/hdr_lane.lef: $(LANE_FINAL)/hdr_lane.gds flow/common/write_abstract.tcl
+	$(call layout_run,flow/common/write_abstract.tcl,$(LANE)/logs/abstract_lef.log,LAYOUT_DB=$(LANE_RESULTS)/6_final.odb VIEW_LEF=$@)
+
+.PHONY: lane-final
+lane-final: $(LANE)/reports/6_final_summary.txt $(LANE_FINAL)/hdr_lane.gds $(LANE_FINAL)/hdr_lane.lef \
+  $(foreach corner,slow typical fast,$(LANE_FINAL)/hdr_lane_$(corner).lib)
+
+# Picture of the routed lane
+doc/images/hdr_lane_routed.png: $(LANE_RESULTS)/6_final.odb flow/common/image.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LANE_RESULTS)/6_final.def IMAGE=$(LANE)/reports/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(LANE)/logs/image_routed.log 2>&1
+	convert $(LANE)/reports/routed.png -colors 16 $@
+
+# Full sign-off of the routed lane
+.PHONY: lane-signoff
+lane-signoff: lane-final
+	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_THREADS)
+
 # ---------------------------------------------------------------------------
 # Four-state check: no control output unknown after each reset
 
@@ -130,6 +209,130 @@ SIM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/
 .PHONY: xcheck
 xcheck:
 	$(call four_state,hdr_top_xcheck_tb,$(TOP_RTL) $(SIM_MODELS) tests/hdr_top_xcheck_tb.sv,$(BUILD)/xcheck/xcheck.log)
+
+# ---------------------------------------------------------------------------
+# Top
+
+TOP = $(BUILD)/hdr_top
+TOP_CONFIG = flow/hdr_top/config.mk
+TOP_SDC = flow/hdr_top/hdr_top_func.sdc
+TOP_RESULTS = $(TOP)/results
+TOP_SYNTH_RTL = $(filter-out rtl/lane/%,$(TOP_RTL))
+TOP_FLOORPLAN_SCRIPTS = flow/hdr_top/macros.tcl flow/hdr_top/pins.tcl flow/hdr_top/pdn.tcl \
+  flow/hdr_top/parasitics.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
+TOP_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/hdr_top/post_place.tcl
+TOP_THREADS ?= 4
+
+# Lane views that the top reads
+# "final" takes the routed lane's hand-off views. "placed" takes views of
+# the placed lane, written here, whose clock is still ideal as the top's is
+# up to its own clock tree; CI builds only these.
+LANE_VIEWS ?= placed
+TOP_LANE_VIEWS_final = $(LANE)/final
+TOP_LANE_VIEWS_placed = $(TOP)/lane_views
+TOP_LANE_VIEWS = $(TOP_LANE_VIEWS_$(LANE_VIEWS))
+TOP_LANE_LEF = $(TOP_LANE_VIEWS)/hdr_lane.lef
+TOP_LANE_SLOW_LIB = $(TOP_LANE_VIEWS)/hdr_lane_slow.lib
+TOP_LANE_FILES = $(TOP_LANE_LEF) $(foreach corner,slow typical fast,$(TOP_LANE_VIEWS)/hdr_lane_$(corner).lib)
+export LANE_VIEW_DIR = $(CURDIR)/$(TOP_LANE_VIEWS)
+
+# Views of the placed lane, one corner a session
+TOP_VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+TOP_VIEW_LIBS_typical = $(TYP_LIB_FILES)
+TOP_VIEW_LIBS_fast = $(FAST_LIB_FILES)
+TOP_VIEW_SETTINGS = LAYOUT_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=flow/hdr_lane/hdr_lane_layout.sdc \
+  LANE_FUNC_SDC=$(LANE_SDC) PLATFORM_DIR=$(ASAP7_DIR) VIEW_PARASITICS=flow/hdr_lane/parasitics.tcl
+
+$(TOP_LANE_VIEWS_placed)/hdr_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/hdr_top/lane_views.tcl \
+  $(LANE_SDC) flow/hdr_lane/hdr_lane_layout.sdc flow/hdr_lane/parasitics.tcl
+	mkdir -p $(dir $@) $(TOP)/logs
+	$(call layout_run,flow/hdr_top/lane_views.tcl,$(TOP)/logs/lane_view_$*.log,$(TOP_VIEW_SETTINGS) VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" VIEW_LIB=$@ VIEW_LIBRARY=hdr_lane_$*)
+
+$(TOP_LANE_VIEWS_placed)/hdr_lane.lef: $(LANE_RESULTS)/3_place.odb flow/hdr_top/lane_views.tcl
+	mkdir -p $(dir $@) $(TOP)/logs
+	$(call layout_run,flow/hdr_top/lane_views.tcl,$(TOP)/logs/lane_view_lef.log,LAYOUT_DB=$(LANE_RESULTS)/3_place.odb VIEW_LEF=$@)
+
+.PHONY: top-lane-views
+top-lane-views: $(TOP_LANE_FILES)
+
+# Synthesis, the lanes as their slow view, read last
+$(TOP)/synth/hdr_top.v: private SLOW_LIB_FILES += $(TOP_LANE_SLOW_LIB)
+$(TOP)/synth/hdr_top.v: $(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl $(MEMORY_LIST) $(TOP_LANE_SLOW_LIB)
+	$(call synthesize,hdr_top,$(TOP)/synth,$(TOP_SDC),$(TOP_SYNTH_RTL),)
+	tclsh scripts/check_vt_mix.tcl $@
+
+.PHONY: top-synth
+top-synth: $(TOP)/synth/hdr_top.v
+
+# Floorplan: lanes and memories, pins, taps, grid, scan flop swap
+$(TOP_RESULTS)/1_synth.odb: $(TOP)/synth/hdr_top.v $(TOP_CONFIG) flow/common/platform.mk $(TOP_LANE_FILES)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/hdr_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call layout,$(TOP_CONFIG),$(TOP),$(TOP_THREADS),do-1_synth)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
+	$(call layout,$(TOP_CONFIG),$(TOP),$(TOP_THREADS),do-floorplan)
+	$(call write_def,$@,$(TOP_RESULTS)/2_floorplan.def)
+
+.PHONY: top-floorplan
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+# Supply feed points for sign-off, from the floorplan's mesh
+.PHONY: top-power-sources
+top-power-sources: $(TOP_RESULTS)/2_floorplan.odb flow/hdr_top/power_sources.tcl
+	$(call layout_run,flow/hdr_top/power_sources.tcl,$(TOP)/logs/power_sources.log,LAYOUT_DB=$< POWER_SOURCES=signoff/hdr_top.power.toml)
+	grep "power_sources:" $(TOP)/logs/power_sources.log
+
+# Scan stitching, timing-driven global placement, then legal places
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+	$(call layout,$(TOP_CONFIG),$(TOP),$(TOP_THREADS),do-place)
+	$(call write_def,$@,$(TOP_RESULTS)/3_place.def)
+
+$(TOP)/reports/place_timing.txt: $(TOP_RESULTS)/3_place.odb flow/common/report_timing.tcl
+	$(call layout_script,$(TOP_CONFIG),$(TOP),flow/common/report_timing.tcl,place_timing)
+	cat $(TOP)/reports/place_timing_summary.txt
+
+$(TOP)/reports/check_layout.log: $(TOP_RESULTS)/3_place.odb flow/common/check_layout.tcl
+	$(call layout_script,$(TOP_CONFIG),$(TOP),flow/common/check_layout.tcl,check_layout)
+	grep "check_layout:" $(TOP)/logs/check_layout.log | tee $@
+
+$(TOP)/reports/place_congestion.txt: $(TOP_RESULTS)/3_place.odb flow/common/report_congestion.tcl
+	$(call layout_script,$(TOP_CONFIG),$(TOP),flow/common/report_congestion.tcl,place_congestion)
+	grep -E "GRT-9038|GRT-9011|GRT-0018" $(TOP)/logs/place_congestion.log | tail -3 | tee $@
+
+.PHONY: top-place
+top-place: $(TOP)/reports/place_timing.txt $(TOP)/reports/check_layout.log $(TOP)/reports/place_congestion.txt
+
+# Picture of the placed top
+doc/images/hdr_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/hdr_top/image.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(LAYOUT_LEFS) $(TOP_LANE_LEF)" LAYOUT_DEF=$(TOP_RESULTS)/3_place.def IMAGE=$(TOP)/reports/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/hdr_top/image.tcl > $(TOP)/logs/image.log 2>&1
+	convert $(TOP)/reports/placed.png -colors 16 $@
+
+.PHONY: top-image
+top-image: doc/images/hdr_top_placed.png
+
+# Early sign-off of the placed top, on the lane views in use
+TOP_SIGNOFF ?= signoff/hdr_top.toml
+
+.PHONY: top-early
+top-early: $(TOP_RESULTS)/3_place.odb
+	signoff run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/3_place.def -D lane_views=$(TOP_LANE_VIEWS)
+
+# Early sign-off of the synthesized top
+.PHONY: top-early-synth
+top-early-synth: $(TOP)/synth/hdr_top.v
+	signoff run $(TOP_SIGNOFF) --early $< -D lane_views=$(TOP_LANE_VIEWS)
+
+# What CI runs for the top
+.PHONY: top-ci
+top-ci: top-place top-early
+
+.PHONY: top-clean
+top-clean:
+	rm -rf $(TOP)
 
 # ---------------------------------------------------------------------------
 # Checks over both levels
@@ -149,3 +352,8 @@ all: lane-ci lane-image check-memories
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/hdr_lane $(BUILD)/common
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -4,3 +4,8 @@ lane_count_sad48,synthesis,,,,,,8794,30201
 lane_place_first,placement,-0.185,-27.705,-0.0003,0.10,,9910,
 lane_place_margin,placement,-0.019,-0.219,-0.0003,0.10,,10126,
 lane_place,placement,0.028,0.000,-0.0006,0.10,,9245,28428
+lane_cts_scan_enable,clock tree,0.018,0.000,0.010,,,9473,
+lane_route_first,detailed route,0.017,0.000,0.010,76,8,9504,
+lane_signoff_first,sign-off,0.025,0.000,0.003,58,28,9492,31005
+lane_signoff_grid,sign-off,0.036,0.000,0.011,0,0,9525,31401
+lane_signoff,sign-off,0.023,0.000,0.009,0,0,9541,31804

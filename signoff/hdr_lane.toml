@@ -36,3 +36,13 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[124]", "out_data[125]", "out_data[126]", "out_data[127]"]
+reason = "bits 127:125 of a merged word and 127:64 of a vector record are zero, and bit 124, the top bit of the shared exponent, stays low because the engine writes exponents 0 to 9 only"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset arrives registered from the top, whose reset synchronizer is the one that test mode bypasses, so nothing in the lane reads the port"

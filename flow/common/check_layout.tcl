@@ -19,7 +19,31 @@ puts [join $unmatched \n]
 gate [expr {[llength $unmatched] == 0}] "[llength $unmatched] constraints name nothing"
 
 # Every endpoint timed, every register clocked, no loop
+# An asynchronous input that the constraints bound by set_max_delay alone
+# (ASYNCHRONOUS_INPUTS of the layout settings) needs no input delay.
 with_output_to_variable report {check_setup -verbose}
+if {[info exists ::env(ASYNCHRONOUS_INPUTS)]} {
+  set kept {}
+  set header {}
+  set members {}
+  foreach line [concat [split $report \n] {{}}] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ input ports? missing set_input_delay} $line]} {
+      set header $line
+      set members {}
+    } elseif {$header ne "" && [regexp {^\s+(\S+)\s*$} $line -> port]} {
+      if {$port ni $::env(ASYNCHRONOUS_INPUTS)} {
+        lappend members $line
+      }
+    } else {
+      if {$header ne "" && [llength $members]} {
+        lappend kept $header {*}$members
+      }
+      set header {}
+      lappend kept $line
+    }
+  }
+  set report [join $kept \n]
+}
 puts $report
 gate [expr {[string trim $report] eq ""}] "constraints cover every endpoint and register"
 

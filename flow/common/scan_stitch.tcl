@@ -1,11 +1,11 @@
 # Scan chain stitching
 
 # Chains follow a first global placement, made here before the timed one.
-# The flops are cut by x into as many strips of equal count as there are
-# free scan_in ports. Each chain runs north through the west half of its
-# strip and back south through the east half, so both of its ends lie near
-# the pins on the south edge. Port buffers come after this step, as for
-# every other port.
+# Each clock's flops get chains of their own, and within a clock the flops
+# are cut by x into strips of equal count, one a chain. Each chain runs
+# north through the west half of its strip and back south through the east
+# half, so both of its ends lie at the south edge. Port buffers come after
+# this step, as for every other port.
 set block [ord::get_db_block]
 set max_length 500
 
@@ -35,18 +35,93 @@ if {$chains == 0} {
 # Place the cells for wire length alone
 log_cmd global_placement -density $::env(PLACE_DENSITY)
 
-# Collect the scan flops with their places
+# Find the clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  utl::error FLW 32 "no clock port found behind [[$iterm getInst] getName]"
+}
+
+# Collect the scan flops with their places, by clock
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    dict lappend flops [clock_port [$inst findITerm CLK]] [list $inst $x $y]
   }
 }
-set count [llength $flops]
-set length [expr {($count + $chains - 1) / $chains}]
-if {$length > $max_length} {
-  utl::warn FLW 31 "$count scan flops make chains of $length, over $max_length"
+set clocks [lsort -dictionary [dict keys $flops]]
+set count 0
+dict for {clock members} $flops {
+  incr count [llength $members]
+}
+
+# Share the chains out between the clocks
+# Each clock first gets as many as keep its chains within the limit, and
+# each chain left over goes to the clock whose chains are longest.
+set shares {}
+set given 0
+foreach clock $clocks {
+  set members [llength [dict get $flops $clock]]
+  dict set shares $clock [expr {max(1, ($members + $max_length - 1) / $max_length)}]
+  incr given [dict get $shares $clock]
+}
+if {$given > $chains} {
+  utl::error FLW 31 "$count scan flops on [llength $clocks] clocks need $given chains of $max_length at most, but $chains scan ports are free"
+}
+for {} {$given < $chains} {incr given} {
+  set busiest {}
+  foreach clock $clocks {
+    set members [llength [dict get $flops $clock]]
+    set length [expr {($members + [dict get $shares $clock] - 1) / [dict get $shares $clock]}]
+    if {![llength $busiest] || $length > [lindex $busiest 1]} {
+      set busiest [list $clock $length]
+    }
+  }
+  dict incr shares [lindex $busiest 0]
+}
+
+# End no chain on a synchronizer's first stage
+# Its output would reach a scan output port straight, and a crossing must
+# not leave the first stage by any path but the second.
+proc first_stage {inst} {
+  regexp {sync\.stage1(\$|$)} [$inst getName]
+}
+
+proc chain_end_clear {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+    if {![first_stage [lindex $order $index]]} break
+  }
+  if {$index == [llength $order] - 1} {
+    return $order
+  }
+  set last [lindex $order end]
+  lset order end [lindex $order $index]
+  lset order $index $last
+  return $order
 }
 
 # Net of a pin, made if the pin has none
@@ -83,18 +158,31 @@ proc prune_unread {net} {
   }
 }
 
-# Order and wire each chain
-set flops [lsort -integer -index 1 $flops]
+# Order and wire each chain, the clocks' chains taking the ports in turn
+set orders {}
 set report {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  set order [lmap flop [concat $north $south] {lindex $flop 0}]
+set port 0
+set longest 0
+foreach clock $clocks {
+  set members [lsort -integer -index 1 [dict get $flops $clock]]
+  set share [dict get $shares $clock]
+  set length [expr {([llength $members] + $share - 1) / $share}]
+  set longest [expr {max($longest, $length)}]
+  for {set chain 0} {$chain < $share} {incr chain} {
+    set strip [lrange $members [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    lappend orders [list $clock [chain_end_clear [lmap flop [concat $north $south] {lindex $flop 0}]]]
+  }
+}
+
+foreach entry $orders {
+  lassign $entry clock order
 
   # Join the scan input, then each flop to the next
-  lassign [lindex $ports $chain] input output
+  lassign [lindex $ports $port] input output
+  incr port
   set net [pin_net $block $input [$input getName]]
   foreach inst $order {
     set si [$inst findITerm SI]
@@ -110,11 +198,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$old ne "NULL"} {
     prune_unread $old
   }
-  lappend report [format "%-14s %-14s %4d flops, %s to %s" [$input getName] [$output getName] \
+  lappend report [format "%-14s %-14s %-10s %4d flops, %s to %s" [$input getName] [$output getName] $clock \
     [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
-puts "scan_stitch: $count scan flops in $chains chains of at most $length"
+puts "scan_stitch: $count scan flops on [llength $clocks] clocks in $chains chains of at most $longest"
 set channel [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $channel [join $report \n]
 close $channel

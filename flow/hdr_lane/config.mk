@@ -35,4 +35,11 @@ export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export MAX_ROUTING_LAYER = M5
 
 # Placement
+# Cells swell where global routes would fill 90% of a layer, not all of
+# it: at the default of 100%, M2 ran a few tracks over its share among the
+# unpacker's multipliers, in the middle of the lane.
 export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
+# Clock tree, routing and finish
+include $(LANE_DIR)/backend.mk

@@ -21,7 +21,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {fakeram_256x64 fakeram
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeram_256x64 fakeram7_128x64}]
 
 # Port drive and load, the clock included
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views for the top are written without the driver, which the
+# top's own cells replace there and which a model counts into every arc.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # Every lane port is a link to a register in the spine under the lane, one

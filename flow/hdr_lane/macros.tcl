@@ -18,18 +18,22 @@ proc lane_macro {pattern} {
 # The west column is mirrored, so that the pins of every macro, which lie
 # on the west side of the kit's view, face the centre of the lane. Each
 # macro stands on the M4 track pitch, so that its pins lie on tracks.
+# Four M4 tracks separate neighbours in a column: flush, the supply bars
+# at their edges break M4 spacing, and the lowest pin of the upper macro
+# has no way in clear of the lower one.
 proc stack_column {side patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set layer [[[ord::get_db] getTech] findLayer M4]
   set step [lindex [[$block findTrackGrid $layer] getGridPatternY 0] 2]
-  set top [$core yMax]
+  set gap [expr {4 * $step}]
+  set top [expr {[$core yMax] + $gap}]
   foreach pattern [lreverse $patterns] {
     set inst [lane_macro $pattern]
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
-    set bottom [expr {($top - [$master getHeight]) / $step * $step}]
+    set bottom [expr {($top - $gap - [$master getHeight]) / $step * $step}]
     set y [expr {$bottom / double($dbu)}]
     if {$side eq "west"} {
       set x [expr {[$core xMin] / double($dbu)}]
