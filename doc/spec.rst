@@ -391,9 +391,11 @@ The plan's 104 x 146 um rested on 3,700 um2 of cells.
 With the synthesized area the core is 111.51 x 156.06 um (1:1.40), and a margin of 1.08 um makes the die 113.67 x 158.22 um.
 The macros stand in two columns at the west and east edges with their pins, which the kit's views have on the west side, facing the centre, so the west column is mirrored.
 From the south, the west column holds search plane A, B and reference A low and high; the east column holds raw tile A, B and reference B low and high.
-Each column is 127 um of macros set flush with the north corners of the core, which leaves a strip of about 27 um at the south edge for the link logic by the pins.
+Each column is 127.6 um of macros, set against the north corners of the core with four M4 tracks (0.19 um) between macros, which leaves a strip of about 27 um at the south edge for the link logic by the pins.
 The unpacker, the link registers and the packer sit along the south edge by the pins, the search engine beside the search plane, the blend beside the raw tile, and the aligner between the two reference buffers, whose halves are stacked so that the capture registers of the warped read sit at their pins.
-The lane routes on M1 to M5, with M1 and M2 rails, M3 and M5 straps and its supply pins on M5.
+The lane routes on M1 to M5.
+Its grid joins the M1 and M2 rails directly to M5 straps at a 2.7 um pitch, which are also its supply pins and cross the memories' M4 supply bars.
+M3 straps under the M5 straps were tried first and broke the M4 maximum-width rule where their vias stacked, and a 5.4 um pitch dropped 0.56% of the supply against the lane's 0.6%.
 
 The top's outline follows from the lane's: four lanes in a row on the north with three 10 um channels and 5 um margins, over a spine about 50 um high, which gives about 495 x 218 um (the plan's 456 x 202 um rested on the smaller lane).
 About 1,300 nets cross the middle of the spine, and 50 um is about the least height that carries them below 80% of the routing.
