@@ -4,7 +4,8 @@ module hdr_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_flop_n
 );
 
   logic stage1;
@@ -21,7 +22,13 @@ module hdr_reset_sync (
     end
   end
 
-  // Bypass in test mode so scan controls the reset
+  // Bypass in test mode so scan controls the register resets
   assign rst_sync_n = test_mode ? rst_n : stage2;
+
+  // Give logic that gates ports the flop output alone, without the bypass.
+  // Synthesis merges a bypass multiplexer into the gates that it feeds, and
+  // case analysis on test_mode can then no longer cut rst_n from the data
+  // paths behind them. The flop still falls at once with rst_n in both modes.
+  assign rst_flop_n = stage2;
 
 endmodule

@@ -50,6 +50,18 @@ module hdr_read_dist (
   logic [511:0] pin_data;
   logic         pin_clk;
 
+  // Skid register, for a beat taken while the pin register waits
+  logic         skid_valid;
+  logic [1:0]   skid_lane;
+  logic [3:0]   skid_select;
+  logic         skid_to_vector;
+  logic         skid_region;
+  logic [1:0]   skid_first;
+  logic [1:0]   skid_last;
+  logic         skid_desc;
+  logic [511:0] skid_data;
+  logic         skid_clk;
+
   // Beat registers
   logic [3:0]   beat_valid;
   logic [3:0]   beat_final;
@@ -70,6 +82,8 @@ module hdr_read_dist (
   // Route the pin beat
   logic         r_fire;
   logic         pin_move;
+  logic         pin_free;
+  logic         pin_from_skid;
   logic [3:0]   take;
   logic [3:0]   load;
   logic [3:0]   fire;
@@ -82,10 +96,13 @@ module hdr_read_dist (
     end
   end
 
-  // Register the one-hot lane and last-word flags, which keeps the path from in_ready to
-  // m_axi_rready short
+  // Take m_axi_rready from registers alone. The lanes' in_ready crosses the spine and would
+  // leave too little of the period for the port budget, so a beat that arrives while the pin
+  // register waits for its lane goes to the skid register, and the channel closes a cycle later.
   assign pin_move = pin_valid && (pin_to_vector ? vec_free : |(pin_select & take));
-  assign m_axi_rready = trk_valid && (!pin_valid || pin_move) && bus_enable;
+  assign pin_free = !pin_valid || pin_move;
+  assign pin_from_skid = skid_valid && pin_free;
+  assign m_axi_rready = trk_valid && !skid_valid && bus_enable;
   assign r_fire = m_axi_rvalid && m_axi_rready;
   assign trk_pop = r_fire;
 
@@ -158,18 +175,40 @@ module hdr_read_dist (
     end
   end
 
-  // Capture a beat at the pin
+  // Describe the arriving beat
+  logic [3:0]   r_select;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      r_select[i] = !trk_vector && trk_lane == 2'(i);
+    end
+  end
+
+  // Capture a beat at the pin, from the bus or from the skid register
   hdr_clock_gate u_pin_gate (
     .clk         (clk),
-    .enable      (r_fire || !rst_n),
+    .enable      ((r_fire && pin_free) || pin_from_skid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
   );
 
   always_ff @(posedge pin_clk) begin
-    pin_data <= m_axi_rdata & {512{rst_n}};
+    pin_data <= (skid_valid ? skid_data : m_axi_rdata) & {512{rst_n}};
   end
 
+  hdr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      ((r_fire && !pin_free) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= m_axi_rdata & {512{rst_n}};
+  end
+
+  // The skid register is empty whenever a beat is taken, so a beat either enters the pin
+  // register or waits in the skid register, and the pin register then refills from it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
@@ -180,19 +219,44 @@ module hdr_read_dist (
       pin_first <= 2'd0;
       pin_last <= 2'd0;
       pin_desc <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_lane <= 2'd0;
+      skid_select <= 4'd0;
+      skid_to_vector <= 1'b0;
+      skid_region <= 1'b0;
+      skid_first <= 2'd0;
+      skid_last <= 2'd0;
+      skid_desc <= 1'b0;
       read_error <= 1'b0;
     end else begin
-      if (r_fire) begin
+      if (r_fire && pin_free) begin
         pin_valid <= 1'b1;
         pin_lane <= trk_lane;
-        for (int i = 0; i < 4; i++) begin
-          pin_select[i] <= !trk_vector && trk_lane == 2'(i);
-        end
+        pin_select <= r_select;
         pin_to_vector <= trk_vector;
         pin_region <= !head_raw;
         pin_first <= head_first;
         pin_last <= head_last;
         pin_desc <= !head_started;
+      end else if (r_fire) begin
+        skid_valid <= 1'b1;
+        skid_lane <= trk_lane;
+        skid_select <= r_select;
+        skid_to_vector <= trk_vector;
+        skid_region <= !head_raw;
+        skid_first <= head_first;
+        skid_last <= head_last;
+        skid_desc <= !head_started;
+      end else if (pin_from_skid) begin
+        pin_valid <= 1'b1;
+        pin_lane <= skid_lane;
+        pin_select <= skid_select;
+        pin_to_vector <= skid_to_vector;
+        pin_region <= skid_region;
+        pin_first <= skid_first;
+        pin_last <= skid_last;
+        pin_desc <= skid_desc;
+        skid_valid <= 1'b0;
       end else if (pin_move) begin
         pin_valid <= 1'b0;
       end
@@ -336,14 +400,14 @@ module hdr_read_dist (
     end
   end
 
-  // Check that the read channel stays open while every lane drains its beat
+  // Check that the read channel opens again a cycle after every lane drains its beat
   logic pin_lane_open;
 
   assign pin_lane_open = !beat_valid[pin_lane] || beat_final[pin_lane];
 
   read_channel_open: assert property (
     @(posedge clk) disable iff (!rst_n || !bus_enable)
-    (&in_ready && trk_valid && (!pin_valid || (pin_to_vector ? vec_free : pin_lane_open))) |-> m_axi_rready
+    (&in_ready && skid_valid && (!pin_valid || (pin_to_vector ? vec_free : pin_lane_open))) |=> !skid_valid
   );
 
 endmodule

@@ -97,6 +97,7 @@ module hdr_top (
 
   // Assert the core reset at once and release it through the synchronizer
   logic        rst_sync_n;
+  logic        bus_enable;
   logic [4:0]  core_rst_n;
   logic [3:0]  lane_rst_n;
 
@@ -104,12 +105,14 @@ module hdr_top (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_sync_n),
+    .rst_flop_n (bus_enable)
   );
 
   // One register stage to each lane and to each unit of the top, which keeps every reset tree
-  // small. The synchronizer's output itself only gates the AXI valids and readies, which must
-  // fall at once.
+  // small. The synchronizer's flop itself only gates the AXI valids and readies, which must
+  // fall at once. It never takes the test-mode bypass, so rst_n reaches that logic only through
+  // the flop's own asynchronous reset.
   always_ff @(posedge clk) begin
     core_rst_n <= {5{rst_sync_n}};
     lane_rst_n <= {4{rst_sync_n}};
@@ -254,7 +257,7 @@ module hdr_top (
   hdr_fetch u_fetch (
     .clk              (clk),
     .rst_n            (core_rst_n[1]),
-    .bus_enable       (rst_sync_n),
+    .bus_enable       (bus_enable),
     .scan_en          (scan_en),
     .frame_start      (frame_start),
     .cfg_tiles        (cfg_tiles),
@@ -332,7 +335,7 @@ module hdr_top (
   hdr_read_dist u_read_dist (
     .clk          (clk),
     .rst_n        (core_rst_n[3]),
-    .bus_enable   (rst_sync_n),
+    .bus_enable   (bus_enable),
     .scan_en      (scan_en),
     .m_axi_rvalid (m_axi_rvalid),
     .m_axi_rready (m_axi_rready),
@@ -365,7 +368,7 @@ module hdr_top (
   hdr_writeback u_writeback (
     .clk              (clk),
     .rst_n            (core_rst_n[4]),
-    .bus_enable       (rst_sync_n),
+    .bus_enable       (bus_enable),
     .scan_en          (scan_en),
     .frame_start      (frame_start),
     .cfg_tiles        (cfg_tiles),

@@ -51,6 +51,7 @@ module hdr_writeback (
   logic [33:0]  row_addr [4];
   logic [127:0] hold [4];
   logic [3:0]   ready_q;
+  logic [3:0]   offered;
   logic         frame_active;
 
   // Frame start sequence
@@ -98,11 +99,22 @@ module hdr_writeback (
       is_second[i] = word_count[i][6:5] == 2'b01 && !word_count[i][0];
       is_third[i] = word_count[i][6:5] == 2'b01 && word_count[i][0];
       is_record[i] = word_count[i][6];
-      transfer[i] = out_valid[i] && ready_q[i];
+      transfer[i] = ready_q[i];
     end
   end
 
   assign out_ready = ready_q;
+
+  // Register each lane's valid before the grant, because the lanes' valids cross the spine.
+  // A lane keeps out_valid until its word moves, so a word offered and not taken in the last
+  // cycle is still there, and a granted lane always transfers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offered <= 4'd0;
+    end else begin
+      offered <= out_valid & ~ready_q;
+    end
+  end
 
   // One word a cycle reaches the write-back, from the lane granted the cycle before
   logic [1:0]   word_lane;
@@ -139,7 +151,7 @@ module hdr_writeback (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lane_candidate[i] = out_valid[i] && !ready_q[i] && !init_active
+      lane_candidate[i] = offered[i] && !ready_q[i] && !init_active
                           && (is_second[i]
                               || (is_third[i] && engine_free)
                               || (is_block0[i] && !read_next)
@@ -616,8 +628,13 @@ module hdr_writeback (
     end
   end
 
-  // Check that the link kind agrees with the word order
+  // Check that a granted lane holds a word, and that its kind agrees with the word order
   for (genvar i = 0; i < 4; i++) begin : g_kind_check
+    link_valid: assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      ready_q[i] |-> out_valid[i]
+    );
+
     link_order: assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
       transfer[i] |-> out_kind[i] == is_record[i]
