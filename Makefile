@@ -199,6 +199,20 @@ doc/images/hdr_lane_routed.png: $(LANE_RESULTS)/6_final.odb flow/common/image.tc
 lane-signoff: lane-final
 	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_THREADS)
 
+# Scan shift through every chain of the routed lane
+# The kit cells are modelled from their typical Liberty, since the function
+# of a cell is the same at every corner.
+SCAN_CELL_LIBS = $(call asap7_cell_libs,TT)
+SCAN_THREADS ?= 4
+LANE_SCAN_DIR ?= $(LANE)/scan
+
+.PHONY: lane-scan
+lane-scan: $(LANE_FINAL)/hdr_lane.gds tests/scan_shift.py
+	mkdir -p $(LANE_SCAN_DIR)
+	python3 tests/scan_shift.py --netlist $(LANE_FINAL)/hdr_lane.v --layout $(LANE_FINAL)/hdr_lane.def \
+	  --liberty $(SCAN_CELL_LIBS) --models $(SIM_MODELS) --build $(LANE_SCAN_DIR) --threads $(SCAN_THREADS) \
+	  | tee $(LANE_SCAN_DIR)/scan_shift.txt
+
 # ---------------------------------------------------------------------------
 # Four-state check: no control output unknown after each reset
 
@@ -224,9 +238,9 @@ TOP_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/hdr_top/post_place.tcl
 TOP_THREADS ?= 4
 
 # Lane views that the top reads
-# "final" takes the routed lane's hand-off views. "placed" takes views of
-# the placed lane, written here, whose clock is still ideal as the top's is
-# up to its own clock tree; CI builds only these.
+# "final" takes the routed lane's hand-off views, and "placed" the views of
+# the placed lane, written here. The placed lane's clock is ideal, as the
+# top's is up to its own clock tree, and CI builds only these.
 LANE_VIEWS ?= placed
 TOP_LANE_VIEWS_final = $(LANE)/final
 TOP_LANE_VIEWS_placed = $(TOP)/lane_views
@@ -255,9 +269,18 @@ $(TOP_LANE_VIEWS_placed)/hdr_lane.lef: $(LANE_RESULTS)/3_place.odb flow/hdr_top/
 .PHONY: top-lane-views
 top-lane-views: $(TOP_LANE_FILES)
 
+# Note the choice of views, so that changing it rebuilds the top
+$(TOP)/lane_views.choice: FORCE
+	mkdir -p $(dir $@)
+	echo $(LANE_VIEWS) | cmp -s - $@ || echo $(LANE_VIEWS) > $@
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis, the lanes as their slow view, read last
 $(TOP)/synth/hdr_top.v: private SLOW_LIB_FILES += $(TOP_LANE_SLOW_LIB)
-$(TOP)/synth/hdr_top.v: $(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl $(MEMORY_LIST) $(TOP_LANE_SLOW_LIB)
+$(TOP)/synth/hdr_top.v: $(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl $(MEMORY_LIST) $(TOP_LANE_SLOW_LIB) \
+  $(TOP)/lane_views.choice
 	$(call synthesize,hdr_top,$(TOP)/synth,$(TOP_SDC),$(TOP_SYNTH_RTL),)
 	tclsh scripts/check_vt_mix.tcl $@
 
@@ -284,7 +307,7 @@ top-power-sources: $(TOP_RESULTS)/2_floorplan.odb flow/hdr_top/power_sources.tcl
 	$(call layout_run,flow/hdr_top/power_sources.tcl,$(TOP)/logs/power_sources.log,LAYOUT_DB=$< POWER_SOURCES=signoff/hdr_top.power.toml)
 	grep "power_sources:" $(TOP)/logs/power_sources.log
 
-# Scan stitching, timing-driven global placement, then legal places
+# Scan stitching, timing-driven global placement, legal places, setup repair
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 	$(call layout,$(TOP_CONFIG),$(TOP),$(TOP_THREADS),do-place)
 	$(call write_def,$@,$(TOP_RESULTS)/3_place.def)
@@ -319,14 +342,29 @@ TOP_SIGNOFF ?= signoff/hdr_top.toml
 
 .PHONY: top-early
 top-early: $(TOP_RESULTS)/3_place.odb
-	signoff run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/3_place.def -D lane_views=$(TOP_LANE_VIEWS)
+	signoff run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/3_place.def -D lane_views=$(TOP_LANE_VIEWS) -j $(TOP_THREADS)
 
 # Early sign-off of the synthesized top
 .PHONY: top-early-synth
 top-early-synth: $(TOP)/synth/hdr_top.v
-	signoff run $(TOP_SIGNOFF) --early $< -D lane_views=$(TOP_LANE_VIEWS)
+	signoff run $(TOP_SIGNOFF) --early $< -D lane_views=$(TOP_LANE_VIEWS) -j $(TOP_THREADS)
 
-# What CI runs for the top
+# Scan shift through every chain of the routed top
+# Each lane is simulated from its own routed netlist, and its chains are
+# read from its own DEF.
+TOP_FINAL = $(TOP)/final
+TOP_SCAN_DIR ?= $(TOP)/scan
+
+.PHONY: top-scan
+top-scan: $(LANE_FINAL)/hdr_lane.gds tests/scan_shift.py
+	mkdir -p $(TOP_SCAN_DIR)
+	python3 tests/scan_shift.py --netlist $(TOP_FINAL)/hdr_top.v --layout $(TOP_FINAL)/hdr_top.def \
+	  --block $(LANE_FINAL)/hdr_lane.v $(LANE_FINAL)/hdr_lane.def \
+	  --liberty $(SCAN_CELL_LIBS) --models $(SIM_MODELS) --build $(TOP_SCAN_DIR) --threads $(SCAN_THREADS) \
+	  | tee $(TOP_SCAN_DIR)/scan_shift.txt
+
+# What CI runs for the top: synthesis, placement and the early sign-off of
+# the placed DEF, some three minutes once the lane is placed
 .PHONY: top-ci
 top-ci: top-place top-early
 

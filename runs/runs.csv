@@ -9,3 +9,8 @@ lane_route_first,detailed route,0.017,0.000,0.010,76,8,9504,
 lane_signoff_first,sign-off,0.025,0.000,0.003,58,28,9492,31005
 lane_signoff_grid,sign-off,0.036,0.000,0.011,0,0,9525,31401
 lane_signoff,sign-off,0.023,0.000,0.009,0,0,9541,31804
+top_place_trial,placement,-0.057,-0.364,-0.0091,60,,,
+top_place_first,placement,-0.269,-8.886,-0.0101,,,,
+top_place_scan_ports,placement,0.023,0.000,-0.0026,1232,,,
+top_place_repair,placement,0.068,0.000,0.0032,594,,,
+top_place,placement,0.043,0.000,0.0059,16,,7282,25252

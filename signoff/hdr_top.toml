@@ -1,6 +1,11 @@
 include = ["signoff/hdr_top.limits.toml", "signoff/hdr_top.power.toml"]
 design = "designs/hdr_top.json"
 
+# Lane views: the routed lane's, or those of the placed lane for an early
+# run before it is routed (-D lane_views=build/hdr_top/lane_views)
+[vars]
+lane_views = "build/hdr_lane/final"
+
 [files]
 synth = "build/hdr_top/synth/hdr_top.v"
 def = "build/hdr_top/final/hdr_top.def"
@@ -28,9 +33,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "hdr_lane"
-lef = "build/hdr_lane/final/hdr_lane.lef"
+lef = "$lane_views/hdr_lane.lef"
 gds = "build/hdr_lane/final/hdr_lane.gds"
-lib = { slow = "build/hdr_lane/final/hdr_lane_slow.lib", fast = "build/hdr_lane/final/hdr_lane_fast.lib", typical = "build/hdr_lane/final/hdr_lane_typical.lib" }
+lib = { slow = "$lane_views/hdr_lane_slow.lib", fast = "$lane_views/hdr_lane_fast.lib", typical = "$lane_views/hdr_lane_typical.lib" }
 
 [[crossing]]
 scheme = "reset"

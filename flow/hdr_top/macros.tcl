@@ -1,0 +1,121 @@
+# Lane and memory placement of hdr_top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Macro origins snap to 0.432 um in x (sites and M3 to M5 tracks) and 2.16 um in y (rows and M4 tracks)
+proc snap_down {value pitch} {
+  expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+
+proc snap_up {value pitch} {
+  expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Place a memory that lies on its side, then shift it by less than a track so that its pins,
+# on its north or south edge, stand on M5 tracks
+proc place_on_side {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count step
+  set pin [[$inst findITerm ce_in] getBBox]
+  set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set shift [expr {($origin - $center) % $step}]
+  if {$shift} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list [expr {$x + $shift / double($dbu)}] $y] -orientation $orientation
+  }
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Lanes in a row along the north edge, u_lane0 at the west.
+# The channels between them carry only the grid, so they are kept at 10 um of the allowed 12.
+set lanes [instances_of hdr_lane]
+if {[llength $lanes] != 4} {
+  error "expected four hdr_lane instances, found [llength $lanes]"
+}
+lassign [master_size hdr_lane] lane_width lane_height
+set lane_pitch [snap_up [expr {$lane_width + 10.0}] 0.432]
+set lane_span [expr {3 * $lane_pitch + $lane_width}]
+if {$lane_span > $core_right - $core_left || $lane_pitch - $lane_width > 12.0} {
+  error "lanes of $lane_width um do not fit the core with channels of 12 um at most"
+}
+set lane_left [snap_down [expr {($core_left + $core_right - $lane_span) / 2}] 0.432]
+set lane_bottom [snap_down [expr {$core_top - $lane_height}] 2.16]
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$lane_left + $index * $lane_pitch}]
+  place_macro -macro_name [lindex $lanes $index] -location [list $x $lane_bottom] -orientation R0
+}
+puts "Lanes of $lane_width x $lane_height um at y $lane_bottom, channels [expr {$lane_pitch - $lane_width}] um"
+
+# Spine between the core's south edge and the lanes, less a 2 um halo under them
+set halo 2.0
+set spine_top [expr {$lane_bottom - $halo}]
+set die_middle [expr {($core_left + $core_right) / 2}]
+
+# The memories lie on their side (42 um wide, 8.4 or 16.7 um tall), because standing they would be
+# walls 42 um tall across a 50 um spine and leave horizontal wires only M6 to cross them.
+# In the kit's view their pins are on the west edge: R270 turns them to the north, R90 to the south.
+
+# Vector memories on the spine's south edge under the outer half of their lanes, pins facing up
+# to the fetch and read logic
+set vectors [instances_of fakeram7_256x32]
+if {[llength $vectors] != 4} {
+  error "expected four fakeram7_256x32 instances, found [llength $vectors]"
+}
+lassign [master_size fakeram7_256x32] vector_height vector_width
+set vector_bottom [snap_up [expr {$core_bottom + $halo}] 2.16]
+for {set index 0} {$index < 4} {incr index} {
+  set lane_x [expr {$lane_left + $index * $lane_pitch}]
+  set quarter [expr {$index < 2 ? 0.25 : 0.75}]
+  set x [snap_down [expr {$lane_x + $quarter * $lane_width - $vector_width / 2}] 0.432]
+  place_on_side [lindex $vectors $index] $x $vector_bottom R270
+}
+
+# Staging pair about the middle, against the lanes' halo, their pins facing down to the write-back
+# logic and the AXI write pins under them. They stand 40 um apart, so that the buses that cross the
+# middle of the spine, where they are most, keep M2 and M4 over its full height. Side by side, the
+# pair left the crossing buses 35 um of them, and global routes overflowed at the pair's edges.
+set staging [instances_of fakeram_256x64]
+if {[llength $staging] != 2} {
+  error "expected two fakeram_256x64 instances in the top, found [llength $staging]"
+}
+lassign [master_size fakeram_256x64] staging_height staging_width
+set staging_gap 40.0
+set staging_bottom [snap_down [expr {$spine_top - $staging_height}] 2.16]
+set west_x [snap_down [expr {$die_middle - $staging_gap / 2 - $staging_width}] 0.432]
+set east_x [snap_up [expr {$die_middle + $staging_gap / 2}] 0.432]
+place_on_side [lindex $staging 0] $west_x $staging_bottom R90
+place_on_side [lindex $staging 1] $east_x $staging_bottom R90
+
+# Keep standard cells in the spine: rows that reach into the lanes' halo are removed
+set removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $spine_top * $dbu} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Spine rows up to $spine_top um, $removed rows removed above it"

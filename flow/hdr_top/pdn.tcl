@@ -1,0 +1,38 @@
+# Power grid of hdr_top
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the spine: M1 and M2 rails, M5 straps as in the kit's grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Straps over the whole die on M6 and M7, which also feed the lanes from above
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# Mesh on M8 and M9, each rail every 8 um, so that a bump's pad spans two straps of its rail
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+
+# Vias. Cuts between M6 and M9 are spread beyond pdngen's arrays, which break the kit's cut spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes: the M6 straps drop onto the lanes' M5 supply pins
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells hdr_lane
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# Memories: they lie on their side, so their M4 supply bars run north to south under the M5
+# straps, and the M6 straps drop onto them across
+define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memory -layers {M4 M6}
