@@ -385,10 +385,10 @@ check-memories:
 lane-ci: lane-place lane-check lane-equiv lane-early
 
 .PHONY: all
-all: lane-ci lane-image check-memories
+all: lane-ci lane-image top-ci top-image check-memories
 
 .PHONY: clean
-clean:
+clean: top-clean
 	rm -rf $(BUILD)/hdr_lane $(BUILD)/common
 
 # Checks of every landing

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Checks of every landing
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Run one named step and count its result
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name started"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# Sign-off of the sources at both levels, side by side with the lane flow
+step_background() {
+  local name=$1
+  shift
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+}
+
+echo "ci: sign-off of sources at both levels, in the background"
+rm -f build/ci/*.status
+step_background lane-signoff signoff run signoff/hdr_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_lane
+step_background top-signoff signoff run signoff/hdr_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
+
+step model python3 -m pytest -q model
+step xcheck make xcheck
+step lane-flow make lane-ci
+step top-flow make top-ci
+step memories make check-memories
+
+# Collect the background steps
+wait
+for name in lane-signoff top-signoff; do
+  status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
+  tail -6 "build/ci/$name.log"
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED"
+  fi
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
