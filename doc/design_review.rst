@@ -19,43 +19,43 @@ First review
    * - 1. A lane's link drains one 128-bit word a cycle, so bursts of two or three beats to one lane held ``m_axi_rready`` low for 6.5 cycles a region row; four lanes needed 704 to 896 R cycles a 566-cycle slot.
      - serious
      - Single aligned beats under one ARID, in-order tracker, issue spacing, ``tile_req`` only on free buffers.
-     - top bench ``top_workload`` (throughput at 100 cycles' latency); assertion in ``hdr_read_dist`` that ``m_axi_rready`` stays high while every lane can take its beat
+     - top bench ``+case=top_workload +latency=100``: 3,637 pixels a kcycle over a full-width frame; assertion ``read_channel_open`` in ``hdr_read_dist``, active in every top run
    * - 2. A raw link word needs two writes into its 64-bit macro, so block 0's search could start only at word 257 and the hidden latency fell from 118 to 53 cycles.
      - serious
      - Raw row ``r`` follows region row ``r`` in the fill, and a raw word queue hides the second write.
-     - lane bench ``lane_workload`` at 100 cycles' latency; bench assertion that ``in_ready`` stays high during a fill
+     - lane bench ``+case=lane_workload +latency=100``: 945 pixels a kcycle; the bench's assertion that ``in_ready`` stays high during a fill
    * - 3. A three-beat region burst crossed a 4 KB boundary (lane 1's tile at x = 2,048 with a 15,360-byte stride).
      - serious
      - Every read is one aligned 64-byte beat.
-     - top bench ``top_edges``; assertion in the bench's memory model
+     - top bench ``+case=top_edges``, in which 19 region rows straddle a 4 KB page; the memory model asserts that no access crosses one
    * - 4. BFP rounding of 65,535 at shift 1 and 16,777,215 at shift 9 carried to 2^15 and wrapped to zero.
      - serious
      - Mantissas saturate at 32,767.
-     - model test; lane bench ``lane_bfp_max``
+     - model test ``test_pack_saturates_at_full_scale``; lane bench ``+case=lane_bfp_max``
    * - 5. Clamping the region at the frame edges moved candidates outside it (about 1,000 tiles a frame).
      - serious
      - Candidates are relative to the tile and predictor, the descriptor carries the clamped origin, and a candidate outside the frame gets 0xFFFF.
-     - model test; lane bench ``lane_edge_west`` and ``lane_edge_east``; top bench ``top_edges``
+     - model test of the clamp at every edge; lane bench ``lane_edge_west``, ``lane_edge_east`` and ``lane_narrow_west``; top bench ``top_edges``
    * - 6. On flat tiles the best of 128 noisy SADs is random, so predictors drifted; the first frame searched a reference that does not exist.
      - serious
      - Predictor clamp, motion penalty, strict-less replacement, zero vectors in the first frame, luma clipped at the saturation level times the gain.
-     - model test; top bench ``top_multi``
+     - model tests of a static flat scene and a moving edge; top bench ``+case=top_multi`` (three frames: flat tiles keep zero vectors, the edge is found)
    * - 7. An AHB access in the first cycle after its reset was lost behind a reset synchronizer.
      - serious
      - ``ahb_hresetn`` is used directly as a synchronous reset with the AHB budget.
-     - top bench, AHB reset run
+     - top bench ``+case=top_first +reset=ahb``
    * - 8. A core reset completed AXI handshakes on its first edge, and a stale start handshake reran a frame.
      - serious
      - AXI valids and readies are gated by the asynchronously asserted reset; both handshakes clear on either reset.
-     - top bench, core reset run with assertions on every AXI channel
+     - top bench ``+case=top_edges +reset=core``, with assertions that no AXI handshake completes while ``rst_n`` is low
    * - 9. The IR split gave the lane 0.8% and the top 1.2%, against drops estimated at about 0.2% and 1% from the macros alone.
      - serious
      - Lane 0.6% and top 1.4%; bumps on a 40 um pitch fed along each pad.
-     - static IR run of each level's grid (not run yet)
+     - lane sign-off: 0.20% static drop (``runs/lane_signoff.rst``); the top's run is in ``runs/`` once made
    * - 10. Clock gates closed during a synchronous reset, so gated registers left reset unknown.
      - serious
      - Gates are forced open while their domain is in reset.
-     - four-state simulation after a core reset (not run yet)
+     - ``make xcheck`` (``runs/xcheck.rst``)
    * - 11. The staging load was miscounted.
      - minor
      - Recounted: about half the cycles of each staging macro at full rate.
@@ -67,11 +67,11 @@ First review
    * - 13. ``SAD_WIDTH`` 40 adds cells but no speed.
      - minor
      - The parameter takes 32 or 48.
-     - first synthesis count
+     - ``runs/lane_count.rst``: 26,852 cells at 32, 30,201 at 48
    * - 14. The top's buffers and tracker add flops.
      - minor
      - The top's chain count follows its flop count at 450 a chain.
-     - scan stitching (not run yet)
+     - lane: 16 chains of at most 469 flops; top: 20 chains of at most 390 (``runs/top_place.rst``)
 
 Second review
 -------------
@@ -87,11 +87,11 @@ Second review
    * - 1. The issue spacing counted other lanes' beats, so the last lane with reads left waited for ever; counting cycles instead let a late beat and an early one arrive back to back and overwrite the beat register.
      - serious
      - Idle cycles count toward the spacing, and an R beat waits in the pin register with ``m_axi_rready`` low while its lane's beat register holds words.
-     - every top run ends with one lane left; top bench backpressure run with random R timing
+     - every top run ends with one lane left, lane 3 starting last; ``+case=top_edges +backpressure=70 +latency=7`` with random R timing; assertion ``read_channel_open``
    * - 2. Block 0's search starts after 192 words, but at the bottom tile row the clamp makes its first pass read region rows 8 to 23, which have not arrived.
      - serious
      - Before each ``dy`` pass the search waits until the plane rows that the pass reads are written.
-     - lane bench ``lane_edge_east`` (bottom row, clamped) with link gaps
+     - lane bench ``+case=lane_edge_east +backpressure=60 +gaps=30`` (bottom tile row, clamped region)
    * - 3. A design that just meets 905 pixels a kcycle takes 9,165,083 cycles a frame, leaving 1.4 us for the frame's start, drain and software restart.
      - serious
      - Open: the lane is scheduled for about 550 cycles a tile (930 pixels a kcycle), which leaves about 250,000 cycles a frame; a start-to-start measurement over full frames is not run yet.
@@ -99,8 +99,8 @@ Second review
    * - 4. After an AHB reset alone, the old frame's completion was taken for the new frame's.
      - serious
      - A frame running at an AHB reset ends without ``DONE``, and a start is held until the core is idle.
-     - top bench, AHB reset run
+     - top bench ``+case=top_first +reset=ahb``
    * - 5. An AHB reset during the copy of the settings could start a frame on a mixture of programmed and default settings.
      - serious
      - The core checks for four cycles after the copy that no AHB reset overlapped it, and discards the copy and the start if one did.
-     - top bench, AHB reset during the copy
+     - top bench ``+case=top_first +reset=start``: 24 AHB reset pulses from 1 to 3 ``hclk`` cycles after ``START`` and one at 40 cycles
