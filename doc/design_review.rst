@@ -94,8 +94,8 @@ Second review
      - lane bench ``+case=lane_edge_east +backpressure=60 +gaps=30`` (bottom tile row, clamped region)
    * - 3. A design that just meets 905 pixels a kcycle takes 9,165,083 cycles a frame, leaving 1.4 us for the frame's start, drain and software restart.
      - serious
-     - Open: the lane is scheduled for about 550 cycles a tile (930 pixels a kcycle), which leaves about 250,000 cycles a frame; a start-to-start measurement over full frames is not run yet.
-     - not covered yet
+     - Open. Start-to-start over full frames is now measured, and the design misses: 9,328,581 cycles at ``SAD_WIDTH`` 32 (-1.8%), and ``SAD_WIDTH`` 48 does not close the gap on every motion field. The item stands in ``signoff/pending``.
+     - ``tests/run_framerate.sh`` (``runs/frame_rate.rst``)
    * - 4. After an AHB reset alone, the old frame's completion was taken for the new frame's.
      - serious
      - A frame running at an AHB reset ends without ``DONE``, and a start is held until the core is idle.
