@@ -363,6 +363,88 @@ top-scan: $(LANE_FINAL)/hdr_lane.gds tests/scan_shift.py
 	  --liberty $(SCAN_CELL_LIBS) --models $(SIM_MODELS) --build $(TOP_SCAN_DIR) --threads $(SCAN_THREADS) \
 	  | tee $(TOP_SCAN_DIR)/scan_shift.txt
 
+# Clock tree of the top, on the routed lane's views
+# The lanes' clock pins are brought in early by the lanes' own insertion
+# delay, and the memories' clock pins hang on the register tree after it.
+TOP_TREE_SCRIPTS = flow/hdr_top/backend.mk flow/hdr_top/post_cts.tcl flow/hdr_top/hdr_top_layout.sdc \
+  flow/hdr_top/memory_clock_detach.tcl flow/hdr_top/memory_clock_attach.tcl
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_TREE_SCRIPTS)
+	@test "$(LANE_VIEWS)" = final || (echo "the top's clock tree needs the routed lane: LANE_VIEWS=final"; false)
+	$(call layout,$(TOP_CONFIG),$(TOP),$(ROUTE_THREADS),do-cts)
+	$(call write_def,$@,$(TOP_RESULTS)/4_cts.def)
+
+$(TOP)/reports/4_cts_summary.txt: $(TOP_RESULTS)/4_cts.odb flow/common/report_stage.tcl
+	REPORT_STAGE=4_cts $(call layout_script,$(TOP_CONFIG),$(TOP),flow/common/report_stage.tcl,report_4_cts)
+	cat $@
+
+.PHONY: top-cts
+top-cts: $(TOP)/reports/4_cts_summary.txt
+
+# Global route, with repair on its parasitics
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hdr_top/fastroute.tcl flow/hdr_top/post_global_route.tcl
+	$(call layout,$(TOP_CONFIG),$(TOP),$(ROUTE_THREADS),do-5_1_grt)
+	$(call write_def,$@,$(TOP_RESULTS)/5_1_grt.def)
+	grep -E "GRT-901[01]|GRT-0018" $(TOP)/logs/5_1_grt.log | tail -3 || true
+
+# Detailed route and filler cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call layout,$(TOP_CONFIG),$(TOP),$(ROUTE_THREADS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call write_def,$@,$(TOP_RESULTS)/5_route.def)
+	grep -E "DRT-99(10|11)" $(TOP)/logs/5_2_route.log | tail -2 || true
+
+.PHONY: top-route
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# Final database, parasitics, netlist and the GDS merged with the lane's
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(LANE_FINAL)/hdr_lane.gds
+	$(call layout,$(TOP_CONFIG),$(TOP),$(ROUTE_THREADS),do-finish do-gds)
+
+$(TOP)/reports/6_final_summary.txt: $(TOP_RESULTS)/6_final.odb flow/common/report_stage.tcl
+	REPORT_STAGE=6_final $(call layout_script,$(TOP_CONFIG),$(TOP),flow/common/report_stage.tcl,report_6_final)
+	cat $@
+
+# Hand-off files under the names that sign-off reads
+$(TOP_FINAL)/hdr_top.gds: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/hdr_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/hdr_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/hdr_top.spef
+	cp $(TOP_SDC) $(TOP_FINAL)/hdr_top.sdc
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+.PHONY: top-final
+top-final: $(TOP)/reports/6_final_summary.txt $(TOP_FINAL)/hdr_top.gds
+
+# Picture of the routed top
+doc/images/hdr_top_routed.png: $(TOP_FINAL)/hdr_top.gds flow/hdr_top/image_routed.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(LAYOUT_LEFS) $(TOP_LANE_LEF)" LAYOUT_DEF=$(TOP_FINAL)/hdr_top.def IMAGE=$(TOP)/reports/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/hdr_top/image_routed.tcl > $(TOP)/logs/image_routed.log 2>&1
+	convert $(TOP)/reports/routed.png -colors 16 $@
+
+.PHONY: top-image-routed
+top-image-routed: doc/images/hdr_top_routed.png
+
+# Flat clock figures and timing of the routed top with its routed lanes,
+# one corner a session
+TOP_FLAT_SETTINGS = FLAT_TOP_NETLIST=$(TOP_FINAL)/hdr_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/hdr_top.spef \
+  FLAT_LANE_NETLIST=$(LANE_FINAL)/hdr_lane.v FLAT_LANE_SPEF=$(LANE_FINAL)/hdr_lane.spef FLAT_SDC=$(TOP_SDC)
+TOP_FLAT_LIBS_slow = $(call asap7_cell_libs,SS) $(MEMORY_LIBS)
+TOP_FLAT_LIBS_fast = $(call asap7_cell_libs,FF) $(MEMORY_LIBS)
+
+$(TOP)/reports/flat_%.txt: $(TOP_FINAL)/hdr_top.gds flow/hdr_top/flat_clock.tcl
+	$(call layout_run,flow/hdr_top/flat_clock.tcl,$@,$(TOP_FLAT_SETTINGS) FLAT_CORNER=$* FLAT_LIBS="$(TOP_FLAT_LIBS_$*)")
+	grep "^flat_clock:" $@
+
+.PHONY: top-flat
+top-flat: $(TOP)/reports/flat_slow.txt $(TOP)/reports/flat_fast.txt
+
+# Full sign-off of the routed top
+.PHONY: top-signoff
+top-signoff: top-final
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS)
+
 # What CI runs for the top: synthesis, placement and the early sign-off of
 # the placed DEF, some three minutes once the lane is placed
 .PHONY: top-ci
@@ -395,3 +477,94 @@ clean: top-clean
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ---------------------------------------------------------------------------
+# Checks across the hierarchy
+# Flat timing and the flat clock tree of the top with its four lanes, one
+# session a corner and mode, each on one thread (make -j4 runs four). The
+# inputs come from each level's sign-off layout and parasitics ("signoff"),
+# or from the flow's final files ("flow", one extraction for every corner).
+# In a SPEF name, CORNER stands for SS, TT or FF.
+
+FLAT_BUILD ?= $(BUILD)/flat_timing
+FLAT_FROM ?= signoff
+FLAT_LANE_NETLIST_signoff = $(BUILD)/signoff/hdr_lane/layout/final.v
+FLAT_LANE_SPEF_signoff = $(BUILD)/signoff/hdr_lane/parasitics/CORNER.spef
+FLAT_TOP_NETLIST_signoff = $(BUILD)/signoff/hdr_top/layout/final.v
+FLAT_TOP_SPEF_signoff = $(BUILD)/signoff/hdr_top/parasitics/CORNER.spef
+FLAT_LANE_NETLIST_flow = $(LANE_FINAL)/hdr_lane.v
+FLAT_LANE_SPEF_flow = $(LANE_FINAL)/hdr_lane.spef
+FLAT_TOP_NETLIST_flow = $(TOP_FINAL)/hdr_top.v
+FLAT_TOP_SPEF_flow = $(TOP_FINAL)/hdr_top.spef
+FLAT_LANE_NETLIST ?= $(FLAT_LANE_NETLIST_$(FLAT_FROM))
+FLAT_LANE_SPEF ?= $(FLAT_LANE_SPEF_$(FLAT_FROM))
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_NETLIST_$(FLAT_FROM))
+FLAT_TOP_SPEF ?= $(FLAT_TOP_SPEF_$(FLAT_FROM))
+FLAT_SDC_func ?= flow/hdr_top/hdr_top_func.sdc
+FLAT_SDC_shift ?= flow/hdr_top/hdr_top_shift.sdc
+FLAT_SCRIPTS = scripts/flat_design.tcl
+CLOCK_INSERTION_LIMIT_PS ?= 590
+CLOCK_SKEW_LIMIT_PS ?= 100
+STA ?= sta
+
+# Sequential cells with the clock gates' condition taken off their clock arcs
+# OpenSTA passes no edge through an ICG whose enable or test enable is held
+# at 1, which would leave the gated registers of the shift mode untimed.
+$(FLAT_BUILD)/liberty/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	sed '/timing_type : combinational/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+
+.PRECIOUS: $(FLAT_BUILD)/liberty/%.lib
+
+# Note the inputs and limits, so that changing them runs the sessions again
+FLAT_CHOICE = $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SDC_func) $(FLAT_SDC_shift) \
+  $(CLOCK_INSERTION_LIMIT_PS) $(CLOCK_SKEW_LIMIT_PS)
+
+$(FLAT_BUILD)/inputs.txt: FORCE
+	mkdir -p $(dir $@)
+	echo $(FLAT_CHOICE) | cmp -s - $@ || echo $(FLAT_CHOICE) > $@
+
+flat_libs = $(foreach lib,$(call asap7_cell_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(FLAT_BUILD)/liberty/$(notdir $(lib)),$(lib))) \
+  $(MEMORY_LIBS)
+flat_inputs = $(FLAT_BUILD)/inputs.txt $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) $(subst CORNER,$(1),$(FLAT_LANE_SPEF) $(FLAT_TOP_SPEF)) \
+  $(call flat_libs,$(1))
+
+# Run one flat session and keep its report
+# $(call flat_session,SCRIPT,CORNER,MODE,REPORT)
+define flat_session
+	mkdir -p $(dir $(4))
+	FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_SDC=$(FLAT_SDC_$(3)) FLAT_LIBS="$(call flat_libs,$(2))" \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(subst CORNER,$(2),$(FLAT_LANE_SPEF)) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) \
+	  CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	  $(STA) -no_init -no_splash -threads 1 -exit $(1) > $(4).log 2>&1 || (tail -20 $(4).log; false)
+	mv $(4).log $(4)
+endef
+
+# Flat setup and hold at SS and FF in both modes
+$(FLAT_BUILD)/timing_func_%.txt: $(call flat_inputs,%) $(FLAT_SDC_func) scripts/flat_timing.tcl $(FLAT_SCRIPTS)
+	$(call flat_session,scripts/flat_timing.tcl,$*,func,$@)
+
+$(FLAT_BUILD)/timing_shift_%.txt: $(call flat_inputs,%) $(FLAT_SDC_shift) scripts/flat_timing.tcl $(FLAT_SCRIPTS)
+	$(call flat_session,scripts/flat_timing.tcl,$*,shift,$@)
+
+FLAT_TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_BUILD)/timing_$(mode)_$(corner).txt))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_TIMING_REPORTS)
+	@grep -h "^flat_timing: .*\(WNS\|worst path\|boundary\|PASS\|FAIL\)" $^
+	@! grep -q "^flat_timing: .*FAIL" $^
+
+# Flat insertion delay and skew of the core clock at every corner, and the
+# SLVT share of each level's netlist
+$(FLAT_BUILD)/clock_tree_%.txt: $(call flat_inputs,%) $(FLAT_SDC_func) scripts/clock_tree_flat.tcl $(FLAT_SCRIPTS)
+	$(call flat_session,scripts/clock_tree_flat.tcl,$*,func,$@)
+
+FLAT_CLOCK_REPORTS = $(foreach corner,SS TT FF,$(FLAT_BUILD)/clock_tree_$(corner).txt)
+
+.PHONY: clock-tree-flat
+clock-tree-flat: $(FLAT_CLOCK_REPORTS)
+	@grep -h "^clock_tree_flat: .*\(limit\|PASS\|FAIL\)" $^
+	tclsh scripts/check_vt_mix.tcl $(FLAT_LANE_NETLIST)
+	tclsh scripts/check_vt_mix.tcl $(FLAT_TOP_NETLIST)
+	@! grep -q "^clock_tree_flat: .*FAIL" $^

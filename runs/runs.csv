@@ -14,3 +14,12 @@ top_place_first,placement,-0.269,-8.886,-0.0101,,,,
 top_place_scan_ports,placement,0.023,0.000,-0.0026,1232,,,
 top_place_repair,placement,0.068,0.000,0.0032,594,,,
 top_place,placement,0.043,0.000,0.0059,16,,7282,25252
+top_route_on_side,global route,,,,,,,
+top_place_upright,placement,0.045,0.000,0.0121,2034,,,
+top_place_apart,placement,0.075,0.000,0.0080,66,,,
+top_route_first,detailed route,,,,,126,,
+top_route_clock_pins,detailed route,,,,,2,,
+top_route_clean,detailed route,,,,21,0,,
+top_signoff_first,sign-off,,,,21,,,
+top_signoff_shared_tie,sign-off,,,,6,,,
+top_signoff,sign-off,0.0555,0.000,0.0110,9,,,

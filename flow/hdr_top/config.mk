@@ -47,11 +47,12 @@ export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
 # rounded up to 0.432 um in x and 2.16 um in y, the grids of the macro
 # origins. The spine's height is set by wiring, not by area: some 1,300
 # nets cross its middle (the 512-bit read and write data and the lanes'
-# links), and beside it the staging memories take 21 um of the height from
-# M2 and M4. With the tracks left (about 45 per um below them, 13 per um of
-# M6 over them), 50 um is the least that keeps the spine under 80% use.
-# The placed design's global routes still overflowed by 93 tracks at 50 um,
-# at the staging memories' edges, and by 16 at 54 um.
+# links). The memories stand upright, 42 um tall, away from the middle, so
+# the crossing buses keep the spine's full height there; 50 um is the least
+# that keeps the middle under 80% use. The memories were first laid on
+# their side, which leaves their pins no way in for the router, and at
+# 50 um the global routes of that floorplan overflowed by 93 tracks at the
+# staging memories' edges, and by 16 at 54 um.
 SPINE_HEIGHT ?= 54
 LANE_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LANE_LEF) 2>/dev/null),104 146)
 DIE_SIZE := $(shell echo $(LANE_SIZE) | awk 'function up(x, p) {n = int(x / p); if (n * p < x - 1e-6) n++; return n * p} \
@@ -69,12 +70,16 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # Placement, then a setup repair on the placed wires
+# Cells swell where global routes would fill 90% of a layer, not all of it: at the default, the
+# buses that cross the middle of the spine ran a track or two over the reserve of M2, M4 and M6
+# in some 30 gcells between the staging memories once the repairs after global routing were in.
 export PLACE_DENSITY = 0.55
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 
 # Routing M2 to M7; M8 and M9 carry only the mesh
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
-# Clock tree, then the port budgets read again against it
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+# Clock tree, routing and finish
+include $(TOP_DIR)/backend.mk

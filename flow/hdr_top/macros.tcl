@@ -27,23 +27,6 @@ proc instances_of {master_name} {
   return [lsort -dictionary $found]
 }
 
-# Place a memory that lies on its side, then shift it by less than a track so that its pins,
-# on its north or south edge, stand on M5 tracks
-proc place_on_side {name x y orientation} {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [$block findInst $name]
-  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count step
-  set pin [[$inst findITerm ce_in] getBBox]
-  set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set shift [expr {($origin - $center) % $step}]
-  if {$shift} {
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name $name -location [list [expr {$x + $shift / double($dbu)}] $y] -orientation $orientation
-  }
-}
-
 proc master_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -75,40 +58,46 @@ set halo 2.0
 set spine_top [expr {$lane_bottom - $halo}]
 set die_middle [expr {($core_left + $core_right) / 2}]
 
-# The memories lie on their side (42 um wide, 8.4 or 16.7 um tall), because standing they would be
-# walls 42 um tall across a 50 um spine and leave horizontal wires only M6 to cross them.
-# In the kit's view their pins are on the west edge: R270 turns them to the north, R90 to the south.
+# The memories stand upright with their pins, which the kit's view has on its west edge on M4,
+# facing the middle of the die. Turned on their side, the pins lie across the M4 tracks and inside
+# the memory's M4 blockage, and the router finds no way into them.
+# R0 keeps the pins on the west edge, MY turns them to the east.
+proc facing_middle {x width middle} {
+  expr {$x + $width / 2 < $middle ? "MY" : "R0"}
+}
 
-# Vector memories on the spine's south edge under the outer half of their lanes, pins facing up
-# to the fetch and read logic
+# Vector memories on the spine's south edge, each under the part of its lane nearest the middle,
+# since the vector logic and the rest of the spine's registers gather there. Under the outer
+# quarters, the outer two stood 90 and 180 um from the nearest clock leaf of the spine.
 set vectors [instances_of fakeram7_256x32]
 if {[llength $vectors] != 4} {
   error "expected four fakeram7_256x32 instances, found [llength $vectors]"
 }
-lassign [master_size fakeram7_256x32] vector_height vector_width
+lassign [master_size fakeram7_256x32] vector_width vector_height
 set vector_bottom [snap_up [expr {$core_bottom + $halo}] 2.16]
 for {set index 0} {$index < 4} {incr index} {
   set lane_x [expr {$lane_left + $index * $lane_pitch}]
-  set quarter [expr {$index < 2 ? 0.25 : 0.75}]
+  set quarter [expr {$index % 2 ? 0.2 : 0.8}]
   set x [snap_down [expr {$lane_x + $quarter * $lane_width - $vector_width / 2}] 0.432]
-  place_on_side [lindex $vectors $index] $x $vector_bottom R270
+  place_macro -macro_name [lindex $vectors $index] -location [list $x $vector_bottom] \
+    -orientation [facing_middle $x $vector_width $die_middle]
 }
 
-# Staging pair about the middle, against the lanes' halo, their pins facing down to the write-back
-# logic and the AXI write pins under them. They stand 40 um apart, so that the buses that cross the
-# middle of the spine, where they are most, keep M2 and M4 over its full height. Side by side, the
-# pair left the crossing buses 35 um of them, and global routes overflowed at the pair's edges.
+# Staging pair about the middle, against the lanes' halo, their pins facing each other across the
+# write-back logic. They stand 40 um apart, so that the buses that cross the middle of the spine,
+# where they are most, keep every layer over its full height. Side by side, the pair left the
+# crossing buses only the height beside them, and global routes overflowed at the pair's edges.
 set staging [instances_of fakeram_256x64]
 if {[llength $staging] != 2} {
   error "expected two fakeram_256x64 instances in the top, found [llength $staging]"
 }
-lassign [master_size fakeram_256x64] staging_height staging_width
-set staging_gap 40.0
+lassign [master_size fakeram_256x64] staging_width staging_height
+set staging_gap 120.0
 set staging_bottom [snap_down [expr {$spine_top - $staging_height}] 2.16]
 set west_x [snap_down [expr {$die_middle - $staging_gap / 2 - $staging_width}] 0.432]
 set east_x [snap_up [expr {$die_middle + $staging_gap / 2}] 0.432]
-place_on_side [lindex $staging 0] $west_x $staging_bottom R90
-place_on_side [lindex $staging 1] $east_x $staging_bottom R90
+place_macro -macro_name [lindex $staging 0] -location [list $west_x $staging_bottom] -orientation MY
+place_macro -macro_name [lindex $staging 1] -location [list $east_x $staging_bottom] -orientation R0
 
 # Keep standard cells in the spine: rows that reach into the lanes' halo are removed
 set removed 0

@@ -13,7 +13,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # Straps over the whole die on M6 and M7, which also feed the lanes from above
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+# The lanes' signal pins stand in a row on M5 along their south edge, and the router reaches them
+# from M6. The M6 straps are set off so that the row lies midway between two of them: a strap over
+# the row shorted the wires that drop onto the pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set lane_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hdr_lane"} {
+    set lane_bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  }
+}
+set strap_offset [expr {fmod($lane_bottom + 0.042 - 1.35 - $core_bottom + 27.0, 2.7)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset [format %.3f $strap_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # Mesh on M8 and M9, each rail every 8 um, so that a bump's pad spans two straps of its rail
@@ -32,7 +45,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells hdr_lane
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# Memories: they lie on their side, so their M4 supply bars run north to south under the M5
-# straps, and the M6 straps drop onto them across
+# Memories: the core's M5 straps pass over their M4 supply bars, and this grid drops vias onto them
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid memory -layers {M4 M6}
+add_pdn_connect -grid memory -layers {M4 M5}

@@ -33,8 +33,19 @@ proc lane_pin_span {lane pattern} {
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
 }
 
+# Move a coordinate onto the nearest track of a layer, in x for an upright layer and in y for a
+# flat one, since the router keeps wires of their own direction on the tracks
+proc on_track {value layer_name axis} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+  set tracks [expr {round(($value * $dbu - $origin) / double($step))}]
+  expr {($origin + $tracks * $step) / double($dbu)}
+}
+
 # Core clock at the middle of the south edge, where the AXI pin registers sit
-place_pin -pin_name clk -layer M5 -location [list $die_middle 0] -pin_size {0.024 0.4}
+place_pin -pin_name clk -layer M5 -location [list [on_track $die_middle M5 x] 0] -pin_size {0.024 0.4}
 
 # AXI on the south edge about the clock, three M5 tracks apart: the read channels to the west,
 # the write channels to the east
@@ -92,7 +103,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set lane_bottom [expr {[[[$block findInst u_lane0] getBBox] yMin] / double($dbu)}]
 set ahb_inputs [concat ahb_hsel ahb_hwrite ahb_hready [bus ahb_htrans 0 1] [bus ahb_hsize 0 2] [bus ahb_haddr 0 11] [bus ahb_hwdata 0 31]]
 set ahb_outputs [concat ahb_hreadyout ahb_hresp [bus ahb_hrdata 0 31]]
-place_pin -pin_name ahb_hclk -layer M4 -location [list 0 [expr {0.5 * $lane_bottom}]] -pin_size {0.4 0.024}
+place_pin -pin_name ahb_hclk -layer M4 -location [list 0 [on_track [expr {0.5 * $lane_bottom}] M4 y]] -pin_size {0.4 0.024}
 constrain left 4.0 [expr {0.5 * $lane_bottom - 1.0}] [concat $ahb_inputs ahb_hresetn]
 constrain left [expr {0.5 * $lane_bottom + 1.0}] [expr {0.75 * $lane_bottom}] [concat $ahb_outputs irq]
 

@@ -1,0 +1,13 @@
+# hdr_top, layout constraints
+
+# Functional constraints with the scan controls left free
+# Repairs then close the shift paths, hold above all, together with the
+# functional ones. The sign-off modes hold both controls by case analysis.
+source $::env(TOP_FUNC_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Scan control setup
+# Both controls are held in the functional mode and change only at the
+# 10 ns of the shift clock, so their setup is not timed at the core clock
+# here. Their hold is, as is every path through the scan inputs.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
