@@ -300,6 +300,7 @@ The tracker records the lane of each outstanding read and whether it is a vector
 The kind and the useful words of a beat follow from the fill order, so ``hdr_read_dist`` regenerates them with a sequencer for each lane instead of storing them, which saves about 1,100 cells.
 Correctness does not rest on the spacing: an R beat waits in the pin register, with ``m_axi_rready`` low, while its lane's beat register still holds words.
 ``m_axi_rready`` therefore drops only when a lane holds ``in_ready`` low.
+A skid register behind the pin register lets ``m_axi_rready`` come from flops alone, so it closes one cycle after a beat is held, and the four lanes' ``in_ready`` never reach the port through logic.
 The descriptor of a tile is queued for its lane, in a queue two deep, when the tile is set up ahead of its first read, and is sent ahead of that read's words.
 
 Vectors
@@ -316,6 +317,7 @@ Writes
 Every write is one aligned 64-byte beat under ``AWID = 0``, its W beat in the same order as its AW.
 A lane returns block 0's 16 half rows, then block 1's.
 ``hdr_writeback`` holds block 0's half rows in the staging macros (each lane owns a quarter of both), and when block 1's half row ``y`` arrives it writes the four words of tile row ``y`` as one beat to ``OUT_BASE + (tile_y + y)*STRIDE + 2*tile_x``.
+It registers each lane's ``out_valid`` before granting one word a cycle across the lanes, so a lane's words move at most every third cycle, which is still three times the rate at which a lane produces them.
 Vector records are gathered into beats of eight tiles (sixteen blocks) at ``VEC_OUT_BASE``.
 A beat is written when its eighth tile's record arrives, or at the last tile of a lane's row, with zero strobes for the tiles that the row lacks.
 
@@ -348,7 +350,8 @@ The exceptions are the synchronizer flops that carry the core's status into ``hc
 Clock gates are forced open while their domain is in reset, so that gated registers reset too.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, whose flops are the only asynchronously reset flops of the design.
-Its output also gates every AXI valid and ready, so no AXI handshake completes once ``rst_n`` is low.
+The synchronizer's second flop, which is asserted at once with ``rst_n``, gates every AXI valid and ready, so no AXI handshake completes once ``rst_n`` is low.
+The gating takes the flop itself, not the test-mode bypass, because synthesis otherwise merges the bypass into the gating and case analysis can no longer cut ``rst_n`` from the AXI outputs.
 The core reset reaches each lane through one register stage in the top and one in the lane.
 In ``test_mode`` the synchronizer is bypassed.
 
@@ -399,7 +402,8 @@ M3 straps under the M5 straps were tried first and broke the M4 maximum-width ru
 
 The top's outline follows from the lane's: four lanes in a row on the north with three 10 um channels and 5 um margins, over a spine about 50 um high, which gives about 495 x 218 um (the plan's 456 x 202 um rested on the smaller lane).
 About 1,300 nets cross the middle of the spine, and 50 um is about the least height that carries them below 80% of the routing.
-The spine holds each lane's vector macro (8.36 x 42 um) under that lane, lying on its side so that it does not wall off the spine, the staging pair in the middle with ``hdr_read_dist`` and ``hdr_writeback``, and ``hdr_regs`` at the west end.
+The spine is 54 um high and holds each lane's vector macro (8.36 x 42 um) under the inner part of that lane, the staging pair 120 um apart on either side of the AXI data pins with ``hdr_read_dist`` and ``hdr_writeback`` between them, and ``hdr_regs`` towards the west end.
+Every spine macro stands upright with its pins facing the middle of the die, because on its side each M4 pin lies inside the macro's M4 blockage and the router finds no access to it.
 The AXI pins stand on the south edge with ``clk`` at its middle, and the AHB-Lite port, ``irq``, ``rst_n``, ``scan_en`` and ``test_mode`` on the west edge.
 The top routes signals on M1 to M7, and M8 and M9 form the power mesh, which drops to the lanes' M5 supply pins through M6 and M7.
 
