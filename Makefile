@@ -568,3 +568,13 @@ clock-tree-flat: $(FLAT_CLOCK_REPORTS)
 	tclsh scripts/check_vt_mix.tcl $(FLAT_LANE_NETLIST)
 	tclsh scripts/check_vt_mix.tcl $(FLAT_TOP_NETLIST)
 	@! grep -q "^clock_tree_flat: .*FAIL" $^
+
+# Every level from a clean checkout to GDS, the sign-off of each level and
+# the project's own checks across them; each failure is reported and the
+# rest still runs
+.PHONY: signoff
+signoff:
+	$(MAKE) -k lane-signoff lane-check lane-scan ; \
+	$(MAKE) -k top-signoff top-scan top-flat flat-timing clock-tree-flat LANE_VIEWS=final ; \
+	$(MAKE) -k xcheck check-memories ; \
+	bash tests/run_framerate.sh
