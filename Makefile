@@ -574,7 +574,9 @@ clock-tree-flat: $(FLAT_CLOCK_REPORTS)
 # rest still runs
 .PHONY: signoff
 signoff:
-	$(MAKE) -k lane-signoff lane-check lane-scan ; \
-	$(MAKE) -k top-signoff top-scan top-flat flat-timing clock-tree-flat LANE_VIEWS=final ; \
-	$(MAKE) -k xcheck check-memories ; \
-	bash tests/run_framerate.sh
+	status=0 ; \
+	$(MAKE) -k lane-signoff lane-check lane-scan || status=1 ; \
+	$(MAKE) -k top-signoff top-scan top-flat flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
+	$(MAKE) -k xcheck check-memories || status=1 ; \
+	bash tests/run_framerate.sh || status=1 ; \
+	exit $$status
