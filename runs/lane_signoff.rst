@@ -107,4 +107,4 @@ The memories have typical timing views only, so paths through them carry a 10% d
 The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
 The DRC deck ran on 39 of the die's 192 windows, and it does not judge the rules that stock blocks also break.
 Equivalence and the RTL check compare the functional mode only (``scan_en`` and ``test_mode`` low), and the RTL check rests 403 of its 23,187 compare points on random cycles rather than a proof.
-The scan chains were traced on the routed DEF by the floorplan check, and no shift simulation of the routed netlist was run here.
+The scan chains were traced on the routed DEF by the floorplan check, and a shift simulation of the routed netlist through every chain passed afterwards (``runs/lane_scan.rst``).
