@@ -430,8 +430,21 @@ module hdr_lane #(
   assign raw_rdata = raw_port_rdata[merge_buffer];
   assign search_rdata = plane_port_rdata[search_buffer_q];
 
+  // Arm the checks once a reset has lasted four cycles
+  // A gate-level run at the top starts from random state, in which the
+  // reset register can read low for a cycle or two before any reset.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_cycles <= rst_n_q ? 3'd0 : reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the fill never writes the buffer being merged
-  fill_apart : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  fill_apart : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !checks_armed)
     !((fill_ref_we & ref_re & (fill_ref_buffer == merge_buffer))
       | (fill_raw_we & raw_re & (fill_raw_buffer == merge_buffer))));
 

@@ -298,7 +298,20 @@ module hdr_pack (
 
   assign group_credit = (credit_count != 3'd0);
 
+  // Arm the checks once a reset has lasted four cycles
+  // A gate-level run at the top starts from random state, in which the
+  // reset register can read low for a cycle or two before any reset.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no word finds the queue full
-  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ring_push & ~take_ring & (ring_count == 2'(RING_DEPTH))));
+  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(ring_push & ~take_ring & (ring_count == 2'(RING_DEPTH))));
 
 endmodule

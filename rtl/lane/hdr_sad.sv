@@ -795,8 +795,21 @@ module hdr_sad #(
   assign result_vy = cfg_first_frame ? 8'd0 : finish_py - 8'd8 + {4'd0, best_pass, 1'b0};
   assign result_sad = cfg_first_frame ? 16'd0 : best_sad;
 
+  // Arm the checks once a reset has lasted four cycles
+  // A gate-level run at the top starts from random state, in which the
+  // reset register can read low for a cycle or two before any reset.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the best takes a group's final value in the next cycle
-  best_update : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  best_update : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     update_valid |=> (best_value == $past((update_value < base_value) ? update_value : base_value)));
 
 endmodule

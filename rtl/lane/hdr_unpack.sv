@@ -790,9 +790,22 @@ module hdr_unpack (
                 | (queue_count != 3'd0) | clipped_valid | product_valid | normal_valid | raw_quad_fresh | raw_lead_valid
                 | region_valid[0] | held_valid | plane_we;
 
+  // Arm the checks once a reset has lasted four cycles
+  // A gate-level run at the top starts from random state, in which the
+  // reset register can read low for a cycle or two before any reset.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that a held raw write drains before the next arrives and that the
   // region queue never overflows
-  held_drains : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(held_valid & raw_write & region_issue));
-  region_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(region_valid[1] & region_write & ~region_issue));
+  held_drains : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(held_valid & raw_write & region_issue));
+  region_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(region_valid[1] & region_write & ~region_issue));
 
 endmodule
