@@ -35,7 +35,7 @@ LANE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 LANE_RESULTS = $(LANE)/results
 LANE_FLOORPLAN_SCRIPTS = flow/hdr_lane/macros.tcl flow/hdr_lane/pins.tcl flow/hdr_lane/pdn.tcl \
   flow/common/tapcell.tcl flow/common/scan_swap.tcl
-LANE_PLACE_SCRIPTS = flow/common/scan_stitch.tcl
+LANE_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/port_ties.tcl flow/hdr_lane/post_place.tcl
 
 # Synthesis
 $(LANE)/synth/hdr_lane.v: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(MEMORY_LIST)
@@ -234,7 +234,7 @@ TOP_RESULTS = $(TOP)/results
 TOP_SYNTH_RTL = $(filter-out rtl/lane/%,$(TOP_RTL))
 TOP_FLOORPLAN_SCRIPTS = flow/hdr_top/macros.tcl flow/hdr_top/pins.tcl flow/hdr_top/pdn.tcl \
   flow/hdr_top/parasitics.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
-TOP_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/hdr_top/post_place.tcl
+TOP_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/port_ties.tcl flow/hdr_top/post_place.tcl
 TOP_THREADS ?= 4
 
 # Lane views that the top reads

@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER = M5
 # unpacker's multipliers, in the middle of the lane.
 export PLACE_DENSITY = 0.60
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export POST_DETAIL_PLACE_TCL = $(LANE_DIR)/post_place.tcl
 
 # Clock tree, routing and finish
 include $(LANE_DIR)/backend.mk
