@@ -94,7 +94,7 @@ Second review
      - lane bench ``+case=lane_edge_east +backpressure=60 +gaps=30`` (bottom tile row, clamped region)
    * - 3. A design that just meets 905 pixels a kcycle takes 9,165,083 cycles a frame, leaving 1.4 us for the frame's start, drain and software restart.
      - serious
-     - Open. Start-to-start over full frames is now measured, and the design misses: 9,328,581 cycles at ``SAD_WIDTH`` 32 (-1.8%), and ``SAD_WIDTH`` 48 does not close the gap on every motion field. The item stands in ``signoff/pending``.
+     - A lane's buffer is released when block 1 of its tile's merge starts, and the next tile's fill follows that merge row by row, so the read latency no longer adds to the tile time. Start-to-start over three full 8K frames takes 8,823,870 cycles with spread vectors and 8,799,299 on a still scene, 3.7% and 4.0% inside 8K120.
      - ``tests/run_framerate.sh`` (``runs/frame_rate.rst``)
    * - 4. After an AHB reset alone, the old frame's completion was taken for the new frame's.
      - serious

@@ -180,6 +180,11 @@ A word moves when ``in_valid`` and ``in_ready`` are both high on a ``clk`` edge.
 The sender keeps ``in_valid``, ``in_data`` and ``in_kind`` until the word moves.
 The sender sends a tile only against a ``tile_req`` pulse that it has not used yet, and sends its 321 words in the order of :doc:`spec` (Fill order).
 Each ``tile_req`` pulse stands for one tile; the sender counts them.
+The lane pulses ``tile_req`` twice after reset and once when block 1 of a tile starts its merge, which comes after at least one of that tile's result words has moved.
+It therefore holds at most three tiles, and the third shares its buffer with the oldest, whose merge is still reading it.
+
+While it fills such a tile, the lane holds ``in_ready`` low for a word of a tile row that the merge of the older tile has not yet read, and for up to two cycles in each eight-cycle group of that merge, as given in :doc:`spec` (Schedule).
+Otherwise ``in_ready`` stays high during a fill unless the result link stalls.
 
 .. list-table:: Descriptor word
    :header-rows: 1

@@ -209,17 +209,17 @@ Units
    * - unit
      - function
    * - ``hdr_unpack``
-     - link receiver; descriptor capture; writes of the three stores; BFP unpack of region words; gain multiply of raw pixels (four a cycle, behind a raw word queue); quad sums with a one-row line buffer; log2; progress to the controller (region luma rows written, raw tile complete)
+     - link receiver; descriptor capture; writes of the three stores; BFP unpack of region words; gain multiply of raw pixels (four a cycle, behind a raw word queue); quad sums with a one-row line buffer; log2; progress to the controller (region luma rows written, raw tile complete); hold of fill words that block 1 of the merge has not yet read
    * - ``hdr_sad``
      - block search at ``SAD_WIDTH`` absolute differences a cycle; 16 accumulators, one for each ``dx`` of the current ``dy``; best-value register with one-cycle 16-bit compare and select
    * - ``hdr_align``
-     - warped read of the reference store, two words a group, select of eight pixels, unpack
+     - warped read of the reference store, two words a group, select of eight pixels, unpack; count of the tile rows that block 1 has read
    * - ``hdr_blend``
      - raw tile read, ``C``, weight, blend
    * - ``hdr_pack``
      - exponent, rounded mantissas, merged words block by block, then the vector record
    * - ``hdr_lane_ctrl``
-     - tile sequencing, buffer parity, ``tile_req``, ``idle``
+     - tile sequencing, buffer parity, buffer release, ``tile_req``, ``idle``
 
 Search engine
 ~~~~~~~~~~~~~
@@ -233,7 +233,8 @@ The block's 64 raw samples are held in a register bank, and each block row is lo
 A ``dy`` pass whose rows lie outside the region is neither read nor compared, because none of its candidates can win.
 
 At ``SAD_WIDTH = 48`` the engine compares 6 candidates a cycle in three groups, and a block row takes three cycles where its reads allow.
-On interior tiles at 100 cycles' read latency the lane then runs at 953 pixels a kcycle against 926 at 32, for about 2,300 more cells.
+This costs about 2,300 more cells.
+With the schedule below, the merge sets the lane's rate, and the lane testbench reaches 953 pixels a kcycle on interior tiles at 100 cycles' read latency at 32, which 48 also reached under the earlier schedule.
 Because 32 meets the 905 that 8K120 needs and lies nearer the planned 26,000 cells, 32 is the chosen value.
 
 The search plane is single-ported.
@@ -243,7 +244,7 @@ Before each ``dy`` pass the engine waits until the unpacker has written every re
 Schedule
 ~~~~~~~~
 
-A tile slot is nominally 512 cycles.
+A tile slot is nominally 512 cycles, the 64 groups of the merge at eight cycles each.
 In steady state a lane overlaps three tiles:
 
 * the fill of tile ``k`` into buffer ``k mod 2``;
@@ -252,12 +253,28 @@ In steady state a lane overlaps three tiles:
 
 The merge of a tile starts when its block 0 vector is known and its fill is complete, and enters block 1 only when its block 1 vector is known.
 The fill must be complete because a search can finish before region rows 30 and 31 arrive, and their writes would then meet the merge's reads of the same reference buffer.
-A lane pulses ``tile_req`` once for each buffer that becomes free: twice after reset, and once whenever both the search and the merge of a tile have finished with its buffer.
-Data is therefore never returned to a lane that cannot take it, and ``in_ready`` stays high during a fill except for a stall of the output link.
 
-The merge of tile ``k + 2`` follows the merge of tile ``k`` by the request latency ``Lr``, the 192 critical words, 256 search cycles and the pipeline ``d``, while the merge of tile ``k + 1`` fills the gap.
-Two tiles therefore take ``512 + Lr + 192 + 256 + d`` cycles.
-With ``Lr = 100`` and ``d`` about 40, a tile takes about 550 cycles, or 930 pixels per 1,000 cycles against the 905 that 8K120 needs.
+A buffer is released when block 1 of its tile's merge issues its first group.
+Both searches and block 0 are done with the buffer by then, so its search plane is free, but block 1 still reads its reference store and raw tile.
+A lane pulses ``tile_req`` twice after reset and once at each release, so it holds at most three tiles, two of them in one buffer.
+The fill of the next tile follows block 1 through the buffer:
+
+* A word of raw row ``r`` or region row ``r`` waits, with ``in_ready`` low, until block 1 has read tile row ``r``. Block 1 reads region row ``y + vy - roy`` for tile row ``y``, never a row below ``y``, so region row ``r`` is free by then too. A tile row counts as read six cycles after the issue of its second group, one cycle after its last raw read.
+* A region word waits while a reference read of the buffer can fall in the cycle of its write, which follows the transfer: at most two cycles in each group of eight.
+* A write from the raw word queue yields to a raw read of the same buffer, and the queue absorbs the delay.
+
+The search of the next tile in the released buffer waits until the merge has sent its vector record, so the block vectors held for the buffer stay valid while the merge uses them.
+The region origin (``rox``, ``roy``) is copied at the release, because the next descriptor overwrites it.
+Data is never returned to a lane that cannot take it.
+``in_ready`` stays high during a fill, except while the fill runs into a buffer that block 1 still reads or the output link stalls.
+
+The first group of a tile issues ``8 + d`` cycles after the last group of the tile before, because the merge hands over only once that tile's vector record has left: ``d`` covers the four-cycle read, the eight-pixel shift, the nine blend stages, the exponent delay of the packer, the record and the hand-over in the controller.
+A tile therefore takes ``512 + d`` cycles, and ``d`` is about 30, which gives 940 to 950 pixels per 1,000 cycles against the 905 that 8K120 needs.
+The merge sets this rate only while the next tiles arrive in time.
+Tile ``k + 2`` is requested when block 1 of tile ``k`` starts, and its block 0 must be searched before its merge starts, ``768 + 2d`` cycles later.
+With the request latency ``Lr``, the time ``W`` in which the first 192 words arrive (190 to 240 cycles) and the search of block 0 after them (about 280 cycles), this needs ``Lr + W + 280 <= 768 + 2d``, which holds up to about 300 cycles of latency.
+Beyond about 150 cycles, the top's 128 outstanding reads limit the rate first, as given under Reads.
+
 The lane registers its ``cfg_*`` inputs and derives ``CLIP`` from them in the following cycles, so the settings must be stable for 8 cycles before a tile's descriptor arrives.
 
 Top
@@ -291,15 +308,17 @@ A beat's useful words are the 16-byte words of the region or raw row that it hol
 
 ``hdr_fetch`` keeps one tile of each lane in progress and issues its beats in fill order.
 It serves lanes in turn, and a lane with critical beats left (raw rows and region rows 0 to 15) goes ahead of a lane with only region rows 16 to 31 left.
-After a lane's beat with ``n`` useful words, that lane's next beat waits at least ``n - 1`` cycles, so that one lane's reads arrive no faster than its link drains them.
+After a lane's beat with ``n`` useful words, that lane's next beat waits at least ``n`` cycles, so that one lane's reads arrive no faster than its link drains them.
 The descriptor counts as one word of the tile's first beat.
 Idle cycles count toward the wait, so a single remaining lane is never held up by the others.
 At frame start, lane ``L``'s first read waits ``L x 128`` cycles, which staggers the lanes by a quarter slot.
 
 The tracker records the lane of each outstanding read and whether it is a vector read.
+Its 128 entries bound the read rate at the read latency: a lane tile takes 101 to 112 reads, so four lanes at the rate of 8K120 need about 0.8 reads a cycle, which 128 reads in flight sustain up to about 150 cycles of latency.
+At 200 cycles a lane runs at 720 to 800 pixels a kcycle.
 The kind and the useful words of a beat follow from the fill order, so ``hdr_read_dist`` regenerates them with a sequencer for each lane instead of storing them, which saves about 1,100 cells.
 Correctness does not rest on the spacing: an R beat waits in the pin register, with ``m_axi_rready`` low, while its lane's beat register still holds words.
-``m_axi_rready`` therefore drops only when a lane holds ``in_ready`` low.
+With the spacing, ``STALLS`` counts 2 to 6% of the cycles of a full frame at 100 cycles' read latency.
 A skid register behind the pin register lets ``m_axi_rready`` come from flops alone, so it closes one cycle after a beat is held, and the four lanes' ``in_ready`` never reach the port through logic.
 The descriptor of a tile is queued for its lane, in a queue two deep, when the tile is set up ahead of its first read, and is sent ahead of that read's words.
 

@@ -4,12 +4,11 @@ Frame rate at full 8K size
 8K120 gives the engine 9,166,667 cycles a frame at 1.1 GHz, from one ``START`` to the next.
 The sign-off benches run frames of two tile rows, which must finish within their time limit, so they can't show whether a full frame fits.
 Both rows of such a frame are edge rows, whose clamped search passes are skipped.
-On a still scene a lane runs at 876 pixels a kcycle in a two-row frame and at 846 in a full one.
 ``tests/run_framerate.sh`` builds ``hdr_top_framerate_tb`` with the simulator and runs three frames of 7,680 x 4,320 (``T`` 60, ``R`` 270, ``STRIDE`` 15,360) at the sign-off clocks (0.909 ns and 2.5 ns).
 A full run takes about 11 minutes at 41,000 cycles a second.
 
 The testbench has its own AXI memory.
-It returns every read in issue order exactly 100 cycles after its AR handshake, never lowers a ready, answers each write the cycle after its AW and W have both arrived, and drops the data after checking the fixed fields, the alignment and the buffer that each address falls in.
+It returns every read in issue order exactly the read latency after its AR handshake, 100 cycles by default, never lowers a ready, answers each write the cycle after its AW and W have both arrived, and drops the data after checking the fixed fields, the alignment and the buffer that each address falls in.
 Read data is a hash of the address: raw pixels change with every frame and are darker on short exposures, merged words keep exponents of 0 to 9, and the previous frame's vectors are even and spread over the whole search range.
 With ``+motion=0`` every previous vector is zero, as in a still scene.
 The output is not compared with the reference model.
@@ -44,81 +43,170 @@ A fourth ``START`` closes frame 3's period, and the worst period of frames 2 and
      - 500,000
      - cycles between progress lines, 0 for none
 
-Results at SAD_WIDTH 32
------------------------
+Results
+-------
 
-The design as committed misses the budget by 1.8% with the spread vectors:
+The design as first committed missed the budget with both fields.
+With the buffer released at the start of block 1's merge and the fetch spacing widened by a cycle, both fields meet it with more than 3.7% to spare:
 
 .. code-block:: text
 
+   previous vectors spread (+motion=1)
    frame  START-DONE  START-START  CYCLES     STALLS  START-read  read-response  response-irq  lane px/kcycle
-       1     9867140      9869340    9867118       0          42        9867085            14             840
-       2     9326381      9328581    9326359       0          16        9326352            14             889
-       3     9323760      9325960    9323737       0          16        9323730            15             889
+       1     8796840      8799040    8796818    6054          42        8796785            14             942
+       2     8797107      8799307    8797085  281418          16        8797078            14             942
+       3     8821670      8823870    8821649  534081          16        8821642            13             940
 
-   FIGURE start_to_start_cycles 9328581
+   FIGURE start_to_start_cycles 8823870
    budget 9166667 cycles (120 frames/s at 1.1 GHz)
-   margin -161914 cycles (-1.766%)
-   FRAMERATE FAIL
+   margin 342797 cycles (3.740%)
+   FRAMERATE PASS
 
-A still scene misses by 6.9%, with frames 2 and 3 at 9,794,082 and 9,794,081 cycles from ``START`` to ``DONE`` (846 pixels a kcycle in each lane).
-Frame 1 is the same in both runs, because no vectors are read.
-``STALLS`` is zero in every frame and equals the testbench's own count, and ``CYCLES`` is 22 or 23 cycles under the testbench's ``START`` to ``DONE``, which includes both crossings.
+   previous vectors zero (+motion=0)
+       2     8797099      8799299    8797077  192745          16        8797070            14             942
+       3     8797098      8799299    8797077  309554          16        8797070            13             942
 
-The fixed cost of a frame is small.
-The first read follows the ``START`` write by 16 cycles, ``irq`` is seen 13 to 15 cycles after the last write response, and the restart adds 2,201 cycles, so a frame spends about 2,230 cycles outside its reads and writes, plus the fill of its first tiles and the drain of its last.
-The miss lies in the steady rate: a lane takes 576 cycles a tile with spread vectors and 605 on a still scene, against the 550 of the specification's schedule and the 566 that the budget allows.
-With spread vectors the rate holds for millions of cycles at about 906 pixels a kcycle and then drops to about 852 for a few million more, while the still scene stays at about 845.
-In a still scene every predictor is zero, which puts each region row 32 bytes past a beat boundary, so every row takes three beats and a tile takes about 112 reads, where a spread field takes about 101.
-In short runs of eight tile rows with a read latency of one cycle, the lane reaches 937 to 939 pixels a kcycle, at 32 with either field and at 48 with the spread field, so it is the read latency that the schedule fails to hide.
-Where the cycles go inside the lane and the fetch has not been traced.
-
-Search width
-------------
-
-The same runs were made with the lane's ``SAD_WIDTH`` set to 48 in a scratch copy of the lane, which is not part of the design:
+   FIGURE start_to_start_cycles 8799299
+   margin 367368 cycles (4.008%)
+   FRAMERATE PASS
 
 .. list-table::
    :header-rows: 1
 
-   * - ``SAD_WIDTH``
+   * - design
      - previous vectors
-     - frame 2 START-START
-     - frame 3 START-START
+     - worst START-START
      - margin
-   * - 32
+     - lane px/kcycle
+   * - as first committed
      - spread
      - 9,328,581
-     - 9,325,960
      - -161,914 (-1.77%)
-   * - 32
+     - 889
+   * - as first committed
      - zero
      - 9,796,282
-     - 9,796,281
      - -629,615 (-6.87%)
-   * - 48
+     - 846
+   * - buffer released at block 1
      - spread
-     - 9,477,236
-     - 9,540,072
-     - -373,405 (-4.07%)
-   * - 48
+     - 8,823,870
+     - 342,797 (3.74%)
+     - 940 to 942
+   * - buffer released at block 1
      - zero
-     - 8,848,086
-     - 8,848,086
-     - 318,581 (3.48%)
+     - 8,799,299
+     - 367,368 (4.01%)
+     - 942
 
-At 32 a full frame does not reach 8K120 at the specified read latency, with either field.
-The specification's 926 pixels a kcycle for interior tiles is not reached in a full frame (846 to 889).
-48 meets the budget on a still scene at 937 pixels a kcycle, near the specification's 953, but is 4.1% over on the spread field, worse than 32.
-Its first frame takes 8,853,237 cycles against 9,869,340 at 32.
-Neither width meets 8K120 for both fields, so the choice of width alone does not close the gap.
+The first frame, without vectors, now takes 8,799,040 cycles against 9,869,340.
+``STALLS`` is no longer zero: 2 to 6% of the cycles of a frame see a read beat wait for its lane.
+
+Cause
+-----
+
+A copy of the testbench printed the events of lane 0 in frame 2 of a 16-row run.
+With the design as first committed, a buffer was freed only when the whole merge of its tile had ended, and the next tile for it was only then requested:
+
+.. code-block:: text
+
+   T 850548 merge_done                  tile in buffer 0 sent its vector record
+   T 850550 tile_req
+   T 850656 desc buf 0                  request latency and fetch, 106 cycles
+   T 850847 word192                     first 192 words, 191 cycles
+   T 851124 search_end buf 0 blk 0      block 0 searched, 277 cycles later
+   T 851125 merge_start buf 0
+   T 851389 merge_blk1_first_issue
+   T 851674 merge_done                  549 cycles of merge
+   T 851676 tile_req
+
+The loop from one release of a buffer to the next therefore ran through the request latency, the critical words, the search of block 0 and the whole merge, 1,126 cycles for two tiles, or 563 a tile.
+On the still scene, where every region row takes three beats, the first 192 words took 240 cycles and a tile about 600.
+The search engine, which needs 512 cycles for two tiles, was idle for the rest.
+The schedule in the specification had counted this loop as 1,100 cycles, 550 a tile, with 256 cycles for the search of block 0 where it took 277, and with 192 cycles for the first 192 words where the still scene needs 240.
+
+Fix
+---
+
+The buffer is now released when block 1 of its tile's merge issues its first group, because both searches and block 0 are then done with it.
+The fill of the next tile follows block 1 row by row: a word of tile row ``r`` waits until block 1 has read row ``r``, a region word waits in the cycles where a reference read could meet its write, and a raw write yields to a raw read.
+The region origin of the merging tile is copied at the release, and the next search of the buffer waits until the merge has ended, so that the vectors stay in place.
+The lane then holds a third tile, and the merge sets the rate:
+
+.. code-block:: text
+
+   T 850360 merge_blk1_first_issue
+   T 850362 tile_req
+   T 850467 desc buf 0
+   T 850608 merge_last_issue
+   T 850641 merge_done
+   T 850644 merge_start buf 1
+   T 850901 merge_blk1_first_issue
+   T 850903 tile_req                    541 cycles after the previous request
+
+The fetch spaced a lane's beats by one cycle less than the words they carry, which was harmless while the lanes asked late.
+With the lanes asking early, beats arrived before their lane had drained the previous one, and ``STALLS`` rose to about a quarter of the cycles in a 16-row frame.
+Spacing each beat by its full word count brought that down to about 3% and gained 0.2% of frame time.
+
+The lane testbench's workload run rose from 945 to 953 pixels a kcycle at 100 cycles' latency, and its checks of ``tile_req`` and ``in_ready`` now allow a third tile and an ``in_ready`` that is low while a fill shares its buffer with a tile not yet returned.
+The lane's new assertion ``fill_behind`` checks that a fill write to the buffer that block 1 reads goes only to a row that it has read or never reads.
+In a scratch copy that let the fill run two tile rows ahead of the merge, it failed in the lane testbench's workload run at a read latency of one cycle, and ``fill_apart`` failed when the raw writes no longer yielded to the merge's reads.
+
+Read latency
+------------
+
+Short runs of 16 tile rows and two frames, frame 2 at the given latency, spread vectors unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - before, margin
+     - after, margin
+     - after, lane px/kcycle
+   * - 20
+     - 2.89%
+     - 3.43%
+     - 940
+   * - 20, zero vectors
+     - 3.44%
+     - 3.43%
+     - 940
+   * - 100
+     - -0.23%
+     - 3.40%
+     - 940
+   * - 150
+     -
+     - 2.83%
+     - 935
+   * - 150, zero vectors
+     -
+     - 3.18%
+     - 938
+   * - 200
+     - -16.8%
+     - -13.2%
+     - 802
+   * - 200, zero vectors
+     -
+     - -26.1%
+     - 719
+
+At 200 cycles the top's 128 outstanding reads limit the rate, before and after the change: four lanes need about 0.8 reads a cycle, which 128 reads in flight carry only up to about 150 cycles of latency.
+
+Search width
+------------
+
+Under the first schedule, runs with the lane's ``SAD_WIDTH`` set to 48 in a scratch copy gave 9,477,236 cycles (-4.07%) with spread vectors and 8,848,086 (3.48%) on the still scene.
+Neither width then met 8K120 for both fields.
+Since the merge now sets the rate, 48 was not run again.
 
 Not covered
 -----------
 
-* The read latency is fixed at 100 cycles, with no spread, no backpressure, no refresh and no other requester on the NoC.
+* The read latency is fixed, with no spread, no backpressure, no refresh and no other requester on the NoC. Beyond about 150 cycles the rate falls below 8K120.
 * The data is a hash, not a scene. The spread field is independent from tile to tile, where a real one is coherent, and a pan would give one predictor for the whole frame.
-* The merged frame and the vectors are not checked, since the output is dropped.
+* The merged frame and the vectors are not checked, since the output is dropped. The lane and top testbenches check them against the model on small frames.
 * The software restart is a fixed time, with no other traffic on the AHB-Lite port.
-* The RTL was simulated, not the netlist.
-* The figures at 48 come from a scratch build and carry no area or timing.
+* The RTL was simulated, not the netlist. The lane was not synthesized again, and its added logic (about 40 flops) is estimated, not measured.

@@ -428,9 +428,10 @@ module hdr_lane_tb;
         out_index <= out_index + 1;
       end
 
-      // Two grants stand before the first record
-      if (out_valid && out_kind && records == 0 && grants_now != 2) begin
-        fail($sformatf("%0d tile requests before the first vector record, expected 2", grants_now));
+      // Three grants stand before the first record: two after reset and one
+      // when block 1 of the first tile starts its merge
+      if (out_valid && out_kind && records == 0 && grants_now != 3) begin
+        fail($sformatf("%0d tile requests before the first vector record, expected 3", grants_now));
       end
 
       // Track how long the output link has flowed
@@ -531,14 +532,16 @@ module hdr_lane_tb;
   logic live;
   assign live = rst_n && powered;
 
-  // Fill words are taken while the output link flows
+  // Fill words are taken while the output link flows, unless the tile shares
+  // its buffer with a tile that is still merged
   assert property (@(posedge clk) disable iff (!live)
-    in_valid && send_tile < grants && quiet >= QUIET_CYCLES |-> in_ready)
+    in_valid && send_tile < grants && send_tile < records + 2 && quiet >= QUIET_CYCLES |-> in_ready)
     else fail($sformatf("in_ready low during the fill of tile %0d word %0d with out_ready high", send_tile, send_word));
 
-  // At most two tiles granted ahead of the returned ones
+  // At most two tiles granted ahead of the returned ones, and a third only
+  // once the oldest has returned a word
   assert property (@(posedge clk) disable iff (!live)
-    grants + int'(tile_req) <= 2 + records + int'(out_valid && out_kind))
+    grants + int'(tile_req) <= 2 + records + int'(out_valid && out_kind) + int'(out_index % OUT_WORDS != 0))
     else fail($sformatf("tile request %0d with %0d tiles returned, more than two buffers", grants + 1, records));
 
   // Nothing moves while the reset acts

@@ -14,6 +14,10 @@ module hdr_align (
   input  logic [7:0]   vec1_y,
   input  logic         group_credit,
   output logic         group_issue,
+  output logic         block_entry,
+  output logic         block_reading,
+  output logic [3:0]   rows_read,
+  output logic         ref_read_soon,
   output logic         ref_re,
   output logic [7:0]   ref_addr,
   input  logic [127:0] ref_rdata,
@@ -34,10 +38,12 @@ module hdr_align (
   logic [7:0]  vector_y;
   logic [7:0]  column_start;
   logic [7:0]  row_start;
-  logic [3:0]  read_stage;
+  logic [5:0]  read_stage;
   logic [1:0]  offset;
   logic        second_read;
   logic        issued_block;
+  logic        issued_row_end;
+  logic        row_read;
   logic [14:0] mantissa [8];
   logic [4:0]  exponent_first;
   logic [4:0]  exponent_second;
@@ -91,18 +97,20 @@ module hdr_align (
     if (!rst_n) begin
       ref_re <= 1'b0;
       ref_addr <= 8'd0;
-      read_stage <= 4'd0;
+      read_stage <= 6'd0;
       offset <= 2'd0;
       second_read <= 1'b0;
       issued_block <= 1'b0;
+      issued_row_end <= 1'b0;
     end else begin
-      read_stage <= {read_stage[2:0], issue};
+      read_stage <= {read_stage[4:0], issue};
       if (issue) begin
         ref_re <= 1'b1;
         ref_addr <= {row_start[4:0], column_start[5:3]};
         offset <= column_start[2:1];
         second_read <= (column_start[2:1] != 2'd0);
         issued_block <= block;
+        issued_row_end <= group_count[0];
       end else if (read_stage[0]) begin
         ref_re <= second_read;
         ref_addr <= ref_addr + 8'd1;
@@ -113,6 +121,45 @@ module hdr_align (
   end
 
   assign group_issue = read_stage[0];
+
+  // Count the tile rows that block 1 has finished reading. The last read of a
+  // row is the raw read five cycles after the issue of its second group, so a
+  // row counts as read six cycles after that issue.
+  assign block_entry = issue & (group_count == 6'd32);
+  assign row_read = read_stage[5] & issued_block & issued_row_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_reading <= 1'b0;
+      rows_read <= 4'd0;
+    end else if (block_entry) begin
+      block_reading <= 1'b1;
+      rows_read <= 4'd0;
+    end else if (row_read) begin
+      rows_read <= rows_read + 4'd1;
+      if (rows_read == 4'd15) begin
+        block_reading <= 1'b0;
+      end
+    end
+  end
+
+  // Flag a possible reference read two cycles ahead: an issue in the next
+  // cycle reads in the cycle after, and an issue in this cycle reads again
+  // then if its group straddles two words. The straddle is registered a cycle
+  // early, which holds because a group does not change until it issues. The
+  // flag serves only block 1, whose vector is known, so a group at zero
+  // spacing issues unless it waits for a credit.
+  logic next_straddles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_straddles <= 1'b0;
+    end else begin
+      next_straddles <= (column_start[2:1] != 2'd0);
+    end
+  end
+
+  assign ref_read_soon = active & ((spacing == 3'd1) | ((spacing == 3'd0) & (next_straddles | ~group_credit)));
 
   // Start the raw reads with the issue, two cycles ahead, because the gain multiply comes before the reference is needed
   assign raw_fetch = issue;

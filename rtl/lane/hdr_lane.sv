@@ -100,6 +100,10 @@ module hdr_lane #(
   logic [15:0]  vec1_sad;
   logic         merge_done;
   logic         merge_busy;
+  logic         block_entry;
+  logic         block_reading;
+  logic [3:0]   rows_read;
+  logic         ref_read_soon;
   logic         ref_re;
   logic [7:0]   ref_addr;
   logic [127:0] ref_rdata;
@@ -140,6 +144,11 @@ module hdr_lane #(
     .in_kind       (in_kind),
     .cfg_gain      (cfg_gain),
     .cfg_sat_level (cfg_sat_level),
+    .merge_buffer  (merge_buffer),
+    .block_reading (block_reading),
+    .rows_read     (rows_read),
+    .ref_read_soon (ref_read_soon),
+    .raw_read      (raw_re),
     .desc_valid    (desc_valid),
     .desc_buffer   (desc_buffer),
     .desc_px       (desc_px),
@@ -242,6 +251,7 @@ module hdr_lane #(
     .vec1_sad      (vec1_sad),
     .merge_done    (merge_done),
     .merge_busy    (merge_busy),
+    .block_entry   (block_entry),
     .tile_req      (tile_req),
     .idle          (idle)
   );
@@ -273,6 +283,10 @@ module hdr_lane #(
     .vec1_y        (vec1_y),
     .group_credit  (merge_group_credit),
     .group_issue   (merge_group_issue),
+    .block_entry   (block_entry),
+    .block_reading (block_reading),
+    .rows_read     (rows_read),
+    .ref_read_soon (ref_read_soon),
     .ref_re        (ref_re),
     .ref_addr      (ref_addr),
     .ref_rdata     (ref_rdata),
@@ -443,9 +457,21 @@ module hdr_lane #(
     end
   end
 
-  // Check that the fill never writes the buffer being merged
+  // Check that a fill write never meets a merge read of its buffer, and that
+  // while block 1 is merged it writes only rows that block 1 has read or never
+  // reads. Block 1 reads region rows from vec1_y - merge_roy on.
+  logic [5:0] write_offset;
+
+  assign write_offset = {1'b0, fill_ref_addr[7:3]} - 6'(vec1_y - merge_roy);
+
   fill_apart : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !checks_armed)
     !((fill_ref_we & ref_re & (fill_ref_buffer == merge_buffer))
       | (fill_raw_we & raw_re & (fill_raw_buffer == merge_buffer))));
+
+  fill_behind : assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !checks_armed)
+    !((fill_ref_we & block_reading & (fill_ref_buffer == merge_buffer)
+       & ~write_offset[5] & ~write_offset[4] & (write_offset[3:0] >= rows_read))
+      | (fill_raw_we & block_reading & (fill_raw_buffer == merge_buffer)
+         & (fill_raw_addr[6:3] >= rows_read))));
 
 endmodule

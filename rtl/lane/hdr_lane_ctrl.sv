@@ -44,6 +44,7 @@ module hdr_lane_ctrl (
   output logic [15:0] vec1_sad,
   input  logic        merge_done,
   input  logic        merge_busy,
+  input  logic        block_entry,
 
   output logic        tile_req,
   output logic        idle
@@ -58,7 +59,9 @@ module hdr_lane_ctrl (
   logic        merge_ready;
   logic [1:0]  requests;
   logic        release_tile;
-  logic        releasing;
+  logic        merge_end;
+  logic        merge_ending;
+  logic        released;
   logic [1:0]  held_next;
   logic        merging_next;
 
@@ -123,8 +126,10 @@ module hdr_lane_ctrl (
     end
   end
 
-  // Offer search jobs in order, block 0 then block 1 of each tile
-  assign job_valid = held[search_buffer] & ~searching[search_buffer][search_block];
+  // Offer search jobs in order, block 0 then block 1 of each tile, and none
+  // in a buffer whose previous tile is still merged
+  assign job_valid = held[search_buffer] & ~searching[search_buffer][search_block]
+                     & ~(released & (search_buffer == merge_buffer));
   assign job_buffer = search_buffer;
   assign job_block = search_block;
   assign job_px = tile_px[search_buffer];
@@ -140,13 +145,17 @@ module hdr_lane_ctrl (
                        & (known[merge_buffer][0]
                           | (result_valid & (result_buffer == merge_buffer) & ~result_block));
 
-  // Release the merged tile's buffer a cycle after its vector record moves;
-  // the record's handshake comes late in the cycle from the result link
+  // Release the merging tile's buffer once block 1 of its merge starts, when
+  // both searches and block 0 no longer need it; the fill of the next tile
+  // then follows the merge row by row. End the merge a cycle after its vector
+  // record moves, because the record's handshake comes late in the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_tile <= 1'b0;
+      merge_end <= 1'b0;
     end else begin
-      release_tile <= merging & merge_done;
+      release_tile <= merging & block_entry;
+      merge_end <= merging & merge_done;
     end
   end
 
@@ -192,17 +201,52 @@ module hdr_lane_ctrl (
       merge_start <= merge_ready;
       if (merge_ready) begin
         merging <= 1'b1;
-      end else if (release_tile) begin
+      end else if (merge_end) begin
         merging <= 1'b0;
         merge_buffer <= ~merge_buffer;
       end
     end
   end
 
+  // Copy the merging tile's region origin at its release, because the next
+  // tile's descriptor overwrites that buffer's fields while block 1 is still
+  // merged. Its vectors stay, because the next search of the buffer waits for
+  // the merge to end.
+  logic        copy_clk;
+  logic [7:0]  copy_rox;
+  logic [7:0]  copy_roy;
+
+  hdr_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (release_tile | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (!rst_n) begin
+      copy_rox <= 8'd0;
+      copy_roy <= 8'd0;
+    end else begin
+      copy_rox <= tile_rox[merge_buffer];
+      copy_roy <= tile_roy[merge_buffer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else if (release_tile) begin
+      released <= 1'b1;
+    end else if (merge_end) begin
+      released <= 1'b0;
+    end
+  end
+
   // Show the merging tile to the merge side
-  assign merge_rox = tile_rox[merge_buffer];
-  assign merge_roy = tile_roy[merge_buffer];
-  assign vec_valid = known[merge_buffer] & {2{merging}};
+  assign merge_rox = released ? copy_rox : tile_rox[merge_buffer];
+  assign merge_roy = released ? copy_roy : tile_roy[merge_buffer];
+  assign vec_valid = (known[merge_buffer] | {2{released}}) & {2{merging}};
   assign vec0_x = vector_x[merge_buffer][0];
   assign vec0_y = vector_y[merge_buffer][0];
   assign vec0_sad = vector_sad[merge_buffer][0];
@@ -229,10 +273,10 @@ module hdr_lane_ctrl (
 
   // Derive idle from the state after this edge, so that it follows a
   // descriptor or a vector record in the next cycle
-  assign releasing = merging & (merge_done | release_tile);
+  assign merge_ending = merging & (merge_done | merge_end);
   assign held_next = (held | ({desc_buffer, ~desc_buffer} & {2{desc_valid}}))
-                     & ~({merge_buffer, ~merge_buffer} & {2{releasing}});
-  assign merging_next = merge_ready | (merging & ~releasing);
+                     & ~({merge_buffer, ~merge_buffer} & {2{release_tile}});
+  assign merging_next = merge_ready | (merging & ~merge_ending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -13,6 +13,12 @@ module hdr_unpack (
   input  logic [15:0]  cfg_gain,
   input  logic [15:0]  cfg_sat_level,
 
+  input  logic         merge_buffer,
+  input  logic         block_reading,
+  input  logic [3:0]   rows_read,
+  input  logic         ref_read_soon,
+  input  logic         raw_read,
+
   output logic         desc_valid,
   output logic         desc_buffer,
   output logic [7:0]   desc_px,
@@ -121,6 +127,54 @@ module hdr_unpack (
       end
     end
   end
+
+  // Track the row of the next fill word: region row r and raw row r for r
+  // below 16, twelve words a row, then region rows of eight words
+  logic [4:0] link_row;
+  logic [3:0] link_word;
+  logic       link_row_end;
+  logic [4:0] after_row;
+  logic [3:0] after_word;
+
+  assign link_row_end = (link_word == (link_row[4] ? 4'd7 : 4'd11));
+  assign after_row = link_row_end ? link_row + 5'd1 : link_row;
+  assign after_word = link_row_end ? 4'd0 : link_word + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_row <= 5'd0;
+      link_word <= 4'd0;
+    end else if (take_descriptor) begin
+      link_row <= 5'd0;
+      link_word <= 4'd0;
+    end else if (accept) begin
+      link_row <= after_row;
+      link_word <= after_word;
+    end
+  end
+
+  // Hold a word that block 1 of the merge still has to read in its buffer:
+  // raw row r or region row r waits until block 1 has read tile row r. This
+  // covers region row r, because the region row that block 1 reads for tile
+  // row y is never numbered below y. A region word also waits while a
+  // reference read could meet its write, which comes a cycle after the
+  // transfer.
+  logic guarded;
+  logic guarded_first;
+  logic wait_stay;
+  logic wait_after;
+  logic wait_first;
+
+  assign guarded = block_reading & (fill_buffer == merge_buffer);
+  assign guarded_first = block_reading & (next_buffer == merge_buffer);
+
+  assign wait_stay = guarded
+                     & ((link_row >= {1'b0, rows_read})
+                        | (ref_read_soon & (link_row[4] | (link_word < 4'd8))));
+  assign wait_after = guarded
+                      & ((after_row >= {1'b0, rows_read})
+                         | (ref_read_soon & (after_row[4] | (after_word < 4'd8))));
+  assign wait_first = guarded_first & ((rows_read == 4'd0) | ref_read_soon);
 
   // Capture the descriptor
   logic descriptor_clk;
@@ -400,7 +454,8 @@ module hdr_unpack (
     end
   end
 
-  assign drain = (queue_count != 3'd0);
+  // Yield the raw tile port to a read of the merge in the same buffer
+  assign drain = (queue_count != 3'd0) & ~(raw_read & (queue_head_buffer == merge_buffer));
   assign drain_word = drain & queue_half;
   assign drain_data = queue_half ? queue_head[127:64] : queue_head[63:0];
 
@@ -458,7 +513,8 @@ module hdr_unpack (
         queue_read <= {queue_read[2:0], queue_read[3]};
       end
       queue_count <= queue_count_next;
-      in_ready_q <= ready & queue_room;
+      in_ready_q <= ready & queue_room
+                    & ~(take_descriptor ? wait_first : (accept ? wait_after : wait_stay));
     end
   end
 

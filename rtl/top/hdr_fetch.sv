@@ -200,7 +200,7 @@ module hdr_fetch (
       end
 
       // Space the lane's next beat by the words this one carries, descriptor included
-      beat_wait[i] = {1'b0, last_word[i] - first_word[i]} + {2'b00, lane_state[i] == LANE_READY};
+      beat_wait[i] = {1'b0, last_word[i] - first_word[i]} + 3'd1 + {2'b00, lane_state[i] == LANE_READY};
 
       critical[i] = lane_state[i] == LANE_READY || !beat_row[i][4];
 
