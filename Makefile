@@ -382,7 +382,8 @@ $(TOP)/reports/4_cts_summary.txt: $(TOP_RESULTS)/4_cts.odb flow/common/report_st
 top-cts: $(TOP)/reports/4_cts_summary.txt
 
 # Global route, with repair on its parasitics
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hdr_top/fastroute.tcl flow/hdr_top/post_global_route.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/hdr_top/fastroute.tcl flow/hdr_top/post_global_route.tcl \
+  flow/common/port_buffers.tcl
 	$(call layout,$(TOP_CONFIG),$(TOP),$(ROUTE_THREADS),do-5_1_grt)
 	$(call write_def,$@,$(TOP_RESULTS)/5_1_grt.def)
 	grep -E "GRT-901[01]|GRT-0018" $(TOP)/logs/5_1_grt.log | tail -3 || true

@@ -1,4 +1,10 @@
-# More rerouting rounds after the repairs
+# Port buffers and more rerouting rounds after the repairs
+
+# Buffer the ports that repair left on logic, and route the change
+global_route -start_incremental
+source [file join [file dirname [file normalize [info script]]] ../common/port_buffers.tcl]
+detailed_placement
+global_route -end_incremental
 
 # The last incremental route after the repairs runs only a few passes, and
 # left some 20 tracks over the reserve among the buses that cross the middle
