@@ -18,6 +18,8 @@ module hdr_lane_tb;
   localparam int QUEUE_STALL = 64;
   localparam int MAX_REPORTS = 4;
   localparam int MIN_PIXELS_PER_KCYCLE = 905;
+  localparam int GROUP_CYCLES = 8;
+  localparam int GROUP_WAITS = 2;
 
   // Run options
   string case_name = "lane_workload";
@@ -110,6 +112,7 @@ module hdr_lane_tb;
   int drain = 0;
   int fill_waits = 0;
   int result_waits = 0;
+  logic [GROUP_CYCLES-1:0] wait_history = '0;
   int unsigned random_state = 32'h1;
 
   task automatic fail(string message);
@@ -310,6 +313,10 @@ module hdr_lane_tb;
     logic trigger;
     int pixels;
     int window;
+    int fill_row;
+    int read_word;
+    logic shared;
+    logic unexplained;
 
     cycle <= cycle + 1;
 
@@ -326,6 +333,7 @@ module hdr_lane_tb;
 
       // Hold reset, then restart the case from its first tile
       reset_count <= reset_count + 1;
+      wait_history <= '0;
       if (reset_count + 1 >= RESET_ACTED) begin
         powered <= 1'b1;
       end
@@ -407,6 +415,21 @@ module hdr_lane_tb;
       end
       if (out_valid && !out_ready) begin
         result_waits <= result_waits + 1;
+      end
+
+      // Allow a fill into a buffer that block 1 still reads only the
+      // collision waits once the merge has returned the word's tile row. A
+      // group's two reads fall in consecutive cycles and groups are at least
+      // eight cycles apart, so no eight cycles hold more than two such waits.
+      // The descriptor counts as tile row 0, and region rows 16 to 31 as row 15.
+      fill_row = send_word == 0 ? 0 : send_word <= CRITICAL_WORDS ? (send_word - 1) / 12 : 15;
+      read_word = (send_tile - 2) * OUT_WORDS + 33 + 2 * fill_row;
+      shared = send_tile >= 2 && send_tile >= records + 2;
+      unexplained = in_valid && !in_ready && quiet >= QUIET_CYCLES && shared && out_index > read_word;
+      wait_history <= {wait_history[GROUP_CYCLES-2:0], unexplained};
+      if ($countones({wait_history[GROUP_CYCLES-2:0], unexplained}) > GROUP_WAITS) begin
+        fail($sformatf("in_ready low in more than %0d of %0d cycles at tile %0d word %0d, whose row the merge has returned",
+                       GROUP_WAITS, GROUP_CYCLES, send_tile, send_word));
       end
 
       // Check every result word that moves
