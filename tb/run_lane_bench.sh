@@ -18,6 +18,7 @@ runs=(
   "+case=lane_long +reset=1"
   "+case=lane_narrow_west"
   "+case=lane_narrow_east +latency=1 +gaps=10 +backpressure=50 +reset=2 +reset_tile=3 +seed=6"
+  "+case=lane_narrow_west +latency=600"
 )
 
 # Build the bench

@@ -153,6 +153,23 @@ module hdr_unpack (
     end
   end
 
+  // Note whether the next word belongs to the tile in progress or is the
+  // next descriptor, which never waits for the merge
+  logic link_last;
+  logic tile_open;
+
+  assign link_last = (link_row == 5'd31) & link_row_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_open <= 1'b0;
+    end else if (take_descriptor) begin
+      tile_open <= 1'b1;
+    end else if (accept & link_last) begin
+      tile_open <= 1'b0;
+    end
+  end
+
   // Hold a word that block 1 of the merge still has to read in its buffer:
   // raw row r or region row r waits until block 1 has read tile row r. This
   // covers region row r, because the region row that block 1 reads for tile
@@ -168,10 +185,10 @@ module hdr_unpack (
   assign guarded = block_reading & (fill_buffer == merge_buffer);
   assign guarded_first = block_reading & (next_buffer == merge_buffer);
 
-  assign wait_stay = guarded
+  assign wait_stay = guarded & tile_open
                      & ((link_row >= {1'b0, rows_read})
                         | (ref_read_soon & (link_row[4] | (link_word < 4'd8))));
-  assign wait_after = guarded
+  assign wait_after = guarded & ~link_last
                       & ((after_row >= {1'b0, rows_read})
                          | (ref_read_soon & (after_row[4] | (after_word < 4'd8))));
   assign wait_first = guarded_first & ((rows_read == 4'd0) | ref_read_soon);
