@@ -15,7 +15,8 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
 
-  # Find the loads or the driver that are not buffers
+  # Find the loads or the driver that are not buffers, delay buffers (HB)
+  # included
   set loads {}
   set bare 0
   set driver NULL
@@ -23,12 +24,12 @@ foreach bterm [$block getBTerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-      if {![string match BUF* $master] && ![string match TIE* $master]} {
+      if {![string match BUF* $master] && ![string match HB* $master] && ![string match TIE* $master]} {
         set bare 1
       }
     } else {
       lappend loads $iterm
-      if {![string match BUF* $master]} {
+      if {![string match BUF* $master] && ![string match HB* $master]} {
         set bare 1
       }
     }
