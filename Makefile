@@ -570,6 +570,34 @@ clock-tree-flat: $(FLAT_CLOCK_REPORTS)
 	tclsh scripts/check_vt_mix.tcl $(FLAT_TOP_NETLIST)
 	@! grep -q "^clock_tree_flat: .*FAIL" $^
 
+# Static drop of the routed top with each lane's current drawn along its
+# supply straps, from the power that the sign-off runs of both levels found.
+# Sign-off draws a lane's whole current at the middle of each supply pin, one
+# row across the lane; this run cuts the pins of a copy of the lane's LEF into
+# pieces of 2.7 um, so that the solver draws it all along them. It runs in
+# OpenROAD (see tools/README.rst).
+IR_BUILD = $(BUILD)/top_ir
+IR_LIMIT_PCT = 1.4
+
+$(IR_BUILD)/hdr_lane_split.lef: $(LANE_FINAL)/hdr_lane.lef scripts/split_supply_pins.py
+	mkdir -p $(IR_BUILD)
+	python3 scripts/split_supply_pins.py $< $@ 2.7
+
+$(IR_BUILD)/report.txt: $(IR_BUILD)/hdr_lane_split.lef $(TOP_FINAL)/hdr_top.def scripts/top_ir_spread.tcl \
+  signoff/hdr_top.power.toml build/signoff/hdr_top/power/instances.tsv build/signoff/hdr_lane/report.json
+	IR_LEFS="$(LAYOUT_LEFS)" IR_LANE_LEF=$< IR_DEF=$(TOP_FINAL)/hdr_top.def \
+	  IR_INSTANCES=build/signoff/hdr_top/power/instances.tsv \
+	  IR_LANE_MW=$$(python3 -c 'import json; print(json.load(open("build/signoff/hdr_lane/report.json"))["figures"]["power_mw"])') \
+	  IR_SOURCES=signoff/hdr_top.power.toml IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_VOLTS=0.7 \
+	  IR_RC=$(ASAP7_DIR)/setRC.tcl IR_OUT=$(IR_BUILD) \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/top_ir_spread.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	grep "^top_ir_spread:" $@.log > $@
+
+.PHONY: top-ir-spread
+top-ir-spread: $(IR_BUILD)/report.txt
+	@cat $<
+	@grep -q "^top_ir_spread: PASS" $<
+
 # Every level from a clean checkout to GDS, the sign-off of each level and
 # the project's own checks across them; each failure is reported and the
 # rest still runs
@@ -577,7 +605,7 @@ clock-tree-flat: $(FLAT_CLOCK_REPORTS)
 signoff:
 	status=0 ; \
 	$(MAKE) -k lane-signoff lane-check lane-scan || status=1 ; \
-	$(MAKE) -k top-signoff top-scan top-flat flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
+	$(MAKE) -k top-signoff top-scan top-flat flat-timing clock-tree-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
 	$(MAKE) -k xcheck check-memories || status=1 ; \
 	bash tests/run_framerate.sh || status=1 ; \
 	exit $$status
