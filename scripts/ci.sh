@@ -35,8 +35,8 @@ step_background() {
 
 echo "ci: sign-off of sources at both levels, in the background"
 rm -f build/ci/*.status
-step_background lane-signoff signoff run signoff/hdr_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_lane
-step_background top-signoff signoff run signoff/hdr_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
+step_background lane-signoff signoff run signoff/hdr_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane
+step_background top-signoff signoff run signoff/hdr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
 
 step model python3 -m pytest -q model
 step xcheck make xcheck
