@@ -51,7 +51,7 @@ First review
    * - 9. The IR split gave the lane 0.8% and the top 1.2%, against drops estimated at about 0.2% and 1% from the macros alone.
      - serious
      - Lane 0.6% and top 1.4%; bumps on a 40 um pitch fed along each pad.
-     - lane sign-off: 0.20% static drop (``runs/lane_signoff.rst``); the top's run is in ``runs/`` once made
+     - lane sign-off: 0.20% static drop (``runs/lane_signoff.rst``); top: 0.85% on VDD with the lanes' current drawn along their straps (``make top-ir-spread``), where the top's sign-off, which draws it at the middle of each lane supply pin, reads 3.24% and stays open (``runs/top_signoff.rst``)
    * - 10. Clock gates closed during a synchronous reset, so gated registers left reset unknown.
      - serious
      - Gates are forced open while their domain is in reset.

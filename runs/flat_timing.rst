@@ -161,6 +161,77 @@ The later route passes flat with +4.4 ps.
      - 62.3 ps
      - 60.0 ps
 
+Released lane
+-------------
+
+The layouts of the frame-rate fix were timed flat on their sign-off outputs.
+The first run failed at FF in both modes:
+
+.. code-block:: text
+
+   flat_timing: FF func hold worst slack -7.1 ps, WNS -7.1 ps, TNS -203.7 ps, 82 failing endpoints
+   flat_timing: FF func hold worst path m_axi_rdata[244] to u_read_dist.pin_data[244]$_SDFF_PP0_/D
+   flat_timing: FF func FAIL
+
+The top's own sign-off read +9.9 ps on the same inputs.
+Flat, the mean arrival that the AXI budgets count from takes in the lanes' registers, which the top's tree now clocks some 45 ps ahead of the spine's at SS (372 against 419 ps), and the spine's input registers lose that share of hold.
+The top's layout constraints now keep 25 ps more hold on the core clock's inputs, and every session of the rebuilt top passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - worst setup
+     - worst hold
+     - worst setup across a lane edge
+     - worst hold across a lane edge
+   * - SS, func
+     - +41.4 ps
+     - +35.9 ps
+     - +67.6 ps
+     - +74.6 ps
+   * - FF, func
+     - +272.1 ps
+     - +11.5 ps
+     - +332.4 ps
+     - +29.9 ps
+   * - SS, shift
+     - +5,278.5 ps
+     - +35.9 ps
+     - +5,595.8 ps
+     - +74.6 ps
+   * - FF, shift
+     - +5,625.8 ps
+     - +11.5 ps
+     - +5,787.0 ps
+     - +29.9 ps
+
+The worst setup path lies inside a lane, as in the lane's own sign-off (+41.4 ps), and the worst hold at FF lies inside a lane too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay
+     - mean
+     - skew
+   * - SS
+     - 360.1 to 444.4 ps
+     - 381.6 ps
+     - 84.3 ps
+   * - TT
+     - 264.3 to 335.8 ps
+     - 284.4 ps
+     - 71.5 ps
+   * - FF
+     - 209.5 to 273.9 ps
+     - 229.7 ps
+     - 64.4 ps
+
+Skew grew from 60 to 84 ps at SS, because the top's tree of this build reaches the spine's registers about 30 ps later than before (405 to 436 ps against 377 to 402 ps), while the lanes' registers stay near 372 ps.
+It stays within the limit of 100 ps.
+The SLVT share is 8.3% of the lane's cells and 7.3% of the top's.
+
 Checks on bad inputs
 --------------------
 
@@ -188,4 +259,4 @@ Open points
 Flat timing was not run at TT.
 Each session reports 189 drivers without parasitics and 4 partly annotated ones.
 The 189 drive nothing: unused inputs of the top, unused memory data bits and unused carry outputs of full adders.
-Hold on the AXI read-data inputs is the smallest margin of the flat design at FF (+4.4 ps), and the figure depends on which registers the mean clock arrival is taken over.
+Hold on the spine's core-clock inputs depends on which registers the mean clock arrival is taken over, and the layout keeps 25 ps for it.

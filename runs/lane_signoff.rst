@@ -100,6 +100,64 @@ Setup slack is +23.4 ps at SS, +213 ps at TT and +286 ps at FF, and hold slack +
 In the shift mode, setup has 5.5 ns in hand and hold 9.4 ps.
 The ports' registers lie within 9.5 ps of the mean clock arrival.
 
+Fourth run
+----------
+
+The fourth run is on the lane after the buffer release of the frame-rate record (``runs/frame_rate.rst``), with the descriptor interlock fixed, a tie cell at each constant output and twelve testbench runs, and it wrote the new figures into ``runs/signoff.csv``.
+Every check passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  coverage     3 of 3 items passed      lines 100%, branches 99.3%
+   PASS  mutants      2 of 2 items passed      29 of 30 caught, 19 of 20 in control logic
+   PASS  ir           2 of 2 items passed      0.20% VDD, 0.19% VSS (at most 0.6%)
+   SIGNOFF PASS hdr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - fourth run
+   * - synthesized cells
+     - 26,844
+     - 27,121
+   * - placed cells
+     - 31,804
+     - 32,043
+   * - setup WNS, SS
+     - +23.4 ps
+     - +41.4 ps
+   * - hold WNS, FF
+     - +9.4 ps
+     - +12.1 ps
+   * - insertion delay, SS (mean)
+     - 213.5 ps
+     - 213.7 ps
+   * - clock skew
+     - 22.7 ps
+     - 26.4 ps
+   * - static IR drop
+     - 0.20%
+     - 0.20%
+   * - power
+     - 54.7 mW
+     - 55.0 mW
+   * - workload, pixels a kcycle
+     - 945
+     - 953
+
+A run between the two, on the release before the descriptor fix and with eleven testbench runs, also passed every check, but caught only 28 mutants of 30 and 18 of 20.
+Mutants 25 (block 1's vector taken as known) and 92 (the first-row test of the fill interlock inverted) survived it.
+Mutant 25 needs the merge to start as soon as block 0's vector is known, which happens only beyond about 300 cycles of read latency, and the twelfth run (``lane_narrow_west`` at 600 cycles) reaches that.
+Mutant 92 only holds ``in_ready`` low a cycle too long, and the testbench now allows at most two such waits in any eight cycles of a fill into a buffer that block 1 still reads.
+
+Two mutants survive:
+
+* 4 forces the merge-active term of block 1's vector valid. That valid is read only by the aligner, together with its own active flag, which is set a cycle after the controller's and cleared before it, so the change never reaches an output.
+* 105 forces ``next_raw_ready`` in the search, which lets the first pass compare rows before the last raw luma row is written. The samples compared are the same, since each row is loaded only after it is written, so results only arrive a few cycles earlier, and the specification sets no lower bound on latency.
+
 Notes
 -----
 

@@ -23,3 +23,7 @@ top_route_clean,detailed route,,,,21,0,,
 top_signoff_first,sign-off,,,,21,,,
 top_signoff_shared_tie,sign-off,,,,6,,,
 top_signoff,sign-off,0.0555,0.000,0.0110,9,,,
+lane_signoff_release,sign-off,0.028,0.000,0.012,0,0,9500,31838
+lane_signoff_descriptor,sign-off,0.041,0.000,0.012,0,0,9525,32043
+top_signoff_port_buffer,sign-off,,,,,,,
+top_signoff_released_lane,sign-off,0.0376,0.000,0.0099,16,0,,32402
