@@ -124,3 +124,15 @@ The simulation has no delays, so it does not judge hold on the shift paths.
 Sign-off times the shift mode, and its last run of the lane had 9.4 ps of hold slack there.
 A flush cannot see the order of the flops within a chain, because a chain whose flops are reordered is still a whole shift register.
 Capture is not simulated.
+
+Released lane
+-------------
+
+The layouts of the frame-rate fix were shifted again with ``make lane-scan`` and ``make top-scan``.
+The lane has 7,524 scan flops on 16 chains of 459 to 471 flops, all within the limit of 500, and the top's 20 chains hold 368 to 390 flops.
+
+.. code-block:: text
+
+   16 chains, 7524 flops shifted: 16 passed, 0 failed
+   84 chains, 37694 flops shifted: 84 passed, 0 failed
+   SCAN PASS
