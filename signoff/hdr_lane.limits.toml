@@ -31,3 +31,7 @@ macro_mw = { fakeram_256x64 = 2.5, fakeram7_128x64 = 1.8 }
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 905
+
+[[goal]]
+figure = "die_area_um2"
+max = 18000
