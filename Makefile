@@ -19,6 +19,25 @@ WITHDRAWN_MACROS = fakeram_256x128
 -include $(MEMORY_LIST)
 include flow/common/platform.mk
 
+# Repair a routed level and report what changed
+# $(call eco_route,CONFIG,BUILD_DIR)
+define eco_route
+	rm -f $(2)/results/5_4_eco.odb
+	$(call layout,$(1),$(2),$(ROUTE_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco) > /dev/null
+	grep "^eco:" $(2)/logs/5_4_eco.log | tee $(2)/reports/5_4_eco.txt
+	! grep -q "^eco: FAIL" $(2)/reports/5_4_eco.txt
+	grep -q "^eco: after" $(2)/reports/5_4_eco.txt
+	test -s $(2)/results/5_4_eco.odb
+	$(call write_def,$(2)/results/5_4_eco.odb,$(2)/results/5_4_eco.def)
+endef
+
+# Finish a level from its repaired database
+# $(call finish_from_eco,CONFIG,BUILD_DIR)
+define finish_from_eco
+	cp $(2)/results/5_4_eco.odb $(2)/results/6_1_fill.odb
+	$(call layout,$(1),$(2),$(ROUTE_THREADS),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+endef
+
 $(MEMORY_LIST): scripts/memories.tcl
 	tclsh scripts/memories.tcl $(FLOW_HOME)/platforms/asap7 $@ $(WITHDRAWN_MACROS)
 
@@ -151,9 +170,19 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 .PHONY: lane-route
 lane-route: $(LANE_RESULTS)/5_route.odb
 
+# Post-route repair of setup, hold, slew and capacitance on the routed
+# database, with incremental routing and extraction
+$(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_route.odb flow/common/eco_route.tcl flow/hdr_lane/backend.mk
+	$(call eco_route,$(LANE_CONFIG),$(LANE))
+
+.PHONY: lane-eco
+lane-eco: $(LANE_RESULTS)/5_4_eco.odb
+
 # Final database, parasitics, netlist and the flow's GDS merge
-$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
-	$(call layout,$(LANE_CONFIG),$(LANE),$(ROUTE_THREADS),do-finish do-gds)
+# The final report reads the repaired database in place of the fill step's
+# copy of the routed one, since this kit has no metal fill.
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_4_eco.odb
+	$(call finish_from_eco,$(LANE_CONFIG),$(LANE))
 
 $(LANE)/reports/6_final_summary.txt: $(LANE_RESULTS)/6_final.odb flow/common/report_stage.tcl
 	REPORT_STAGE=6_final $(call layout_script,$(LANE_CONFIG),$(LANE),flow/common/report_stage.tcl,report_6_final)
@@ -397,9 +426,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 .PHONY: top-route
 top-route: $(TOP_RESULTS)/5_route.odb
 
+# Post-route repair on the routed database, as for the lane
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb flow/common/eco_route.tcl flow/hdr_top/backend.mk
+	$(call eco_route,$(TOP_CONFIG),$(TOP))
+
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/5_4_eco.odb
+
 # Final database, parasitics, netlist and the GDS merged with the lane's
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(LANE_FINAL)/hdr_lane.gds
-	$(call layout,$(TOP_CONFIG),$(TOP),$(ROUTE_THREADS),do-finish do-gds)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_eco.odb $(LANE_FINAL)/hdr_lane.gds
+	$(call finish_from_eco,$(TOP_CONFIG),$(TOP))
 
 $(TOP)/reports/6_final_summary.txt: $(TOP_RESULTS)/6_final.odb flow/common/report_stage.tcl
 	REPORT_STAGE=6_final $(call layout_script,$(TOP_CONFIG),$(TOP),flow/common/report_stage.tcl,report_6_final)

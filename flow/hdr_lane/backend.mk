@@ -25,3 +25,11 @@ export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
 # lane's hold 3 ps worse than the flow's own extraction did, and flat
 # timing of the top reads a block's hold some 5 ps worse again.
 export HOLD_SLACK_MARGIN = 15
+
+# Post-route repair
+# The routed database is repaired where setup misses zero or hold misses
+# 5 ps on the flow's own extraction, since sign-off has read hold up to 3 ps
+# worse. With nothing below those aims the database passes unchanged.
+export ECO_LAYOUT_SDC = $(LANE_LAYOUT_SDC)
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5

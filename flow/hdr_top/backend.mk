@@ -29,3 +29,11 @@ export HOLD_SLACK_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 # The routed lane's layout goes into the top's GDS in the flow's merge.
 export ADDITIONAL_GDS = $(BUILD_DIR)/hdr_lane/final/hdr_lane.gds
+
+# Post-route repair
+# The routed database is repaired where setup misses zero or hold misses
+# 5 ps on the flow's own extraction, since sign-off has read hold up to 3 ps
+# worse. With nothing below those aims the database passes unchanged.
+export ECO_LAYOUT_SDC = $(TOP_LAYOUT_SDC)
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
