@@ -84,7 +84,7 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # Staging pair about the middle, against the lanes' halo, their pins facing each other across the
-# write-back logic. They stand 40 um apart, so that the buses that cross the middle of the spine,
+# write-back logic. They stand 120 um apart, so that the buses that cross the middle of the spine,
 # where they are most, keep every layer over its full height. Side by side, the pair left the
 # crossing buses only the height beside them, and global routes overflowed at the pair's edges.
 set staging [instances_of fakeram_256x64]
