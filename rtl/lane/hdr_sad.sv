@@ -644,7 +644,7 @@ module hdr_sad #(
   logic        final_valid;
   logic [15:0] final_value [TREE];
   logic [11:0] final_penalty [TREE];
-  logic [3:0]  final_index [TREE];
+  logic [1:0]  final_group;
   logic [2:0]  final_pass;
   logic        final_first;
   logic        final_last;
@@ -655,8 +655,8 @@ module hdr_sad #(
       for (int t = 0; t < TREE; t++) begin
         final_value[t] <= NO_MATCH;
         final_penalty[t] <= 12'd0;
-        final_index[t] <= 4'd0;
       end
+      final_group <= 2'd0;
       final_pass <= 3'd0;
       final_first <= 1'b0;
       final_last <= 1'b0;
@@ -669,8 +669,8 @@ module hdr_sad #(
           final_value[t] <= NO_MATCH;
         end
         final_penalty[t] <= penalty[t % CANDIDATES];
-        final_index[t] <= 4'(CANDIDATES * int'(sum_group) + t);
       end
+      final_group <= sum_group;
       final_pass <= sum_pass;
       final_first <= sum_first;
       final_last <= sum_last;
@@ -687,6 +687,7 @@ module hdr_sad #(
   logic        level_first [LEVELS + 1];
   logic        level_last [LEVELS + 1];
 
+  // Number each candidate by its group and its place in the group
   always_comb begin
     level_valid[0] = final_valid;
     level_pass[0] = final_pass;
@@ -695,7 +696,7 @@ module hdr_sad #(
     for (int t = 0; t < TREE; t++) begin
       level_value[0][t] = final_value[t];
       level_penalty[0][t] = final_penalty[t];
-      level_index[0][t] = final_index[t];
+      level_index[0][t] = 4'(CANDIDATES * int'(final_group) + t);
     end
   end
 

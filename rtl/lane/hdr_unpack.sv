@@ -421,7 +421,7 @@ module hdr_unpack (
   logic [31:0] region_luma;
   logic [31:0] region_half;
   logic        region_write;
-  logic [6:0]  region_write_addr;
+  logic [5:0]  region_write_addr;
   logic [63:0] region_write_data;
 
   always_comb begin
@@ -439,7 +439,7 @@ module hdr_unpack (
   end
 
   assign region_write = lead_valid & lead_column[0];
-  assign region_write_addr = {1'b0, lead_luma_row, lead_column[2:1]};
+  assign region_write_addr = {lead_luma_row, lead_column[2:1]};
   assign region_write_data = {region_luma, region_half};
 
   // Convert raw words
@@ -706,7 +706,7 @@ module hdr_unpack (
   logic [15:0] raw_luma;
   logic [47:0] raw_part;
   logic        raw_write;
-  logic [6:0]  raw_write_addr;
+  logic [3:0]  raw_write_addr;
   logic [63:0] raw_write_data;
 
   assign raw_luma = {log_luma(raw_lead_sum[1], raw_lead_position[1]), log_luma(raw_lead_sum[0], raw_lead_position[0])};
@@ -720,7 +720,7 @@ module hdr_unpack (
   end
 
   assign raw_write = raw_lead_valid & (raw_lead_addr[1:0] == 2'd3);
-  assign raw_write_addr = {3'b100, raw_lead_addr[5:3], raw_lead_addr[2]};
+  assign raw_write_addr = {raw_lead_addr[5:3], raw_lead_addr[2]};
   assign raw_write_data = {raw_luma, raw_part};
 
   // Write the search plane. Region luma rows 8 to 15 leave at most one word
@@ -728,20 +728,21 @@ module hdr_unpack (
   // arrive, and a row of the search needs three reads in its four cycles, so
   // spaced writes cost it nothing where a burst of four would stall it. Rows 0
   // to 7 go at once, because block 0 waits for them. Raw writes come at most
-  // every fourth cycle and wait at most one.
+  // every fourth cycle and wait at most one. Region addresses count from word
+  // 0 of the plane and raw addresses from word 64.
 
   logic        region_valid [2];
-  logic [6:0]  region_addr [2];
+  logic [5:0]  region_addr [2];
   logic [63:0] region_data [2];
   logic        region_buffer [2];
   logic [1:0]  region_spacing;
   logic        region_issue;
   logic        held_valid;
-  logic [6:0]  held_addr;
+  logic [3:0]  held_addr;
   logic [63:0] held_data;
   logic        held_buffer;
   logic        raw_request;
-  logic [6:0]  raw_request_addr;
+  logic [3:0]  raw_request_addr;
   logic [63:0] raw_request_data;
   logic        raw_request_buffer;
 
@@ -756,7 +757,7 @@ module hdr_unpack (
     if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
         region_valid[i] <= 1'b0;
-        region_addr[i] <= 7'd0;
+        region_addr[i] <= 6'd0;
         region_data[i] <= 64'd0;
         region_buffer[i] <= 1'b0;
       end
@@ -800,14 +801,14 @@ module hdr_unpack (
       plane_addr <= 7'd0;
       plane_wdata <= 64'd0;
       held_valid <= 1'b0;
-      held_addr <= 7'd0;
+      held_addr <= 4'd0;
       held_data <= 64'd0;
       held_buffer <= 1'b0;
     end else begin
       if (region_issue) begin
         plane_we <= 1'b1;
         plane_buffer <= region_buffer[0];
-        plane_addr <= region_addr[0];
+        plane_addr <= {1'b0, region_addr[0]};
         plane_wdata <= region_data[0];
         held_valid <= raw_request;
         held_addr <= raw_request_addr;
@@ -816,7 +817,7 @@ module hdr_unpack (
       end else begin
         plane_we <= raw_request;
         plane_buffer <= raw_request_buffer;
-        plane_addr <= raw_request_addr;
+        plane_addr <= {3'b100, raw_request_addr};
         plane_wdata <= raw_request_data;
         held_valid <= held_valid & raw_write;
         held_addr <= raw_write_addr;

@@ -32,7 +32,7 @@ module hdr_fetch (
   output logic [5:0]  pred_tx,
   input  logic        pred_ack,
   input  logic        pred_valid,
-  input  logic [7:0]  pred_px,
+  input  logic [4:0]  pred_px_step,
   input  logic [7:0]  pred_py,
   output logic        row_release,
   output logic [1:0]  row_release_lane,
@@ -41,7 +41,7 @@ module hdr_fetch (
   // Descriptors
   input  logic [3:0]  desc_room,
   output logic [3:0]  desc_push,
-  output logic [46:0] desc_data,
+  output logic [40:0] desc_data,
 
   // Read address channel
   output logic        m_axi_arvalid,
@@ -119,14 +119,13 @@ module hdr_fetch (
   logic [33:0] raw_row [4];
   logic [33:0] row_offset [4];
 
-  // Setup unit
+  // Setup unit, px and rox in steps of eight pixels
   logic [3:0]  su_state;
   logic [1:0]  su_lane;
-  logic [7:0]  su_px;
+  logic [4:0]  su_px_step;
   logic [7:0]  su_py;
-  logic [7:0]  su_rox;
+  logic [4:0]  su_rox_step;
   logic [7:0]  su_roy;
-  logic        su_carry;
   logic [3:0]  su_steps;
   logic [7:0]  su_column;
   logic [33:0] su_acc;
@@ -159,11 +158,10 @@ module hdr_fetch (
   // Settings seen by every lane
   logic [5:0]  last_tx;
   logic [8:0]  last_ty;
-  logic [7:0]  lane_column [4];
+  logic [7:0]  lane_column [1:3];
 
   assign last_tx = cfg_tiles - 6'd1;
   assign last_ty = cfg_rows - 9'd1;
-  assign lane_column[0] = 8'd0;
   assign lane_column[1] = {2'b00, cfg_tiles};
   assign lane_column[2] = {1'b0, cfg_tiles, 1'b0};
   assign lane_column[3] = {1'b0, cfg_tiles, 1'b0} + {2'b00, cfg_tiles};
@@ -278,7 +276,7 @@ module hdr_fetch (
     if (su_operand[OP_RAW]) begin
       su_a = cfg_raw_base;
       su_b = su_acc;
-      su_cin = su_carry;
+      su_cin = su_rox_step[4];
     end
     if (su_operand[OP_REF]) begin
       su_a = cfg_ref_base;
@@ -298,12 +296,12 @@ module hdr_fetch (
   // Clamp the region origin
   logic        tile_first_x;
   logic        tile_last_x;
-  logic [7:0]  clamp_rox;
+  logic [4:0]  clamp_rox_step;
   logic [7:0]  clamp_roy;
 
   assign tile_first_x = su_lane == 2'd0 && tile_x[su_lane] == 6'd0;
   assign tile_last_x = su_lane == 2'd3 && tile_x[su_lane] == last_tx;
-  assign clamp_rox = tile_first_x ? 8'd0 : tile_last_x ? 8'hE0 : su_px - 8'd16;
+  assign clamp_rox_step = tile_first_x ? 5'd0 : tile_last_x ? 5'h1C : su_px_step - 5'd2;
   assign clamp_roy = tile_y[su_lane] == 9'd0 ? 8'd0 : tile_y[su_lane] == last_ty ? 8'hF0 : su_py - 8'd8;
 
   // Setup requests
@@ -311,7 +309,7 @@ module hdr_fetch (
   assign pred_lane = su_lane;
   assign pred_half = tile_y[su_lane][0];
   assign pred_tx = tile_x[su_lane];
-  assign desc_data = {tile_y[su_lane], tile_x[su_lane], su_roy, su_rox, su_py, su_px};
+  assign desc_data = {tile_y[su_lane], tile_x[su_lane], su_roy, su_rox_step, su_py, su_px_step};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -369,11 +367,10 @@ module hdr_fetch (
       su_state <= SU_IDLE;
       su_operand <= 4'd0;
       su_lane <= 2'd0;
-      su_px <= 8'd0;
+      su_px_step <= 5'd0;
       su_py <= 8'd0;
-      su_rox <= 8'd0;
+      su_rox_step <= 5'd0;
       su_roy <= 8'd0;
-      su_carry <= 1'b0;
       su_steps <= 4'd0;
       su_column <= 8'd0;
       su_acc <= 34'd0;
@@ -390,21 +387,20 @@ module hdr_fetch (
           if (setup_pick[2] && !frame_start) begin
             su_lane <= setup_pick[1:0];
           end
-          su_px <= 8'd0;
+          su_px_step <= 5'd0;
           su_py <= 8'd0;
         end
         SU_WAIT: begin
           if (pred_valid) begin
-            su_px <= pred_px;
+            su_px_step <= pred_px_step;
             su_py <= pred_py;
           end
         end
         SU_CLAMP: begin
-          su_rox <= clamp_rox;
+          su_rox_step <= clamp_rox_step;
           su_roy <= clamp_roy;
-          su_carry <= clamp_rox[7];
           su_steps <= 4'd0 - clamp_roy[4:1];
-          su_column <= global_x[su_lane] - {7'd0, clamp_rox[7]};
+          su_column <= global_x[su_lane] - {7'd0, clamp_rox_step[4]};
           su_offset <= row_offset[su_lane];
         end
         SU_ACC: begin
@@ -511,7 +507,6 @@ module hdr_fetch (
         word_offset[i] <= 2'd0;
         tile_x[i] <= 6'd0;
         tile_y[i] <= 9'd0;
-        global_x[i] <= 8'd0;
       end
       beat_raw <= 4'd0;
       last_tile <= 4'd0;
@@ -539,7 +534,6 @@ module hdr_fetch (
           lane_state[i] <= LANE_SETUP;
           tile_x[i] <= 6'd0;
           tile_y[i] <= 9'd0;
-          global_x[i] <= lane_column[i];
           last_tile[i] <= 1'b0;
         end
 
@@ -549,15 +543,13 @@ module hdr_fetch (
           beat_row[i] <= 5'd0;
           beat_k[i] <= 2'd0;
           beat_raw[i] <= 1'b0;
-          word_offset[i] <= su_rox[4:3];
+          word_offset[i] <= su_rox_step[1:0];
           if (tile_x[i] == last_tx) begin
             tile_x[i] <= 6'd0;
             tile_y[i] <= tile_y[i] + 9'd1;
-            global_x[i] <= lane_column[i];
             last_tile[i] <= tile_y[i] == last_ty;
           end else begin
             tile_x[i] <= tile_x[i] + 6'd1;
-            global_x[i] <= global_x[i] + 8'd1;
           end
         end
 
@@ -584,6 +576,26 @@ module hdr_fetch (
         rr_last <= grant_lane;
       end
     end
+  end
+
+  // Count each lane's tile column in the frame. Lane 0's stripe starts at
+  // column 0, so its tile counter serves as its column.
+  assign global_x[0] = {2'b00, tile_x[0]};
+
+  for (genvar i = 1; i < 4; i++) begin : g_column
+    logic [7:0] column_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_q <= 8'd0;
+      end else if (desc_push[i]) begin
+        column_q <= (tile_x[i] == last_tx) ? lane_column[i] : column_q + 8'd1;
+      end else if (frame_start) begin
+        column_q <= lane_column[i];
+      end
+    end
+
+    assign global_x[i] = column_q;
   end
 
   // Issue stage

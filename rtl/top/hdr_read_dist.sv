@@ -20,7 +20,7 @@ module hdr_read_dist (
 
   // Descriptors
   input  logic [3:0]   desc_push,
-  input  logic [46:0]  desc_data,
+  input  logic [40:0]  desc_data,
   output logic [3:0]   desc_room,
 
   // Fill links
@@ -348,11 +348,13 @@ module hdr_read_dist (
     end
   end
 
-  // Two descriptors a lane, written by the fetch when a tile is set up
-  logic [46:0]  desc_bus;
+  // Two descriptors a lane, written by the fetch when a tile is set up. They
+  // hold px and rox in steps of eight pixels, and the entries are read with
+  // the low bits of both put back.
+  logic [40:0]  desc_bus;
   logic [3:0]   desc_pop;
 
-  assign desc_bus = desc_data & {47{rst_n}};
+  assign desc_bus = desc_data & {41{rst_n}};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -370,13 +372,13 @@ module hdr_read_dist (
         .gated_clk   (desc_clk[2 * i + j])
       );
 
-      logic [46:0] entry_q;
+      logic [40:0] entry_q;
 
       always_ff @(posedge desc_clk[2 * i + j]) begin
         entry_q <= desc_bus;
       end
 
-      assign desc_entry[i][j] = entry_q;
+      assign desc_entry[i][j] = {entry_q[40:13], 3'd0, entry_q[12:0], 3'd0};
     end
   end
 

@@ -236,14 +236,14 @@ module hdr_top (
   logic [5:0]  pred_tx;
   logic        pred_ack;
   logic        pred_valid;
-  logic [7:0]  pred_px;
+  logic [4:0]  pred_px_step;
   logic [7:0]  pred_py;
   logic        row_release;
   logic [1:0]  row_release_lane;
   logic        row_release_half;
   logic [3:0]  desc_room;
   logic [3:0]  desc_push;
-  logic [46:0] desc_data;
+  logic [40:0] desc_data;
   logic        trk_valid;
   logic [1:0]  trk_lane;
   logic        trk_vector;
@@ -278,7 +278,7 @@ module hdr_top (
     .pred_tx          (pred_tx),
     .pred_ack         (pred_ack),
     .pred_valid       (pred_valid),
-    .pred_px          (pred_px),
+    .pred_px_step     (pred_px_step),
     .pred_py          (pred_py),
     .row_release      (row_release),
     .row_release_lane (row_release_lane),
@@ -319,7 +319,7 @@ module hdr_top (
     .pred_tx          (pred_tx),
     .pred_ack         (pred_ack),
     .pred_valid       (pred_valid),
-    .pred_px          (pred_px),
+    .pred_px_step     (pred_px_step),
     .pred_py          (pred_py),
     .row_release      (row_release),
     .row_release_lane (row_release_lane),

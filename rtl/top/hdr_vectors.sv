@@ -32,7 +32,7 @@ module hdr_vectors (
   input  logic [5:0]  pred_tx,
   output logic        pred_ack,
   output logic        pred_valid,
-  output logic [7:0]  pred_px,
+  output logic [4:0]  pred_px_step,
   output logic [7:0]  pred_py,
   input  logic        row_release,
   input  logic [1:0]  row_release_lane,
@@ -291,7 +291,7 @@ module hdr_vectors (
     .rdata (mem_rdata[3])
   );
 
-  // Round and clamp the predictor from the read entry
+  // Round and clamp the predictor from the read entry, px in steps of eight pixels
   logic        read_pending;
   logic [1:0]  read_lane;
   logic [15:0] entry;
@@ -311,7 +311,7 @@ module hdr_vectors (
       read_pending <= 1'b0;
       read_lane <= 2'd0;
       pred_valid <= 1'b0;
-      pred_px <= 8'd0;
+      pred_px_step <= 5'd0;
       pred_py <= 8'd0;
     end else begin
       read_pending <= pred_ack;
@@ -319,11 +319,11 @@ module hdr_vectors (
       pred_valid <= read_pending;
       if (read_pending) begin
         if (vx_step < -6'sd1) begin
-          pred_px <= 8'hF8;
+          pred_px_step <= 5'h1F;
         end else if (vx_step > 6'sd2) begin
-          pred_px <= 8'd16;
+          pred_px_step <= 5'd2;
         end else begin
-          pred_px <= {vx_step[4:0], 3'd0};
+          pred_px_step <= vx_step[4:0];
         end
         if (vy < -8'sd6) begin
           pred_py <= 8'hFA;
