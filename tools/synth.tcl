@@ -14,6 +14,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep every module apart for the size account
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES)} {
+  set_keep_hierarchy -all
+}
+
 # Read the design
 set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
