@@ -426,6 +426,269 @@ Every spine macro stands upright with its pins facing the middle of the die, bec
 The AXI pins stand on the south edge with ``clk`` at its middle, and the AHB-Lite port, ``irq``, ``rst_n``, ``scan_en`` and ``test_mode`` on the west edge.
 The top routes signals on M1 to M7, and M8 and M9 form the power mesh, which drops to the lanes' M5 supply pins through M6 and M7.
 
+Size account
+------------
+
+The placed design holds 161,753 cells without taps and fill, four lanes of 32,043 and a top of 33,581.
+The first plan gave about 118,000 (26,000 a lane and 14,000 for the top) and did not tell synthesized from placed cells.
+Synthesis gives 129,324 cells, 10% over the plan, and layout adds the rest, most of them hold and repair buffers.
+A synthesized lane is 4% over its plan and the synthesized top 49% over its own.
+The planned sizes are therefore corrected to those of the signed-off design, about 27,100 synthesized and 32,000 placed cells a lane, about 20,800 and 33,600 for the top, and about 162,000 placed cells in all.
+
+The counts are of the RTL at commit ``3115d96`` and of the layouts of commit ``6687728``, on which both levels signed off.
+``make size-account`` runs ``scripts/size_account.py``, which prints the tables below from three inputs of each level: the netlist of its own synthesis (``make lane-synth``, ``make top-synth``), the netlist of the same synthesis with every module kept apart, and its final DEF (``make lane-final``, ``make top-final LANE_VIEWS=final``).
+A level's own synthesis optimizes across the unit borders and leaves no border to count by, so each unit's share comes from the build with the modules kept apart.
+That build has the same flops, but 378 more cells in a lane and 1,003 more in the top, which the level's own build saves by merging logic across the borders.
+A placed cell is sorted by its instance name.
+A name that the synthesized netlist holds marks a synthesized cell, and layout names each cell that it adds after the step that adds it.
+
+.. Printed by scripts/size_account.py, not edited by hand
+
+.. list-table:: Synthesized cells of ``hdr_lane`` by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+     - share
+   * - ``hdr_unpack``
+     - 3,217
+     - 11,700
+     - 42.5%
+   * - ``hdr_sad``
+     - 2,204
+     - 7,707
+     - 28.0%
+   * - ``hdr_blend``
+     - 671
+     - 3,300
+     - 12.0%
+   * - ``hdr_pack``
+     - 844
+     - 2,128
+     - 7.7%
+   * - ``hdr_align``
+     - 363
+     - 1,784
+     - 6.5%
+   * - ``hdr_lane_ctrl``
+     - 223
+     - 525
+     - 1.9%
+   * - ``hdr_lane`` itself, with the wrappers it holds
+     - 2
+     - 355
+     - 1.3%
+   * - sum, each unit built apart
+     - 7,524
+     - 27,499
+     - 100%
+   * - ``hdr_lane`` built whole
+     - 7,524
+     - 27,121
+     - 98.6%
+
+.. list-table:: Synthesized cells of ``hdr_top`` by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+     - share
+   * - ``hdr_read_dist``
+     - 3,569
+     - 7,729
+     - 35.4%
+   * - ``hdr_writeback``
+     - 1,672
+     - 5,499
+     - 25.2%
+   * - ``hdr_fetch``
+     - 1,285
+     - 4,682
+     - 21.4%
+   * - ``hdr_cfg_cdc``
+     - 400
+     - 1,385
+     - 6.3%
+   * - ``hdr_vectors``
+     - 287
+     - 1,243
+     - 5.7%
+   * - ``hdr_regs``
+     - 376
+     - 1,137
+     - 5.2%
+   * - ``hdr_top`` itself, with the wrappers it holds
+     - 11
+     - 168
+     - 0.8%
+   * - sum, each unit built apart
+     - 7,600
+     - 21,843
+     - 100%
+   * - ``hdr_top`` built whole
+     - 7,600
+     - 20,840
+     - 95.4%
+
+.. list-table:: Placed cells of each level
+   :header-rows: 1
+
+   * - cells
+     - ``hdr_lane``
+     - ``hdr_top``
+   * - synthesized
+     - 27,121
+     - 20,840
+   * - removed or merged in layout
+     - -66
+     - -436
+   * - added, clock tree
+     - 322
+     - 388
+   * - added, hold repair
+     - 3,046
+     - 6,306
+   * - added, setup and slew repair
+     - 1,223
+     - 4,986
+   * - added, port buffers
+     - 389
+     - 1,364
+   * - added, tie cells
+     - 8
+     - 133
+   * - placed, without taps and fill
+     - 32,043
+     - 33,581
+   * - taps (not counted)
+     - 2,126
+     - 4,349
+
+.. list-table:: Cells against the plan
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - placed
+     - synthesized over plan
+     - placed over plan
+   * - ``hdr_lane``
+     - 26,000
+     - 27,121
+     - 32,043
+     - +4%
+     - +23%
+   * - ``hdr_top``
+     - 14,000
+     - 20,840
+     - 33,581
+     - +49%
+     - +140%
+   * - design (4 x ``hdr_lane`` + ``hdr_top``)
+     - 118,000
+     - 129,324
+     - 161,753
+     - +10%
+     - +37%
+
+
+Where the top's cells go
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan gave the top's 14,000 cells without a breakdown.
+The synthesized top holds 7,600 flops, and a few groups of wide registers make up most of them.
+
+.. list-table:: Largest register groups of the top
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+   * - ``hdr_read_dist``
+     - pin, skid and four beat registers, 512 bits each
+     - 3,072
+   * - ``hdr_read_dist``
+     - descriptor queues, two entries a lane
+     - 376
+   * - ``hdr_writeback``
+     - four quarters of the W beat and a hold register for each lane, 128 bits each
+     - 1,024
+   * - ``hdr_writeback``
+     - base and row address of each lane
+     - 272
+   * - ``hdr_fetch``
+     - row addresses of each lane
+     - 408
+   * - ``hdr_fetch``
+     - read tracker, 128 entries of 3 bits, each behind its own clock gate
+     - 384
+   * - ``hdr_regs``, ``hdr_cfg_cdc``
+     - frame settings (294 bits), once in each clock domain
+     - 588
+
+These groups hold 6,124 flops, 81% of the top's.
+The plan described most of them but gave them no cost in cells, and the skid register (512 flops) came after the first placement, so that ``m_axi_rready`` comes from registers alone.
+The wide paths also cost the top more in layout, which adds 61% to its synthesized cells against 18% to a lane's.
+Hold repair adds 6,306 buffers, about 3,000 of them on the read data into the pin, skid and beat registers, which load straight from the port or from the register beside them.
+Setup and slew repair adds 4,986 buffers, 2,494 of them for slew and load, and the top's ports take 1,364 buffers.
+
+A lane is near its plan.
+``hdr_unpack`` and ``hdr_sad`` hold 70% of its cells.
+The unpacker keeps two line buffers of pair sums (1,050 flops) and a raw word queue (512), and the search engine keeps the block's raw rows (512) and its row and next-row registers (512).
+Layout adds 3,046 hold buffers to a lane, about 900 of them in front of the memories' pins.
+
+Cells that serve nothing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps every register of the RTL under its own name, also one that is constant or equal to another, so that sign-off can pair the netlist's registers with the RTL.
+A trial synthesis that may drop such registers found 48 of them in the lane and 74 in the top (``runs/size_account.rst``).
+Those that hold a constant, or repeat a register of their own unit by construction, are removed from the RTL.
+
+.. list-table:: Registers removed after the account
+   :header-rows: 1
+
+   * - unit
+     - register
+     - flops
+     - why it serves nothing
+   * - ``hdr_sad``
+     - index of each candidate in the first stage of the tree
+     - 14 a lane
+     - its low bits are the candidate's fixed place in the group, so only the group (2 flops) is registered
+   * - ``hdr_unpack``
+     - search plane address of queued and held writes
+     - 5 a lane
+     - a region write lies below word 64 and a raw write from word 64 on
+   * - ``hdr_vectors``, ``hdr_fetch``, ``hdr_read_dist``
+     - ``px`` and ``rox`` of the predictor, the tile setup and the descriptor queues
+     - 57
+     - both are multiples of 8, so they are kept in steps of eight pixels
+   * - ``hdr_fetch``
+     - carry of the raw row address
+     - 1
+     - it equals the sign of ``rox``
+   * - ``hdr_fetch``
+     - tile column of lane 0
+     - 8
+     - lane 0's stripe starts at column 0, so its tile counter serves as its column
+
+This takes 19 flops from each lane and 66 from the top, 142 from the design, and about 6 um2 of cell area from each lane and 26 um2 from the top.
+The tables above are of the RTL before the removal, and the layouts have not been rebuilt since.
+
+The others are kept, because each serves the function or the structure of the design:
+
+* the nine copies of the core reset in the top, one for each lane and unit, which keep each reset tree small;
+* the settings that two lane units each register beside their own logic, the gain in the unpacker and the blend and the first-frame bit in the blend and the packer (17 flops a lane);
+* the blend's own delay of the aligner's issue and the two raw address bits that match the aligner's (6 flops a lane), which keep the raw reads and their timing inside the blend;
+* bits that arithmetic makes equal, such as the low bits of a difference and of its absolute value (5 a lane and 2 in the top);
+* 3 index bits in the first level of the search engine's tree, which only an index of its own width at each level would save.
+
+Each lane also receives the tile position in bits 48:32 of the descriptor word, which it does not read.
+Its 15 bits take 120 flops in the descriptor queues of the top, and they stay because the link defines them.
+
 Clock tree
 ----------
 
@@ -440,6 +703,174 @@ Power
 The static IR drop limit of 2% per rail is shared between the levels, because their drops add: 0.6% for the lane and 1.4% for the top.
 Each 256-word macro is budgeted at 2.5 mW and each 128-word macro at 1.8 mW.
 Bumps of each rail stand on a 40 um pitch, and each feeds the M9 mesh as points along its pad's footprint.
+
+Derived sizes and margins
+-------------------------
+
+Each size below follows from the inputs named with it, and each measured figure names the run record in ``runs/`` (title and section) that holds it.
+Where Floorplan, Clock tree or Power above already derives a figure, it is only carried forward here.
+
+Lane outline
+~~~~~~~~~~~~
+
+The core of 17,410 um2 derived under Floorplan is rounded to whole sites and rows, and 2,065 sites of 0.054 um by 578 rows of 0.27 um give 111.51 x 156.06 um (17,402 um2, 1:1.40).
+The margin of 1.08 um on each side makes the die 113.67 x 158.22 um, which is 17,985 um2 against the lane's die-area limit of 18,000 um2.
+At sign-off the cells and memories take 9,525 um2, or 54.7% of the core, against the 9,053 um2 planned, because taps, the clock tree and repair took the 27,121 synthesized cells to 32,043 placed (Lane sign-off, Fourth run).
+
+Top outline and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's outline is computed from the lane's abstract, and the lanes are then placed on the grids of the macro origins (0.432 um in x, 2.16 um in y).
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - derivation
+     - value
+   * - die width
+     - 4 x 113.67 + 3 x 10 (channels) + 2 x 5 (ends) = 494.68 um, rounded up to 0.432 um
+     - 495.072 um
+   * - die height
+     - 158.22 (lane) + 54 (spine) + 2 (halo) + 2 x 1.08 (margins) = 216.38 um, rounded up to 2.16 um
+     - 218.16 um
+   * - lane pitch
+     - 113.67 + 10 um, rounded up to 0.432 um
+     - 123.984 um, so each channel is 10.31 um against the limit of 12 um
+   * - lane row
+     - centred in the core and rounded down to 0.432 um
+     - ``u_lane0`` at x = 4.32 um, and 5.13 um left at the east edge
+   * - lanes' south edge
+     - core top less 158.22 um, rounded down to 2.16 um
+     - y = 58.32 um
+
+The die is 108,005 um2, of which the four lanes take 71,940 um2 (Top sign-off, Run on the released lane).
+The channels carry only the supply straps, so they are kept near 10 um rather than at the 12 um allowed.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by the wires that cross its middle, not by its cells.
+M4 (0.048 um pitch) and M6 (0.064 um) are the horizontal layers above the cells' pins, and the M6 supply straps take about 14% of M6 (two straps of 0.288 um every 5.4 um), so each micron of height carries about 34 tracks.
+The 1,300 crossing nets planned under Floorplan then stay below 80% of those tracks from 47 um up, so 50 um is the least height.
+Placed at 50 um, the top overflowed global routing by 93 tracks, and at 54 um by 16 (Placed top, Placement spread and the staging pair), so the spine is set at 54 um.
+The routed top that was last signed off (Top sign-off, Run on the released lane) has 1,454 signal nets with pins on both sides of the middle, which at the same density need 53 um.
+
+The rounding of the die height and of the lanes' south edge adds 1.08 um, so the spine holds 204 rows (55.08 um, 27,150 um2).
+Its standard cells take 5,132 um2 (Top sign-off, Run on the released lane), about a fifth of the row area outside the six memories.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, layer
+     - width
+     - pitch of one rail
+     - set by
+   * - lane, M1 and M2 rails
+     - 0.018 um
+     - 0.54 um
+     - the rows, one rail at each row edge
+   * - lane, M5 straps (the lane's supply pins)
+     - 0.12 um
+     - 2.7 um
+     - the drop, 0.56% at 5.4 um against the lane's 0.6% and 0.20% at 2.7 um (Lane sign-off, Second and Third run)
+   * - spine, M5 straps
+     - 0.12 um
+     - 5.4 um
+     - the kit's grid, whose straps also cross the memories' M4 supply bars
+   * - top, M6 straps
+     - 0.288 um
+     - 5.4 um
+     - the lanes' pin row, which lies midway between two straps, 1.2 um from each
+   * - top, M7 straps
+     - 0.544 um
+     - 10.8 um
+     - twice the M6 pitch
+   * - top, M8 and M9 mesh
+     - 1.6 um
+     - 8.0 um
+     - the bump pad of 16 um, which spans two straps of its rail
+   * - bumps
+     - 16 um pad
+     - 40 um
+     - each rail on its own grid, VSS set off from VDD by 20 um in x and y
+
+At 2.7 um the lane's straps take 18% of its M5 tracks, where signals use 16% (Lane sign-off, Third run).
+Centred on the die, the bump grids give 55 VDD bumps (11 by 5) and 72 VSS bumps (12 by 6), each fed at ten points, every 4 um along the two M9 straps under its pad (Top sign-off, Static drop).
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget under Clock tree gives the lane's own tree about 250 ps and the top's tree about 300 ps to each lane's clock pin, which leaves 40 ps of the 590 ps unassigned.
+The spine's registers and memories lie behind no lane pin, and the top's tree balances them against the lanes' registers, so the skew over the hierarchy is the lane's own skew plus the offset between the lanes and the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item, SS
+     - limit or budget
+     - result
+     - run
+   * - lane's own insertion delay, mean
+     - about 250 ps
+     - 213.7 ps
+     - Lane sign-off, Fourth run
+   * - lane's own skew
+     - part of the 100 ps
+     - 26.4 ps
+     - Lane sign-off, Fourth run
+   * - top's tree to the lanes' clock pins
+     - about 300 ps
+     - about 158 ps (lanes' registers near 372 ps, less 213.7 ps)
+     - Flat timing and clock tree across the hierarchy, Released lane
+   * - spine's registers
+     - within the 590 ps
+     - 405 to 436 ps
+     - Flat timing and clock tree across the hierarchy, Released lane
+   * - insertion delay over the hierarchy
+     - 590 ps
+     - 360.1 to 444.4 ps, 145.6 ps in hand
+     - Flat timing and clock tree across the hierarchy, Released lane
+   * - skew over the hierarchy
+     - 100 ps
+     - 84.3 ps, 15.7 ps in hand
+     - Flat timing and clock tree across the hierarchy, Released lane
+
+Skew is the smaller margin.
+The lanes' registers arrive about 45 ps before the spine's, and that offset takes more of the 100 ps than either tree's own skew.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Sign-off reads the static drop at the typical corner, so the shares given under Power are of 0.7 V.
+The top takes the larger share because its mesh carries the lanes' current as well as its own, 266.6 mW (381 mA) in the top's workload against 55.0 mW (79 mA) in one lane (Top sign-off, Run on the released lane, and Lane sign-off, Fourth run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+     - result, VDD and VSS
+     - run
+   * - lane
+     - 0.6%
+     - 4.2 mV
+     - 0.20% and 0.19%
+     - Lane sign-off, Fourth run
+   * - top
+     - 1.4%
+     - 9.8 mV
+     - 0.85% and 0.46% with the lanes' current drawn along their straps, 3.24% and 2.13% as sign-off draws it (open)
+     - Top sign-off, Static drop
+   * - both
+     - 2%
+     - 14 mV
+     - 1.05% on VDD
+     -
 
 Budgets
 -------
@@ -464,6 +895,6 @@ Budgets
    * - SLVT share
      - at most 32% of cells at each level
    * - cells
-     - lane 26,000 planned (26,852 synthesized), top 14,000 planned (19,574 synthesized); the locked limits allow twice the plan
+     - lane about 27,100 synthesized and 32,000 placed, top about 20,800 and 33,600, about 162,000 placed in all, corrected from the first plan's 26,000, 14,000 and 118,000 (Size account); the locked limits allow twice the first plan
    * - throughput
      - 905 pixels per 1,000 cycles a lane and 3,619 at the top, with reads returned 100 cycles after issue
