@@ -7,6 +7,9 @@ LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
+# Timer of the layout's own timing sessions
+LAYOUT_TIMER ?= $(LAYPNR)
+
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 SYNTH_MARGIN ?= 20
