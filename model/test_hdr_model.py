@@ -109,9 +109,10 @@ def test_unpack_wraps_large_exponents():
 
 
 def test_predictor_rounding_and_clamp():
-    print("check predictor rounding to 8 pixels and the clamp at far vectors")
+    print("check predictor rounding to 8 pixels, bit 0 of vy cleared and the clamp at far vectors")
     expected = {(-128, -128): (-8, -6), (126, 126): (16, 8), (-6, 0): (-8, 0), (-4, 0): (0, 0),
-                (2, 2): (0, 2), (4, -2): (8, -2), (12, -8): (16, -6), (-12, 8): (-8, 8)}
+                (2, 2): (0, 2), (4, -2): (8, -2), (12, -8): (16, -6), (-12, 8): (-8, 8),
+                (5, -3): (8, -4), (-7, 7): (-8, 6), (3, -7): (0, -6), (-5, 9): (-8, 8)}
     for vector, result in expected.items():
         assert model.predictor(*vector) == result, vector
 

@@ -294,8 +294,8 @@ module hdr_vectors (
   // Round and clamp the predictor from the read entry, px in steps of eight pixels
   logic        read_pending;
   logic [1:0]  read_lane;
-  logic [15:0] entry;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] entry;
   logic [8:0]  vx_biased;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [5:0] vx_step;
@@ -304,7 +304,9 @@ module hdr_vectors (
   assign entry = mem_rdata[read_lane][15:0];
   assign vx_biased = {entry[7], entry[7:0]} + 9'd4;
   assign vx_step = vx_biased[8:3];
-  assign vy = entry[15:8];
+
+  // Drop bit 0 of vy, which only a buffer written by software can set
+  assign vy = {entry[15:9], 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
