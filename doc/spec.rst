@@ -97,7 +97,7 @@ Predictor and reference region
 ------------------------------
 
 Each tile has two 16x16 blocks: block 0 is columns 0 to 15 and block 1 is columns 16 to 31.
-A vector ``(vx, vy)`` is given in pixels and is always even.
+A vector ``(vx, vy)`` is given in pixels.
 
 The predictor ``(px, py)`` of a tile is taken from the previous frame's vector of block 0 of the same tile:
 
