@@ -3,7 +3,8 @@
 
 The pieces abut, so the metal is unchanged, but an analysis that draws a
 block's current at the middle of each pin shape then draws it all along the
-straps, as the block's cells do.
+straps, as the block's cells do. A length of "whole" copies the shapes
+uncut.
 """
 
 import re
@@ -12,8 +13,11 @@ import sys
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: split_supply_pins.py IN.lef OUT.lef PIECE_UM")
-    source, target, piece = sys.argv[1], sys.argv[2], float(sys.argv[3])
+        sys.exit("usage: split_supply_pins.py IN.lef OUT.lef PIECE_UM|whole")
+    source, target = sys.argv[1], sys.argv[2]
+    piece = None if sys.argv[3] == "whole" else float(sys.argv[3])
+    if piece is not None and piece <= 0:
+        sys.exit(f"split_supply_pins: piece length {sys.argv[3]} is not positive")
     pin = None
     pieces = 0
     shapes = 0
@@ -34,7 +38,7 @@ def main():
             # Cut along the longer side
             vertical = (y1 - y0) >= (x1 - x0)
             low, high = (y0, y1) if vertical else (x0, x1)
-            count = max(1, round((high - low) / piece))
+            count = 1 if piece is None else max(1, round((high - low) / piece))
             step = (high - low) / count
             for index in range(count):
                 a = low + index * step
@@ -48,7 +52,10 @@ def main():
         sys.exit(f"split_supply_pins: no VDD or VSS shape in {source}")
     with open(target, "w") as out:
         out.writelines(lines_out)
-    print(f"split_supply_pins: {shapes} supply shapes cut into {pieces} pieces of about {piece} um")
+    if piece is None:
+        print(f"split_supply_pins: {shapes} supply shapes kept whole")
+    else:
+        print(f"split_supply_pins: {shapes} supply shapes cut into {pieces} pieces of about {piece} um")
 
 
 if __name__ == "__main__":

@@ -29,6 +29,11 @@ set strap_offset [expr {fmod($lane_bottom + 0.042 - 1.35 - $core_bottom + 27.0, 
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset [format %.3f $strap_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
+# Add a VDD strap on M6 over the first rows of the core. The first VDD strap of the pattern lies
+# 4.5 um into the core, and the rows below it drew their current up the thin M5 straps from one
+# side, which gave the largest VDD drop of the top under the AXI port's buffers.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 0.396 -number_of_straps 1 -nets VDD
+
 # Mesh on M8 and M9, each rail every 8 um, so that a bump's pad spans two straps of its rail
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
