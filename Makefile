@@ -23,7 +23,9 @@ include flow/common/platform.mk
 # $(call eco_route,CONFIG,BUILD_DIR)
 define eco_route
 	rm -f $(2)/results/5_4_eco.odb
-	$(call layout,$(1),$(2),$(ROUTE_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco) > /dev/null
+	mkdir -p $(2)/logs
+	/usr/bin/time -f "%e s, %M kB" -o $(2)/logs/5_4_eco.time \
+	  $(call layout,$(1),$(2),$(ROUTE_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco) > /dev/null
 	grep "^eco:" $(2)/logs/5_4_eco.log | tee $(2)/reports/5_4_eco.txt
 	! grep -q "^eco: FAIL" $(2)/reports/5_4_eco.txt
 	grep -q "^eco: after" $(2)/reports/5_4_eco.txt
@@ -226,7 +228,7 @@ doc/images/hdr_lane_routed.png: $(LANE_RESULTS)/6_final.odb flow/common/image.tc
 # Full sign-off of the routed lane
 .PHONY: lane-signoff
 lane-signoff: lane-final
-	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_THREADS)
+	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 # Scan shift through every chain of the routed lane
 # The kit cells are modelled from their typical Liberty, since the function
@@ -463,6 +465,18 @@ doc/images/hdr_top_routed.png: $(TOP_FINAL)/hdr_top.gds flow/hdr_top/image_route
 .PHONY: top-image-routed
 top-image-routed: doc/images/hdr_top_routed.png
 
+# Overview picture of the routed top for the README: the units' cells in
+# colour, the memories and the lane links, and each half of the spine
+doc/images/hdr_top_overview.png: $(TOP_FINAL)/hdr_top.gds flow/hdr_top/image_overview.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(LAYOUT_LEFS) $(TOP_LANE_LEF)" LAYOUT_DEF=$(TOP_FINAL)/hdr_top.def \
+	  IMAGE_WORK=$(TOP)/reports/overview IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/hdr_top/image_overview.tcl \
+	  > $(TOP)/logs/image_overview.log 2>&1
+
+.PHONY: top-image-overview
+top-image-overview: doc/images/hdr_top_overview.png
+
 # Flat clock figures and timing of the routed top with its routed lanes,
 # one corner a session
 TOP_FLAT_SETTINGS = FLAT_TOP_NETLIST=$(TOP_FINAL)/hdr_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/hdr_top.spef \
@@ -480,7 +494,7 @@ top-flat: $(TOP)/reports/flat_slow.txt $(TOP)/reports/flat_fast.txt
 # Full sign-off of the routed top
 .PHONY: top-signoff
 top-signoff: top-final
-	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS)
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS) $(SIGNOFF_RECORD)
 
 # What CI runs for the top: synthesis, placement and the early sign-off of
 # the placed DEF, some three minutes once the lane is placed
@@ -499,6 +513,30 @@ check-memories:
 	tclsh scripts/check_withdrawn_macro.tcl -macro $(WITHDRAWN_MACROS) \
 	  $(wildcard $(BUILD)/hdr_lane/synth $(BUILD)/hdr_lane/results $(BUILD)/hdr_top/synth $(BUILD)/hdr_top/results)
 
+# Size account: each level synthesized with its modules kept apart, beside
+# its own synthesis and its final layout
+
+SIZE = $(BUILD)/size
+
+$(SIZE)/hdr_lane/hdr_lane.v: export SYNTH_KEEP_MODULES = 1
+$(SIZE)/hdr_lane/hdr_lane.v: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(MEMORY_LIST)
+	$(call synthesize,hdr_lane,$(SIZE)/hdr_lane,$(LANE_SDC),$(LANE_RTL),)
+
+$(SIZE)/hdr_top/hdr_top.v: export SYNTH_KEEP_MODULES = 1
+$(SIZE)/hdr_top/hdr_top.v: private SLOW_LIB_FILES += $(TOP_LANE_SLOW_LIB)
+$(SIZE)/hdr_top/hdr_top.v: $(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl $(MEMORY_LIST) $(TOP_LANE_SLOW_LIB) \
+  $(TOP)/lane_views.choice
+	$(call synthesize,hdr_top,$(SIZE)/hdr_top,$(TOP_SDC),$(TOP_SYNTH_RTL),)
+
+.PHONY: size-account
+size-account: $(SIZE)/hdr_lane/hdr_lane.v $(SIZE)/hdr_top/hdr_top.v $(LANE)/synth/hdr_lane.v $(TOP)/synth/hdr_top.v \
+  $(LANE_FINAL)/hdr_lane.gds $(TOP_FINAL)/hdr_top.gds scripts/size_account.py
+	python3 scripts/size_account.py --plan hdr_lane 26000 --plan hdr_top 14000 \
+	  --level hdr_lane $(SIZE)/hdr_lane/hdr_lane.v $(LANE)/synth/hdr_lane.v $(LANE_FINAL)/hdr_lane.def \
+	  --level hdr_top $(SIZE)/hdr_top/hdr_top.v $(TOP)/synth/hdr_top.v $(TOP_FINAL)/hdr_top.def \
+	  > $(SIZE)/size_account.rst
+	cat $(SIZE)/size_account.rst
+
 # What CI runs on every landing, and what a clean checkout builds
 .PHONY: lane-ci
 lane-ci: lane-place lane-check lane-equiv lane-early
@@ -508,7 +546,7 @@ all: lane-ci lane-image top-ci top-image check-memories
 
 .PHONY: clean
 clean: top-clean
-	rm -rf $(BUILD)/hdr_lane $(BUILD)/common
+	rm -rf $(BUILD)/hdr_lane $(BUILD)/common $(BUILD)/handoff $(BUILD)/size $(BUILD)/top_ir $(BUILD)/times
 
 # Checks of every landing
 .PHONY: ci
@@ -609,39 +647,247 @@ clock-tree-flat: $(FLAT_CLOCK_REPORTS)
 # Static drop of the routed top with each lane's current drawn along its
 # supply straps, from the power that the sign-off runs of both levels found.
 # Sign-off draws a lane's whole current at the middle of each supply pin, one
-# row across the lane; this run cuts the pins of a copy of the lane's LEF into
-# pieces of 2.7 um, so that the solver draws it all along them. It runs in
-# OpenROAD (see tools/README.rst).
+# row across the lane; these runs cut the pins of a copy of the lane's LEF
+# into ever shorter pieces, so that the solver draws it all along them. The
+# shortest pieces are judged, and must agree with the length before them.
+# They run in OpenROAD (see tools/README.rst).
 IR_BUILD = $(BUILD)/top_ir
 IR_LIMIT_PCT = 1.4
+IR_TOTAL_LIMIT_PCT = 2.0
+IR_SETTLED_PCT = 5
+IR_PIECES = whole 5.4 2.7 1.35
+IR_FINEST = $(lastword $(IR_PIECES))
+IR_COARSER = $(foreach piece,$(filter-out $(IR_FINEST),$(IR_PIECES)),$(IR_BUILD)/$(piece)/report.txt)
+IR_SIGNOFF = build/signoff
+IR_INPUTS = $(TOP_FINAL)/hdr_top.def scripts/top_ir_spread.tcl signoff/hdr_top.power.toml \
+  $(IR_SIGNOFF)/hdr_top/power/instances.tsv $(IR_SIGNOFF)/hdr_lane/report.json
 
-$(IR_BUILD)/hdr_lane_split.lef: $(LANE_FINAL)/hdr_lane.lef scripts/split_supply_pins.py
-	mkdir -p $(IR_BUILD)
-	python3 scripts/split_supply_pins.py $< $@ 2.7
+$(IR_BUILD)/%/hdr_lane.lef: $(LANE_FINAL)/hdr_lane.lef scripts/split_supply_pins.py
+	mkdir -p $(@D)
+	python3 scripts/split_supply_pins.py $< $@ $*
 
-$(IR_BUILD)/report.txt: $(IR_BUILD)/hdr_lane_split.lef $(TOP_FINAL)/hdr_top.def scripts/top_ir_spread.tcl \
-  signoff/hdr_top.power.toml build/signoff/hdr_top/power/instances.tsv build/signoff/hdr_lane/report.json
-	IR_LEFS="$(LAYOUT_LEFS)" IR_LANE_LEF=$< IR_DEF=$(TOP_FINAL)/hdr_top.def \
-	  IR_INSTANCES=build/signoff/hdr_top/power/instances.tsv \
-	  IR_LANE_MW=$$(python3 -c 'import json; print(json.load(open("build/signoff/hdr_lane/report.json"))["figures"]["power_mw"])') \
-	  IR_SOURCES=signoff/hdr_top.power.toml IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_VOLTS=0.7 \
-	  IR_RC=$(ASAP7_DIR)/setRC.tcl IR_OUT=$(IR_BUILD) \
+.PRECIOUS: $(IR_BUILD)/%/hdr_lane.lef
+
+# Note the limits, so that changing one judges afresh
+$(IR_BUILD)/limits.choice: FORCE
+	mkdir -p $(@D)
+	echo $(IR_LIMIT_PCT) $(IR_TOTAL_LIMIT_PCT) $(IR_SETTLED_PCT) $(IR_PIECES) | cmp -s - $@ || \
+	  echo $(IR_LIMIT_PCT) $(IR_TOTAL_LIMIT_PCT) $(IR_SETTLED_PCT) $(IR_PIECES) > $@
+
+# The run of the shortest pieces reads the others' reports and the lane's own drop
+$(IR_BUILD)/$(IR_FINEST)/report.txt: $(IR_COARSER) $(IR_BUILD)/limits.choice \
+  $(IR_SIGNOFF)/hdr_lane/ir/VDD.voltage.csv $(IR_SIGNOFF)/hdr_lane/ir/VSS.voltage.csv
+
+$(IR_BUILD)/%/report.txt: $(IR_BUILD)/%/hdr_lane.lef $(IR_INPUTS)
+	IR_LEFS="$(LAYOUT_LEFS)" IR_LANE_LEF=$< IR_PIECE=$* IR_DEF=$(TOP_FINAL)/hdr_top.def \
+	  IR_INSTANCES=$(IR_SIGNOFF)/hdr_top/power/instances.tsv \
+	  IR_LANE_MW=$$(python3 -c 'import json; print(json.load(open("$(IR_SIGNOFF)/hdr_lane/report.json"))["figures"]["power_mw"])') \
+	  IR_SOURCES=signoff/hdr_top.power.toml IR_VOLTS=0.7 IR_RC=$(ASAP7_DIR)/setRC.tcl IR_OUT=$(@D) \
+	  IR_COARSER="$(if $(filter $*,$(IR_FINEST)),$(IR_COARSER))" IR_LANE_IR=$(IR_SIGNOFF)/hdr_lane/ir \
+	  IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_TOTAL_LIMIT_PCT=$(IR_TOTAL_LIMIT_PCT) IR_SETTLED_PCT=$(IR_SETTLED_PCT) \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/top_ir_spread.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 	grep "^top_ir_spread:" $@.log > $@
+	grep "worst drop" $@
 
 .PHONY: top-ir-spread
-top-ir-spread: $(IR_BUILD)/report.txt
+top-ir-spread: $(IR_BUILD)/$(IR_FINEST)/report.txt
 	@cat $<
 	@grep -q "^top_ir_spread: PASS" $<
 
-# Every level from a clean checkout to GDS, the sign-off of each level and
-# the project's own checks across them; each failure is reported and the
-# rest still runs
+# Every level from a clean checkout to GDS, the sign-off of each level with
+# its figures recorded, the project's own checks across them and the
+# hand-off views; each failure is reported and the rest still runs. Each
+# step's wall time and peak memory go to build/times, and the frame-rate run
+# goes on beside the layouts on one thread.
+TIMES = $(BUILD)/times
+TOP_SIGNOFF_THREADS ?= 12
+timed = /usr/bin/time -f "%e s, %M kB" -o $(TIMES)/$(1).time
+
 .PHONY: signoff
 signoff:
+	rm -rf $(TIMES) && mkdir -p $(TIMES)
 	status=0 ; \
-	$(MAKE) -k lane-signoff lane-check lane-scan || status=1 ; \
-	$(MAKE) -k top-signoff top-scan top-flat flat-timing clock-tree-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
-	$(MAKE) -k xcheck check-memories || status=1 ; \
-	bash tests/run_framerate.sh || status=1 ; \
+	( $(call timed,frame-rate) bash tests/run_framerate.sh > $(TIMES)/frame-rate.log 2>&1 ; \
+	  echo $$? > $(TIMES)/frame-rate.status ) & \
+	$(call timed,lane-flow) $(MAKE) lane-final || status=1 ; \
+	$(call timed,lane-signoff) $(MAKE) lane-signoff SIGNOFF_RECORD=--record || status=1 ; \
+	$(call timed,lane-checks) $(MAKE) -k lane-check lane-scan || status=1 ; \
+	$(call timed,top-flow) $(MAKE) top-final LANE_VIEWS=final || status=1 ; \
+	$(call timed,top-signoff) $(MAKE) top-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record \
+	  SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) || status=1 ; \
+	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
+	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
+	$(call timed,handoff) $(MAKE) -k handoff liberty-readback size-account LANE_VIEWS=final || status=1 ; \
+	$(call timed,source-checks) $(MAKE) -k xcheck check-memories || status=1 ; \
+	wait ; \
+	tail -4 $(TIMES)/frame-rate.log ; \
+	test "$$(cat $(TIMES)/frame-rate.status)" = 0 || status=1 ; \
+	python3 scripts/stage_times.py $(BUILD) | tee $(TIMES)/summary.txt || status=1 ; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# Each level's views go to build/handoff/LEVEL, written from its signed-off
+# database: GDS, DEF, LEF, Liberty at three corners, the netlist with and
+# without supply pins, SPEF at three corners and the SDC of each mode. The
+# netlist and SPEF are the sign-off run's own, so the hand-off needs that
+# run to have ended PASS or OPEN on the very same layout.
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_SIGNOFF = $(BUILD)/signoff
+HANDOFF_LEVELS = hdr_lane hdr_top
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_KIT_slow = SS
+HANDOFF_KIT_typical = TT
+HANDOFF_KIT_fast = FF
+HANDOFF_LAYERS_hdr_lane = M1 M2 M3 M4 M5
+HANDOFF_LAYERS_hdr_top = M1 M2 M3 M4 M5 M6 M7 M8 M9
+
+# Kit cells and memories of one corner
+handoff_libs = $(call asap7_cell_libs,$(HANDOFF_KIT_$(1))) $(MEMORY_LIBS)
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v .pg.v _func.sdc _shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+# Sign-off record of each level, held to the layout that is handed off
+# The check runs every time, and the record is rewritten only when the
+# verdict or a layout file changed, so the views follow the sign-off.
+$(HANDOFF_WORK)/hdr_lane.signoff: FORCE
+	mkdir -p $(dir $@)
+	python3 scripts/handoff_check.py signed-off hdr_lane --report $(HANDOFF_SIGNOFF)/hdr_lane/report.json \
+	  --input $(LANE_FINAL)/hdr_lane.def $(LANE_FINAL)/hdr_lane.gds flow/hdr_lane/hdr_lane_func.sdc flow/hdr_lane/hdr_lane_shift.sdc \
+	  --same $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/hdr_lane.def \
+	  --needs $(addprefix $(HANDOFF_SIGNOFF)/hdr_lane/,layout/final.v layout/final.pg.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
+	  --output $@
+
+# The top's record also holds the lane's abstract inside the top to the lane's hand-off
+$(HANDOFF_WORK)/hdr_top.signoff: $(HANDOFF)/hdr_lane/hdr_lane.lef FORCE
+	mkdir -p $(dir $@)
+	python3 scripts/handoff_check.py signed-off hdr_top --report $(HANDOFF_SIGNOFF)/hdr_top/report.json \
+	  --input $(TOP_FINAL)/hdr_top.def $(TOP_FINAL)/hdr_top.gds $(LANE_FINAL)/hdr_lane.gds $(LANE_FINAL)/hdr_lane.lef \
+	    flow/hdr_top/hdr_top_func.sdc flow/hdr_top/hdr_top_shift.sdc \
+	  --same $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/hdr_top.def --same $(HANDOFF)/hdr_lane/hdr_lane.lef $(LANE_FINAL)/hdr_lane.lef \
+	  --needs $(addprefix $(HANDOFF_SIGNOFF)/hdr_top/,layout/final.v layout/final.pg.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
+	  --output $@
+
+# Copies and abstract of one level
+# $(call handoff_level,LEVEL,FINAL_FOLDER,RESULTS_FOLDER)
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).def: $(HANDOFF)/$(1)/$(1).%: $(HANDOFF_WORK)/$(1).signoff
+	mkdir -p $$(dir $$@)
+	cp $(2)/$(1).$$* $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1).signoff
+	mkdir -p $$(dir $$@)
+	cp $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $$@
+
+$(HANDOFF)/$(1)/$(1).pg.v: $(HANDOFF_WORK)/$(1).signoff
+	mkdir -p $$(dir $$@)
+	cp $(HANDOFF_SIGNOFF)/$(1)/layout/final.pg.v $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).signoff
+	mkdir -p $$(dir $$@)
+	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$(HANDOFF_KIT_$$*).spef $$@
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: flow/$(1)/$(1)_%.sdc $(HANDOFF_WORK)/$(1).signoff
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1).signoff flow/common/write_abstract.tcl
+	mkdir -p $$(dir $$@) $(HANDOFF)/logs
+	$$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/$(1)_lef.log,LAYOUT_DB=$(3)/6_final.odb VIEW_LEF=$$@)
+endef
+
+$(eval $(call handoff_level,hdr_lane,$(LANE_FINAL),$(LANE_RESULTS)))
+$(eval $(call handoff_level,hdr_top,$(TOP_FINAL),$(TOP_RESULTS)))
+
+# Timing views, one corner a session, from the layout constraints without
+# port drivers and the corner's signed-off extraction
+$(HANDOFF)/hdr_lane/hdr_lane_%.lib: $(HANDOFF)/hdr_lane/hdr_lane_%.spef $(HANDOFF_WORK)/hdr_lane.signoff \
+  flow/common/write_abstract.tcl $(LANE_SDC) flow/hdr_lane/hdr_lane_layout.sdc
+	mkdir -p $(HANDOFF)/logs
+	$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/hdr_lane_$*.log,LAYOUT_DB=$(LANE_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$< VIEW_SDC=flow/hdr_lane/hdr_lane_layout.sdc LANE_FUNC_SDC=$(LANE_SDC) \
+	  VIEW_LIBS="$(call handoff_libs,$*)" VIEW_LIB=$@ VIEW_LIBRARY=hdr_lane_$*)
+
+# The top's functional constraints set a driver on every input
+# Its views read a copy without them, since a model counts the driver into
+# every arc, and the chip's own cells drive these ports.
+$(HANDOFF_WORK)/hdr_top_func_views.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+# The top's views read the lanes' view and the memories of the same corner
+$(HANDOFF)/hdr_top/hdr_top_%.lib: $(HANDOFF)/hdr_top/hdr_top_%.spef $(HANDOFF)/hdr_lane/hdr_lane_%.lib \
+  $(HANDOFF_WORK)/hdr_top.signoff $(HANDOFF_WORK)/hdr_top_func_views.sdc flow/common/write_abstract.tcl \
+  flow/hdr_top/hdr_top_layout.sdc
+	mkdir -p $(HANDOFF)/logs
+	$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/hdr_top_$*.log,LAYOUT_DB=$(TOP_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$< VIEW_SDC=flow/hdr_top/hdr_top_layout.sdc TOP_FUNC_SDC=$(HANDOFF_WORK)/hdr_top_func_views.sdc \
+	  VIEW_LIBS="$(call handoff_libs,$*) $(HANDOFF)/hdr_lane/hdr_lane_$*.lib" VIEW_LIB=$@ VIEW_LIBRARY=hdr_top_$*)
+
+# Abstract, timing views and netlist of each level held to each other:
+# supply pins, an obstruction on every routing layer, the outline of the
+# DEF, and the same signal pins everywhere
+$(HANDOFF_WORK)/%.views: $(call handoff_files,hdr_lane) $(call handoff_files,hdr_top) scripts/handoff_check.py
+	python3 scripts/handoff_check.py views $* --lef $(HANDOFF)/$*/$*.lef --layout $(HANDOFF)/$*/$*.def \
+	  --netlist $(HANDOFF)/$*/$*.v --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$*/$*_$(corner).lib) \
+	  --layers $(HANDOFF_LAYERS_$*) | tee $@
+
+# List of every file with its size and checksum
+$(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_WORK)/$(level).views)
+	python3 scripts/handoff_check.py manifest --output $@ $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST.txt
+	cat $<
+
+# Liberty read-back: each view against full timing of its routed netlist
+# with the same corner's extraction and the same constraints, one session
+# for each level, corner and side. A view may be at most
+# READBACK_TOLERANCE_PS optimistic on any port, and may be pessimistic.
+# READBACK_TIMER=$(STA) runs the same sessions in OpenSTA, some 5 minutes for
+# each of the top's.
+READBACK = $(HANDOFF)/readback
+READBACK_TOLERANCE_PS ?= 2
+READBACK_TIMER ?= $(LAYOUT_TIMER)
+READBACK_SDC_hdr_lane = flow/hdr_lane/hdr_lane_layout.sdc
+READBACK_SDC_hdr_top = flow/hdr_top/hdr_top_layout.sdc
+READBACK_LANE_LIB_hdr_top = $(HANDOFF)/hdr_lane/hdr_lane_$(1).lib
+
+# Run one session and keep its figures
+# $(call readback_session,LEVEL,CORNER,SOURCE,REPORT)
+define readback_session
+	mkdir -p $(dir $(4))
+	READBACK_LEVEL=$(1) READBACK_CORNER=$(HANDOFF_KIT_$(2)) READBACK_SOURCE=$(3) \
+	  READBACK_NETLIST=$(HANDOFF)/$(1)/$(1).v READBACK_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+	  READBACK_VIEW=$(HANDOFF)/$(1)/$(1)_$(2).lib READBACK_SDC=$(READBACK_SDC_$(1)) \
+	  READBACK_LIBS="$(call handoff_libs,$(2)) $(call READBACK_LANE_LIB_$(1),$(2))" READBACK_REPORT=$(4) \
+	  LANE_FUNC_SDC=$(LANE_SDC) TOP_FUNC_SDC=$(HANDOFF_WORK)/hdr_top_func_views.sdc \
+	  $(READBACK_TIMER) -no_init -no_splash -threads 1 -exit scripts/liberty_readback.tcl > $(4).log 2>&1 || (tail -20 $(4).log; false)
+	tail -1 $(4).log
+endef
+
+$(READBACK)/hdr_lane_%_layout.txt: $(HANDOFF)/hdr_lane/hdr_lane_%.spef $(HANDOFF)/hdr_lane/hdr_lane.v scripts/liberty_readback.tcl
+	$(call readback_session,hdr_lane,$*,layout,$@)
+
+$(READBACK)/hdr_lane_%_view.txt: $(HANDOFF)/hdr_lane/hdr_lane_%.lib $(HANDOFF)/hdr_lane/hdr_lane.v scripts/liberty_readback.tcl
+	$(call readback_session,hdr_lane,$*,view,$@)
+
+$(READBACK)/hdr_top_%_layout.txt: $(HANDOFF)/hdr_top/hdr_top_%.spef $(HANDOFF)/hdr_top/hdr_top.v $(HANDOFF)/hdr_lane/hdr_lane_%.lib \
+  $(HANDOFF_WORK)/hdr_top_func_views.sdc scripts/liberty_readback.tcl
+	$(call readback_session,hdr_top,$*,layout,$@)
+
+$(READBACK)/hdr_top_%_view.txt: $(HANDOFF)/hdr_top/hdr_top_%.lib $(HANDOFF)/hdr_top/hdr_top.v $(HANDOFF)/hdr_lane/hdr_lane_%.lib \
+  $(HANDOFF_WORK)/hdr_top_func_views.sdc scripts/liberty_readback.tcl
+	$(call readback_session,hdr_top,$*,view,$@)
+
+READBACK_REPORTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(READBACK)/$(level)_$(corner)_layout.txt $(READBACK)/$(level)_$(corner)_view.txt))
+
+.PHONY: liberty-readback
+liberty-readback: $(HANDOFF)/MANIFEST.txt $(READBACK_REPORTS) scripts/liberty_readback.py
+	python3 scripts/liberty_readback.py --reports $(READBACK) --levels $(HANDOFF_LEVELS) \
+	  --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(HANDOFF_KIT_$(corner))) \
+	  --tolerance $(READBACK_TOLERANCE_PS) --table $(READBACK)/table.txt

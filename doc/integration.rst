@@ -1,9 +1,133 @@
 Integration notes
 =================
 
-This page is for the chip integrator.
-It gives what the block expects of its neighbours, its clocks and resets, its test ports and its supplies.
+You integrate ``hdr_top``, a hard block of 495.072 x 218.16 um that holds the four ``hdr_lane`` blocks (113.67 x 158.22 um each) in a row on its north side and the shared logic and memories in a spine along its south side.
+The top is routed on M1 to M7 with its power mesh on M8 and M9, and each lane on M1 to M5.
 Ports and registers are defined in :doc:`interface`.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their signed-off layouts into ``build/handoff/hdr_top`` and ``build/handoff/hdr_lane``.
+The top's GDS already contains the lanes, and its LEF and Liberty views stand for the whole block, so the top's views are all you need to place and time it.
+The lane's views are there for whatever reads the top's netlist below its boundary, which instantiates ``hdr_lane`` four times: a netlist simulation and flat timing of the hierarchy, for example.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout, the top's merged with the lane's
+   * - ``LEVEL.def``
+     - routed layout, as sign-off read it
+   * - ``LEVEL.lef``
+     - abstract: signal and supply pins, and an obstruction over the whole outline on every routing layer
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - routed netlist that sign-off judged, without and with supply pins, physical-only cells left out
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the sign-off run's extraction at SS, TT and FF
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and the scan shift mode
+
+``build/handoff/MANIFEST.txt`` lists every file with its size and SHA-256 checksum.
+The target fails when a file is missing or empty, when a level's sign-off ended other than PASS or OPEN, and when the GDS, DEF or SDC that it hands off differ from those that the sign-off run read.
+It also fails unless each LEF has both supply pins and an obstruction on every routing layer of its level, matches the outline of its DEF, and has the same signal pins as the netlist and all three timing views.
+
+Each timing view is written in a session that holds one corner only, from the layout constraints without port drivers and with that corner's signed-off extraction.
+The top's view reads the lanes' view and the memories' view of the same corner.
+The views leave on-chip variation, clock uncertainty and port delays to you, and include each level's clock tree from its clock pin.
+``make liberty-readback`` holds every view to full timing of its routed netlist (``runs/liberty_readback.rst``): the clock-to-output delays agree within 0.3 ps where the view could err unsafely, and the setup and hold constraints are pessimistic by 5 to 41 ps.
+
+The kit's extraction rules have a single corner, so the three SPEF files of a level are identical.
+The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which counts each port budget from the register clock pin nearest the mean clock arrival.
+Where you time the block without that command, give the same budgets against the mean clock arrival of the table under Clocks.
+
+Pins
+----
+
+Every signal pin of the top stands on its south or west edge.
+The south pins face the NoC, and the west pins face the register fabric.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - pins
+     - position (um)
+   * - south, M5
+     - lane 0 and lane 1 scan chains
+     - x 22.6 to 161.1
+   * - south, M5
+     - ``m_axi_ar*``
+     - x 165.3 to 171.6
+   * - south, M5
+     - ``m_axi_r*``
+     - x 196.6 to 246.4
+   * - south, M5
+     - ``clk``
+     - x 247.55
+   * - south, M5
+     - ``m_axi_w*``
+     - x 248.5 to 304.0
+   * - south, M5
+     - ``m_axi_aw*``
+     - x 332.0 to 338.2
+   * - south, M5
+     - ``m_axi_b*``
+     - x 341.5 to 342.0
+   * - south, M5
+     - lane 2 and lane 3 scan chains
+     - x 343.5 to 457.1
+   * - west, M4
+     - AHB-Lite inputs, ``ahb_hresetn``
+     - y 13.4 to 18.4
+   * - west, M4
+     - ``ahb_hclk``
+     - y 29.15
+   * - west, M4
+     - AHB-Lite outputs, ``irq``
+     - y 30.2 to 33.5
+   * - west, M4
+     - ``rst_n``, ``test_mode``, ``scan_en``, the top's own 20 chains
+     - y 43.8 to 47.8
+
+Signal pins are 24 nm wide and stand at least 0.096 um apart.
+Each lane's 16 scan inputs and outputs sit under the lane's own scan pins, moved just outside the AXI pins where those take the stretch (lanes 1 and 2).
+The placement is scripted in ``flow/hdr_top/pins.tcl``.
+
+Inside the top, each lane has its 396 signal pins on M5 along its south edge, facing the spine, with ``clk`` in the middle (``flow/hdr_lane/pins.tcl``).
+
+Supplies
+--------
+
+The top's supply pins are its M9 straps: 61 of ``VDD`` and 62 of ``VSS``, each 1.6 um wide and running the block's full height, with each rail on an 8 um pitch.
+Put bumps of each rail on a 40 um grid, ``VSS`` offset from ``VDD`` by 20 um in x and y, so that each bump's 16 um pad covers two straps of its rail.
+Sign-off fed the mesh at the points that ``make top-power-sources`` derives from that grid and writes to ``signoff/hdr_top.power.toml``: one point every 4 um along each strap under a pad, 550 points under 55 bumps for ``VDD`` and 720 points under 72 bumps for ``VSS``.
+The mesh drops through M7 and M6 straps onto the lanes' supply pins, which are M5 straps 0.12 um wide on a 2.7 um pitch, 41 of each rail (``flow/hdr_top/pdn.tcl``, ``flow/hdr_lane/pdn.tcl``).
+
+The static drop limit of 2% of the supply is shared between the levels, because their drops add: 0.6% for the lane and 1.4% for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - static drop
+     - run
+   * - ``hdr_lane``
+     - 0.6%
+     - 0.20% ``VDD``, 0.19% ``VSS``
+     - lane sign-off, fourth run (``runs/lane_signoff.rst``)
+   * - ``hdr_top``
+     - 1.4%
+     - open: sign-off reads 3.24% ``VDD`` and 2.13% ``VSS``
+     - top sign-off, last run (``runs/top_signoff.rst``)
+
+The top's figure is open because sign-off draws each lane's whole current at the middle of its supply pins, one row across the lane.
+The stand-in figure with the lanes' current drawn along their straps comes from ``make top-ir-spread`` and is recorded in ``runs/top_ir.rst``.
 
 Clocks
 ------
@@ -13,28 +137,95 @@ The block's own clock tree takes at most 590 ps from the ``clk`` pin to any regi
 ``ahb_hclk`` runs at 400 MHz and is asynchronous to ``clk``.
 Every crossing between them goes through a two-flop synchronizer or is qualified by one, so the two clocks need no phase relation.
 
-AXI port timing
----------------
+.. list-table:: Insertion delay of ``clk`` at SS
+   :header-rows: 1
 
-The AXI4 manager port is budgeted at 364 ps (40% of the period) for inputs and outputs, counted from the mean clock arrival at the port registers.
-This assumes the NoC router sits next to the block's south edge.
-Every read and write is one aligned 64-byte beat with ID 0, so the port needs no burst splitting and never crosses a 4 KB boundary.
+   * - from, to
+     - delay
+     - run
+   * - top's ``clk`` pin to every register and memory, flat
+     - 360.1 to 444.4 ps, mean 381.6 ps, skew 84.3 ps
+     - ``make clock-tree-flat``, released lane (``runs/flat_timing.rst``)
+   * - top's ``clk`` pin to the top's own registers
+     - mean 409 ps, skew 30.5 ps
+     - top sign-off, last run (``runs/top_signoff.rst``)
+   * - a lane's ``clk`` pin to its registers
+     - mean 213.7 ps, skew 26.4 ps
+     - lane sign-off, fourth run (``runs/lane_signoff.rst``)
+
+The top's tree brings each lane's clock pin in early by the lane's own insertion, and the lanes' registers are clocked near 372 ps at SS, some 30 to 60 ps before the spine's (``runs/flat_timing.rst``).
+At TT the flat insertion is 264.3 to 335.8 ps and at FF 209.5 to 273.9 ps.
+The timing views carry the same trees as clock tree path arcs (``runs/liberty_readback.rst``).
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's registers, and assumes a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output.
+A budget is the time that the logic outside the block takes: an input may arrive that long after the clock edge, and an output leaves that much of the period to the outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional mode
+     - shift mode
+   * - AXI4 manager (``m_axi_*``)
+     - ``clk``
+     - 364 ps (40%) in and out
+     - 4 ns
+   * - AHB-Lite, ``ahb_hresetn``, ``irq``
+     - ``hclk``
+     - 1.25 ns of 2.5 ns in and out
+     - 4 ns
+   * - ``scan_in[63:0]``, ``scan_out[63:0]``, ``scan_in[83:65]``, ``scan_out[83:65]``
+     - ``clk``
+     - 363.6 ps (40%)
+     - 4 ns
+   * - ``scan_in[64]``, ``scan_out[64]``
+     - ``hclk``
+     - 1.0 ns (40%)
+     - 4 ns
+   * - ``rst_n``
+     - none
+     - at most 909 ps from the pin to the reset synchronizer, no hold check
+     - as an AXI input
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+
+The AXI budgets assume that the NoC router sits next to the south edge.
+``ahb_hresetn`` also enters the core clock through a two-flop synchronizer, and its path from the pin is bound to 1.25 ns plus one core period.
+The layout keeps 25 ps more hold than the budget on every core clock input, because flat timing counts the mean arrival over the lanes' registers too (``runs/flat_timing.rst``).
+
+The top's timing view leaves out the exceptions of its constraints that end on a clock, so you must carry them into your own constraints:
+
+* ``set_max_delay`` of 1.25 ns plus one core period from ``ahb_hresetn`` to ``clk``
+* ``set_max_delay`` of one core period between ``clk`` and ``hclk`` in both directions
+* no hold check between ``clk`` and ``hclk``
+
+Without them the view times ``ahb_hresetn`` against ``clk`` as an ordinary synchronous input.
+
+Every AXI read and write is one aligned 64-byte beat with ID 0, so the port needs no burst splitting and never crosses a 4 KB boundary.
 Reads must return in order, which a single ID guarantees.
 The block keeps ``m_axi_rready`` high unless a lane stops taking data, so you must not make ``m_axi_rvalid`` wait for ``m_axi_rready``.
-
-AHB-Lite port timing
---------------------
-
-The AHB-Lite subordinate and ``irq`` are budgeted at 1.25 ns of the 2.5 ns period.
-``ahb_hresetn`` must be released on an ``ahb_hclk`` edge and is timed as a synchronous input with the same budget.
-Every access takes zero wait states.
+Every AHB-Lite access takes zero wait states.
 
 Resets
 ------
 
 ``rst_n`` may be asserted at any time, asynchronously, and is released inside the block through a two-flop synchronizer.
-No AXI handshake completes once it is low, so you must reset the NoC bridge at this port with the same ``rst_n``.
-The two resets may be used alone, and :doc:`interface` gives what each does.
+From its assertion on, no AXI handshake completes, and every AXI valid and ready stays low until it is released, so you must reset the NoC bridge at this port with the same ``rst_n``.
+It reaches each lane through one register stage in the top and one in the lane.
+``ahb_hresetn`` must be released on an ``ahb_hclk`` edge, and an access in the first ``hclk`` cycle after its release is taken.
+
+The two resets may be used alone:
+
+* ``rst_n`` alone stops the engine at once and abandons the outstanding AXI transfers. The registers keep their values, ``STATUS.CORE_RESET`` reads 1 until 16 ``clk`` cycles after the release, and a pending start is dropped without a ``DONE``.
+* ``ahb_hresetn`` alone returns every register to its reset value and lowers ``irq``. A running frame finishes on its copied settings and writes its results, but raises no ``DONE``.
+
+:doc:`interface` gives the full outcome of each.
 
 Software sequence
 -----------------
@@ -50,12 +241,34 @@ For the next frame, the output frame becomes the reference and the output vector
 Test
 ----
 
-``test_mode`` bypasses the reset synchronizer and ``scan_en`` selects scan shift, which also opens every clock gate.
-The 84 scan chains (16 in each lane, 20 in the top) run from ``scan_in`` to ``scan_out`` at 100 MHz, with at most 500 flops each.
-Chains invert, because the kit's scan flop has only an inverted output.
+The block has full scan with 84 chains, which shift from ``scan_in`` to ``scan_out`` at 100 MHz with both clocks at that rate.
 
-Supplies
---------
+.. list-table::
+   :header-rows: 1
 
-The top's power mesh is on M8 and M9 and is fed from bumps of each rail on a 40 um pitch.
-The static IR drop limit is 2% of the supply, shared as 0.6% in each lane and 1.4% in the top.
+   * - bits
+     - chains
+     - clock
+     - flops a chain
+   * - ``16L`` to ``16L + 15``
+     - lane ``L``'s 16 chains
+     - ``clk``
+     - 459 to 471
+   * - 64 to 83
+     - the top's 20 chains
+     - ``ahb_hclk`` for bit 64, ``clk`` for the rest
+     - 368 to 390
+
+The lengths are those of the released layouts (``runs/lane_scan.rst``), within the limit of 500.
+Chains invert, because the kit's scan flop has only an inverted output, so each chain inverts its input once for each flop.
+``scan_en`` selects shift and opens every clock gate.
+``test_mode`` bypasses the core reset synchronizer, so that ``rst_n`` acts at once, and the lanes do not read it.
+Hold both at 0 in functional use.
+
+Known limits
+------------
+
+* Reads: the fetch tracks at most 128 outstanding reads, which carry the 8K120 rate up to about 150 cycles of read latency. At 200 cycles a lane falls to 720 to 800 pixels a kcycle (``runs/frame_rate.rst``, Read latency). Full 8K frames at 100 cycles took 8,823,870 cycles from one start to the next, 3.7% inside the 9,166,667 of 8K120.
+* Memories: the kit's memories have typical views only, which every corner uses with a 10% derate. Timing into and out of them, their power and the static drop are estimates.
+* Static drop: the top's sign-off item is open, as given under Supplies, and stands in ``signoff/pending``.
+* Timing views: their setup and hold constraints are pessimistic by 5 to 41 ps, which costs you margin at the block's ports (``runs/liberty_readback.rst``).
