@@ -785,6 +785,10 @@ Power grid
      - 0.288 um
      - 5.4 um
      - the lanes' pin row, which lies midway between two straps, 1.2 um from each
+   * - top, one VDD M6 strap over the core's first rows
+     - 0.288 um
+     - one strap
+     - the first VDD strap of the pattern, 4.5 um into the core, which left the rows below it fed from one side by thin M5 straps (Static drop of the top, Worst points)
    * - top, M7 straps
      - 0.544 um
      - 10.8 um

@@ -120,7 +120,7 @@ Static drop
 -----------
 
 The drop of 3.24% lies on a horizontal row through the middle of each lane.
-Sign-off gives each lane its own run's power, 55.0 mW, and draws it at the middle of each of the lane's 84 supply pins, the M5 straps that run the lane's whole height.
+Sign-off gives each lane its own run's power, 55.0 mW, and draws it at the middle of each of the lane's 82 supply pins (41 a rail), the M5 straps that run the lane's whole height.
 All of a lane's current then enters its straps on one row and flows along M5 straps 0.12 um wide (0.46 ohm a square) to the nearest M6 straps of the top, 2 to 3 um away.
 The lane's cells instead draw it all along the straps, through the rails of every row.
 In the earlier run on the first lane the lanes had no power, because the lane's own run had not finished, and its 1.08% (7.5 mV) counted the spine's cells and memories alone.
@@ -145,6 +145,8 @@ With the current along the straps the worst VDD drop moves to the spine's south 
 The script takes each memory's power from the workload's instance list, 251.6 mW in all, where sign-off adds some 15 mW to the memories (266.6 mW), so its figures may read a few hundredths of a percent low.
 The item stands in ``signoff/pending`` as a 'tool:' row, and the script stands in for the check.
 The lane's own drop (0.20%) comes on top of either figure, and the layout tool's own solver was not used for it (``tools/README.rst``).
+
+The stand-in has since been judged over shorter pieces, and the grid strengthened at the spine's south edge, where the worst VDD point lay (``runs/top_ir.rst``).
 
 Not checked
 -----------
