@@ -28,6 +28,11 @@ start=$(date +%s)
 echo "run took $(( $(date +%s) - start )) s, log in $log"
 
 # Pass only on the bench's own verdict
-if [ "$(tail -n 1 "$log")" != "BENCH PASS" ] || grep -q '%Error' "$log"; then
+# The simulator's closing report ("- " lines) follows the bench's last
+# line, so it is left out.
+verdict=$(grep -v '^- ' "$log" | tail -n 1)
+if [ "$verdict" != "BENCH PASS" ] || grep -q '%Error' "$log"; then
+  echo "frame rate: FAIL, the bench ended with: $verdict"
   exit 1
 fi
+echo "frame rate: PASS"
