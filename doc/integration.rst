@@ -120,14 +120,14 @@ The static drop limit of 2% of the supply is shared between the levels, because 
    * - ``hdr_lane``
      - 0.6%
      - 0.20% ``VDD``, 0.19% ``VSS``
-     - lane sign-off, fourth run (``runs/lane_signoff.rst``)
+     - clean sign-off run (``runs/clean_run.rst``)
    * - ``hdr_top``
      - 1.4%
-     - open: sign-off reads 3.24% ``VDD`` and 2.13% ``VSS``
-     - top sign-off, last run (``runs/top_signoff.rst``)
+     - open: sign-off reads 3.24% ``VDD`` and 2.13% ``VSS``; 0.60% and 0.46% with the lanes' current along their straps
+     - clean sign-off run, ``make top-ir-spread`` (``runs/top_ir.rst``)
 
 The top's figure is open because sign-off draws each lane's whole current at the middle of its supply pins, one row across the lane.
-The stand-in figure with the lanes' current drawn along their straps comes from ``make top-ir-spread`` and is recorded in ``runs/top_ir.rst``.
+The stand-in figure with the lanes' current drawn along their straps comes from ``make top-ir-spread``, and with the lane's own drop it is 0.81% on ``VDD`` and 0.66% on ``VSS`` against 2%.
 
 Clocks
 ------
@@ -144,17 +144,17 @@ Every crossing between them goes through a two-flop synchronizer or is qualified
      - delay
      - run
    * - top's ``clk`` pin to every register and memory, flat
-     - 360.1 to 444.4 ps, mean 381.6 ps, skew 84.3 ps
-     - ``make clock-tree-flat``, released lane (``runs/flat_timing.rst``)
+     - 342.3 to 383.1 ps, mean 357.3 ps, skew 40.8 ps
+     - ``make clock-tree-flat``, clean sign-off run (``runs/clean_run.rst``)
    * - top's ``clk`` pin to the top's own registers
-     - mean 409 ps, skew 30.5 ps
-     - top sign-off, last run (``runs/top_signoff.rst``)
+     - mean 341.0 ps, skew 20.6 ps
+     - top sign-off, clean sign-off run
    * - a lane's ``clk`` pin to its registers
-     - mean 213.7 ps, skew 26.4 ps
-     - lane sign-off, fourth run (``runs/lane_signoff.rst``)
+     - mean 210.1 ps, skew 19.1 ps
+     - lane sign-off, clean sign-off run
 
-The top's tree brings each lane's clock pin in early by the lane's own insertion, and the lanes' registers are clocked near 372 ps at SS, some 30 to 60 ps before the spine's (``runs/flat_timing.rst``).
-At TT the flat insertion is 264.3 to 335.8 ps and at FF 209.5 to 273.9 ps.
+The top's tree brings each lane's clock pin in early by the lane's own insertion, and the lanes' registers are clocked near 359 ps at SS, about 9 ps after the spine's (mean 350.2 ps).
+At TT the flat insertion is 254.8 to 290.0 ps and at FF 203.8 to 242.9 ps.
 The timing views carry the same trees as clock tree path arcs (``runs/liberty_readback.rst``).
 
 Port timing
@@ -253,13 +253,13 @@ The block has full scan with 84 chains, which shift from ``scan_in`` to ``scan_o
    * - ``16L`` to ``16L + 15``
      - lane ``L``'s 16 chains
      - ``clk``
-     - 459 to 471
+     - 455 to 470
    * - 64 to 83
      - the top's 20 chains
      - ``ahb_hclk`` for bit 64, ``clk`` for the rest
-     - 368 to 390
+     - 374 to 390
 
-The lengths are those of the released layouts (``runs/lane_scan.rst``), within the limit of 500.
+The lengths are those of the clean sign-off run's layouts (``make top-scan``, ``runs/clean_run.rst``), within the limit of 500.
 Chains invert, because the kit's scan flop has only an inverted output, so each chain inverts its input once for each flop.
 ``scan_en`` selects shift and opens every clock gate.
 ``test_mode`` bypasses the core reset synchronizer, so that ``rst_n`` acts at once, and the lanes do not read it.

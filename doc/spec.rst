@@ -429,16 +429,16 @@ The top routes signals on M1 to M7, and M8 and M9 form the power mesh, which dro
 Size account
 ------------
 
-The placed design holds 161,753 cells without taps and fill, four lanes of 32,043 and a top of 33,581.
+The placed design holds 159,880 cells without taps and fill, four lanes of 31,914 and a top of 32,224.
 The first plan gave about 118,000 (26,000 a lane and 14,000 for the top) and did not tell synthesized from placed cells.
-Synthesis gives 129,324 cells, 10% over the plan, and layout adds the rest, most of them hold and repair buffers.
-A synthesized lane is 4% over its plan and the synthesized top 49% over its own.
-The planned sizes are therefore corrected to those of the signed-off design, about 27,100 synthesized and 32,000 placed cells a lane, about 20,800 and 33,600 for the top, and about 162,000 placed cells in all.
+Synthesis gives 129,305 cells, 10% over the plan, and layout adds the rest, most of them hold and repair buffers.
+A synthesized lane is 4% over its plan and the synthesized top 48% over its own.
+The planned sizes are therefore corrected to those of the signed-off design, about 27,100 synthesized and 32,000 placed cells a lane, about 20,700 and 32,200 for the top, and about 160,000 placed cells in all.
 
-The counts are of the RTL at commit ``3115d96`` and of the layouts of commit ``6687728``, on which both levels signed off.
+The counts are of the RTL and layouts of commit ``3bb99e6``, from the clean sign-off run (``runs/clean_run.rst``).
 ``make size-account`` runs ``scripts/size_account.py``, which prints the tables below from three inputs of each level: the netlist of its own synthesis (``make lane-synth``, ``make top-synth``), the netlist of the same synthesis with every module kept apart, and its final DEF (``make lane-final``, ``make top-final LANE_VIEWS=final``).
 A level's own synthesis optimizes across the unit borders and leaves no border to count by, so each unit's share comes from the build with the modules kept apart.
-That build has the same flops, but 378 more cells in a lane and 1,003 more in the top, which the level's own build saves by merging logic across the borders.
+That build has the same flops, but 304 more cells in a lane and 969 more in the top, which the level's own build saves by merging logic across the borders.
 A placed cell is sorted by its instance name.
 A name that the synthesized netlist holds marks a synthesized cell, and layout names each cell that it adds after the step that adds it.
 
@@ -452,41 +452,41 @@ A name that the synthesized netlist holds marks a synthesized cell, and layout n
      - cells
      - share
    * - ``hdr_unpack``
-     - 3,217
-     - 11,700
-     - 42.5%
+     - 3,212
+     - 11,765
+     - 42.9%
    * - ``hdr_sad``
-     - 2,204
-     - 7,707
-     - 28.0%
+     - 2,190
+     - 7,640
+     - 27.8%
    * - ``hdr_blend``
      - 671
-     - 3,300
+     - 3,283
      - 12.0%
    * - ``hdr_pack``
      - 844
      - 2,128
-     - 7.7%
+     - 7.8%
    * - ``hdr_align``
      - 363
-     - 1,784
-     - 6.5%
+     - 1,749
+     - 6.4%
    * - ``hdr_lane_ctrl``
      - 223
-     - 525
+     - 522
      - 1.9%
    * - ``hdr_lane`` itself, with the wrappers it holds
      - 2
-     - 355
+     - 356
      - 1.3%
    * - sum, each unit built apart
-     - 7,524
-     - 27,499
+     - 7,505
+     - 27,443
      - 100%
    * - ``hdr_lane`` built whole
-     - 7,524
-     - 27,121
-     - 98.6%
+     - 7,505
+     - 27,139
+     - 98.9%
 
 .. list-table:: Synthesized cells of ``hdr_top`` by unit
    :header-rows: 1
@@ -496,25 +496,25 @@ A name that the synthesized netlist holds marks a synthesized cell, and layout n
      - cells
      - share
    * - ``hdr_read_dist``
-     - 3,569
-     - 7,729
-     - 35.4%
+     - 3,521
+     - 7,671
+     - 35.3%
    * - ``hdr_writeback``
      - 1,672
-     - 5,499
-     - 25.2%
+     - 5,515
+     - 25.4%
    * - ``hdr_fetch``
-     - 1,285
-     - 4,682
+     - 1,270
+     - 4,639
      - 21.4%
    * - ``hdr_cfg_cdc``
      - 400
-     - 1,385
-     - 6.3%
+     - 1,380
+     - 6.4%
    * - ``hdr_vectors``
-     - 287
-     - 1,243
-     - 5.7%
+     - 284
+     - 1,208
+     - 5.6%
    * - ``hdr_regs``
      - 376
      - 1,137
@@ -524,13 +524,13 @@ A name that the synthesized netlist holds marks a synthesized cell, and layout n
      - 168
      - 0.8%
    * - sum, each unit built apart
-     - 7,600
-     - 21,843
+     - 7,534
+     - 21,718
      - 100%
    * - ``hdr_top`` built whole
-     - 7,600
-     - 20,840
-     - 95.4%
+     - 7,534
+     - 20,749
+     - 95.5%
 
 .. list-table:: Placed cells of each level
    :header-rows: 1
@@ -539,29 +539,29 @@ A name that the synthesized netlist holds marks a synthesized cell, and layout n
      - ``hdr_lane``
      - ``hdr_top``
    * - synthesized
-     - 27,121
-     - 20,840
+     - 27,139
+     - 20,749
    * - removed or merged in layout
-     - -66
-     - -436
+     - -68
+     - -457
    * - added, clock tree
-     - 322
-     - 388
+     - 348
+     - 427
    * - added, hold repair
-     - 3,046
-     - 6,306
+     - 2,824
+     - 4,918
    * - added, setup and slew repair
-     - 1,223
-     - 4,986
+     - 1,277
+     - 5,096
    * - added, port buffers
      - 389
-     - 1,364
+     - 1,358
    * - added, tie cells
-     - 8
+     - 5
      - 133
    * - placed, without taps and fill
-     - 32,043
-     - 33,581
+     - 31,914
+     - 32,224
    * - taps (not counted)
      - 2,126
      - 4,349
@@ -577,29 +577,29 @@ A name that the synthesized netlist holds marks a synthesized cell, and layout n
      - placed over plan
    * - ``hdr_lane``
      - 26,000
-     - 27,121
-     - 32,043
+     - 27,139
+     - 31,914
      - +4%
      - +23%
    * - ``hdr_top``
      - 14,000
-     - 20,840
-     - 33,581
-     - +49%
-     - +140%
+     - 20,749
+     - 32,224
+     - +48%
+     - +130%
    * - design (4 x ``hdr_lane`` + ``hdr_top``)
      - 118,000
-     - 129,324
-     - 161,753
+     - 129,305
+     - 159,880
      - +10%
-     - +37%
+     - +35%
 
 
 Where the top's cells go
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan gave the top's 14,000 cells without a breakdown.
-The synthesized top holds 7,600 flops, and a few groups of wide registers make up most of them.
+The synthesized top holds 7,534 flops, and a few groups of wide registers make up most of them.
 
 .. list-table:: Largest register groups of the top
    :header-rows: 1
@@ -612,7 +612,7 @@ The synthesized top holds 7,600 flops, and a few groups of wide registers make u
      - 3,072
    * - ``hdr_read_dist``
      - descriptor queues, two entries a lane
-     - 376
+     - 328
    * - ``hdr_writeback``
      - four quarters of the W beat and a hold register for each lane, 128 bits each
      - 1,024
@@ -629,16 +629,16 @@ The synthesized top holds 7,600 flops, and a few groups of wide registers make u
      - frame settings (294 bits), once in each clock domain
      - 588
 
-These groups hold 6,124 flops, 81% of the top's.
+These groups hold 6,076 flops, 81% of the top's.
 The plan described most of them but gave them no cost in cells, and the skid register (512 flops) came after the first placement, so that ``m_axi_rready`` comes from registers alone.
-The wide paths also cost the top more in layout, which adds 61% to its synthesized cells against 18% to a lane's.
-Hold repair adds 6,306 buffers, about 3,000 of them on the read data into the pin, skid and beat registers, which load straight from the port or from the register beside them.
-Setup and slew repair adds 4,986 buffers, 2,494 of them for slew and load, and the top's ports take 1,364 buffers.
+The wide paths also cost the top more in layout, which adds 55% to its synthesized cells against 18% to a lane's.
+Hold repair adds 4,918 buffers, most of them on the read data into the pin, skid and beat registers, which load straight from the port or from the register beside them (about 3,000 of 6,306 in the layout of the first full sign-off).
+Setup and slew repair adds 5,096 buffers, and the top's ports take 1,358 buffers.
 
 A lane is near its plan.
 ``hdr_unpack`` and ``hdr_sad`` hold 70% of its cells.
 The unpacker keeps two line buffers of pair sums (1,050 flops) and a raw word queue (512), and the search engine keeps the block's raw rows (512) and its row and next-row registers (512).
-Layout adds 3,046 hold buffers to a lane, about 900 of them in front of the memories' pins.
+Layout adds 2,824 hold buffers to a lane, many of them in front of the memories' pins.
 
 Cells that serve nothing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,7 +676,7 @@ Those that hold a constant, or repeat a register of their own unit by constructi
      - lane 0's stripe starts at column 0, so its tile counter serves as its column
 
 This takes 19 flops from each lane and 66 from the top, 142 from the design, and about 6 um2 of cell area from each lane and 26 um2 from the top.
-The tables above are of the RTL before the removal, and the layouts have not been rebuilt since.
+The tables above are of the RTL after the removal.
 
 The others are kept, because each serves the function or the structure of the design:
 
@@ -820,37 +820,37 @@ The spine's registers and memories lie behind no lane pin, and the top's tree ba
      - run
    * - lane's own insertion delay, mean
      - about 250 ps
-     - 213.7 ps
-     - Lane sign-off, Fourth run
+     - 210.1 ps
+     - Clean sign-off run, Main figures
    * - lane's own skew
      - part of the 100 ps
-     - 26.4 ps
-     - Lane sign-off, Fourth run
+     - 19.1 ps
+     - Clean sign-off run, Main figures
    * - top's tree to the lanes' clock pins
      - about 300 ps
-     - about 158 ps (lanes' registers near 372 ps, less 213.7 ps)
-     - Flat timing and clock tree across the hierarchy, Released lane
+     - about 149 ps (lanes' registers near 359 ps, less 210.1 ps)
+     - Clean sign-off run (``make clock-tree-flat``)
    * - spine's registers
      - within the 590 ps
-     - 405 to 436 ps
-     - Flat timing and clock tree across the hierarchy, Released lane
+     - 342.3 to 362.8 ps
+     - Clean sign-off run (``make clock-tree-flat``)
    * - insertion delay over the hierarchy
      - 590 ps
-     - 360.1 to 444.4 ps, 145.6 ps in hand
-     - Flat timing and clock tree across the hierarchy, Released lane
+     - 342.3 to 383.1 ps, 206.9 ps in hand
+     - Clean sign-off run (``make clock-tree-flat``)
    * - skew over the hierarchy
      - 100 ps
-     - 84.3 ps, 15.7 ps in hand
-     - Flat timing and clock tree across the hierarchy, Released lane
+     - 40.8 ps, 59.2 ps in hand
+     - Clean sign-off run (``make clock-tree-flat``)
 
-Skew is the smaller margin.
-The lanes' registers arrive about 45 ps before the spine's, and that offset takes more of the 100 ps than either tree's own skew.
+Skew keeps the larger share of its limit in use.
+The lanes' registers arrive about 9 ps after the spine's on average, and the lanes' memories, the latest pins, some 15 ps after the lanes' registers.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 Sign-off reads the static drop at the typical corner, so the shares given under Power are of 0.7 V.
-The top takes the larger share because its mesh carries the lanes' current as well as its own, 266.6 mW (381 mA) in the top's workload against 55.0 mW (79 mA) in one lane (Top sign-off, Run on the released lane, and Lane sign-off, Fourth run).
+The top takes the larger share because its mesh carries the lanes' current as well as its own, 265.9 mW (380 mA) in the top's workload against 55.0 mW (79 mA) in one lane (Clean sign-off run, Main figures).
 
 .. list-table::
    :header-rows: 1
@@ -864,17 +864,17 @@ The top takes the larger share because its mesh carries the lanes' current as we
      - 0.6%
      - 4.2 mV
      - 0.20% and 0.19%
-     - Lane sign-off, Fourth run
+     - Clean sign-off run, Main figures
    * - top
      - 1.4%
      - 9.8 mV
-     - 0.85% and 0.46% with the lanes' current drawn along their straps, 3.24% and 2.13% as sign-off draws it (open)
-     - Top sign-off, Static drop
+     - 0.60% and 0.46% with the lanes' current drawn along their straps, 3.24% and 2.13% as sign-off draws it (open)
+     - Clean sign-off run, Verdicts (``make top-ir-spread``)
    * - both
      - 2%
      - 14 mV
-     - 1.05% on VDD
-     -
+     - 0.81% and 0.66%
+     - Clean sign-off run, Verdicts
 
 Budgets
 -------
