@@ -292,6 +292,7 @@ module hdr_vectors (
   );
 
   // Round and clamp the predictor from the read entry, px in steps of eight pixels
+  // and py in steps of two
   logic        read_pending;
   logic [1:0]  read_lane;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -300,6 +301,7 @@ module hdr_vectors (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [5:0] vx_step;
   logic signed [7:0] vy;
+  logic [6:0]  py_pairs;
 
   assign entry = mem_rdata[read_lane][15:0];
   assign vx_biased = {entry[7], entry[7:0]} + 9'd4;
@@ -307,6 +309,7 @@ module hdr_vectors (
 
   // Drop bit 0 of vy, which only a buffer written by software can set
   assign vy = {entry[15:9], 1'b0};
+  assign pred_py = {py_pairs, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,7 +317,7 @@ module hdr_vectors (
       read_lane <= 2'd0;
       pred_valid <= 1'b0;
       pred_px_step <= 5'd0;
-      pred_py <= 8'd0;
+      py_pairs <= 7'd0;
     end else begin
       read_pending <= pred_ack;
       read_lane <= pred_lane;
@@ -328,11 +331,11 @@ module hdr_vectors (
           pred_px_step <= vx_step[4:0];
         end
         if (vy < -8'sd6) begin
-          pred_py <= 8'hFA;
+          py_pairs <= 7'h7D;
         end else if (vy > 8'sd8) begin
-          pred_py <= 8'd8;
+          py_pairs <= 7'd4;
         end else begin
-          pred_py <= vy;
+          py_pairs <= vy[7:1];
         end
       end
     end
