@@ -1,9 +1,10 @@
-Clean sign-off run
-==================
+Clean sign-off runs
+===================
 
-The design was rebuilt and signed off in one run of ``make signoff`` on a fresh clone of commit ``3bb99e6`` with an empty build folder, on 15 cores and 48 GB.
-It started at 04:15 and ended at 05:18 on 2026-12-21, 63 minutes in all, at the thread counts pinned in ``tools/tools.mk`` and the Makefile: eight for the layout stages and the lane's sign-off, twelve for the top's, four for each flat timing session group and one for the frame-rate simulation beside them.
-Every figure of the README and of ``runs/signoff.csv`` comes from this run, and ``runs/signoff.csv`` is its ``--record`` output.
+The design was rebuilt and signed off by ``make signoff`` on a fresh clone with an empty build folder, twice, on 15 cores and 48 GB, at the thread counts pinned in ``tools/tools.mk`` and the Makefile: eight for the layout stages and the lane's sign-off, twelve for the top's, four flat timing sessions at a time, and one thread for the frame-rate simulation beside them.
+The first run, on commit ``3bb99e6``, failed one project script, which was fixed.
+The second, on commit ``c91333e``, ran to its end with no failure in 66 minutes, from 05:23 to 06:29 on 2026-12-21.
+Every figure of the README and of ``runs/signoff.csv`` comes from the second run, and ``runs/signoff.csv`` is its ``--record`` output.
 
 Verdicts
 --------
@@ -12,16 +13,17 @@ Verdicts
 
    SIGNOFF PASS hdr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN hdr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
-   OPEN  ir           0 of 2 items passed, 737 s
+   OPEN  ir           0 of 2 items passed, 616 s
            fail drop/VDD: 3.2363 % (at most 1.4), 22.7 mV at u_lane0 (60.93, 137.43) [open: tool: ...]
+           fail drop/VSS: 2.1301 % (at most 1.4), 14.9 mV at u_lane0 (60.57, 137.427) [open: tool: ...]
 
 The top's only open item is its static drop, the 'tool:' row of ``signoff/pending``.
-Its stand-in, ``make top-ir-spread``, passed in the same run (``runs/top_ir.rst``):
+Its stand-in, ``make top-ir-spread``, passed in the same run (``runs/top_ir.rst``, Release run):
 
 .. code-block:: text
 
-   top_ir_spread: VDD total drop 0.604% top + 0.202% lane = 0.806% (5.64 mV), limit 2.0%, PASS
-   top_ir_spread: VSS total drop 0.461% top + 0.194% lane = 0.655% (4.58 mV), limit 2.0%, PASS
+   top_ir_spread: VDD total drop 0.667% top + 0.202% lane = 0.869% (6.08 mV), limit 2.0%, PASS
+   top_ir_spread: VSS total drop 0.681% top + 0.194% lane = 0.875% (6.13 mV), limit 2.0%, PASS
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -31,22 +33,22 @@ Its stand-in, ``make top-ir-spread``, passed in the same run (``runs/top_ir.rst`
      - ``hdr_top``
    * - setup at SS, functional mode
      - +20.2 ps
-     - +39.0 ps
+     - +37.5 ps
    * - hold at FF
      - +12.8 ps
-     - +12.5 ps
+     - +13.4 ps
    * - clock insertion delay and skew of the level's own registers, SS
      - 210.1 ps, 19.1 ps
-     - 341.0 ps, 20.6 ps
+     - 349.1 ps, 35.4 ps
    * - static drop
      - 0.20%
-     - open by sign-off, 0.60% VDD and 0.46% VSS by the stand-in
+     - open by sign-off, 0.67% VDD and 0.68% VSS by the stand-in
    * - power, typical workload
      - 55.0 mW
-     - 265.9 mW with the lanes
+     - 266.2 mW with the lanes
    * - synthesized cells, placed cells without taps and fill
      - 27,139, 31,914
-     - 20,749, 32,224
+     - 20,780, 32,279
    * - router violations, DRC violations
      - 0, 0
      - 0, 0
@@ -68,25 +70,29 @@ The project's own checks in the run:
    * - check
      - result
    * - scan shift (``make lane-scan``, ``make top-scan``)
-     - 16 lane chains and 84 top chains, 37,552 flops, all shift through
+     - PASS: 16 lane chains and 84 top chains, 37,552 flops, all shift through
    * - flat timing (``make flat-timing``)
-     - PASS: setup +20.2 ps at SS, hold +12.5 ps at FF, in both modes
+     - PASS: setup +20.2 ps at SS, hold +12.8 ps at FF, in both modes
    * - flat clock tree (``make clock-tree-flat``)
-     - PASS: insertion delay 342.3 to 383.1 ps and skew 40.8 ps at SS (limits 590 and 100 ps); SLVT 3.4% of the lane's cells and 6.9% of the top's
+     - PASS: insertion delay 346.2 to 391.3 ps and skew 45.1 ps at SS (limits 590 and 100 ps); SLVT 3.4% of the lane's cells and 6.5% of the top's
    * - floorplan check (``make lane-check``)
      - PASS
+   * - top's drop stand-in (``make top-ir-spread``)
+     - PASS, as above
    * - hand-off views and Liberty read-back (``make handoff``, ``make liberty-readback``)
-     - 26 files; clock-to-output arcs within 0.9 ps of the routed timing, setup and hold constraints 6.6 to 34.0 ps pessimistic, PASS
+     - PASS: 26 files; clock-to-output arcs within 0.4 ps of the routed timing on the unsafe side, setup and hold constraints 5.0 to 36.1 ps pessimistic (``runs/liberty_readback.rst``)
+   * - size account (``make size-account``)
+     - written, specification section Size account
    * - four-state check (``make xcheck``) and withdrawn macro (``make check-memories``)
      - PASS, PASS (66 netlists)
    * - frame rate (``tests/run_framerate.sh``)
-     - FAIL in the run, PASS when run again after the fix below: 8,823,870 cycles start to start, 3.7% inside 8K120
+     - PASS: 8,823,870 cycles start to start, 3.7% inside 8K120
 
 Failures and what was done
 --------------------------
 
-One step failed, of one class: a project script that judged its own log wrongly.
-The frame-rate run reached its verdict and printed ``FRAMERATE PASS`` and ``BENCH PASS``, but the script read the last line of the log, which is the simulator's closing report:
+The first run, on ``3bb99e6``, gave the same verdicts at both levels, but ``make signoff`` ended with an error in one step, of one class: a project script that judged its own log wrongly.
+The frame-rate run printed ``FRAMERATE PASS`` and ``BENCH PASS``, but the script read the last line of the log, which is the simulator's closing report:
 
 .. code-block:: text
 
@@ -95,11 +101,12 @@ The frame-rate run reached its verdict and printed ``FRAMERATE PASS`` and ``BENC
    - tests/hdr_top_framerate_tb.sv:711: Verilog $finish
    - Verilator: cpu 609.273 s on 1 threads; allocated 7 MB
 
-So ``make signoff`` ended with an error although every check had passed.
 The script now leaves the simulator's ``- `` lines out before it reads the bench's last line (commit ``273db83``).
-It passes on the run's log and fails on the same log with ``BENCH FAIL``.
-Only that step's input changed, so only the frame-rate run was repeated, in the same build folder, and it passed with the same figure (8,823,870 cycles, 671 s).
-No other stage was run again.
+It passes on that log and fails on the same log with ``BENCH FAIL``.
+Only that step's input changed, so the frame-rate run alone was repeated in that run's build folder, and it passed with the same figure.
+
+Before the second run one register that served nothing was removed, bit 0 of the predictor's ``py``, which the fix of ``vy`` (``runs/vector_parity.rst``) had made constant (commit ``c91333e``).
+That changed the top, so the whole design was run again from a fresh clone.
 
 Repair stage
 ------------
@@ -111,8 +118,8 @@ The post-route repair stage (``flow/common/eco_route.tcl``) ran on both routed d
    eco: before slow setup 14.9 ps, hold 29.5 ps      (hdr_lane)
    eco: before fast setup 294.9 ps, hold 12.1 ps
    eco: changed nothing, the routed database stands as it was
-   eco: before slow setup 514.3 ps, hold 44.6 ps     (hdr_top)
-   eco: before fast setup 868.4 ps, hold 15.3 ps
+   eco: before slow setup 466.9 ps, hold 37.2 ps     (hdr_top)
+   eco: before fast setup 843.4 ps, hold 15.9 ps
    eco: changed nothing, the routed database stands as it was
 
 The flow's own extraction reads the lane's setup 5 ps worse than sign-off, and the top's setup is bound at sign-off by its port budgets, which the flow's layout constraints count from the mean clock arrival.
@@ -128,30 +135,37 @@ The RTL changed after the last sign-off runs: registers that serve nothing were 
 
    * - figure
      - earlier runs
-     - this run
+     - first clean run
+     - second clean run
    * - lane setup at SS, hold at FF
      - +41.4 ps, +12.1 ps
+     - +20.2 ps, +12.8 ps
      - +20.2 ps, +12.8 ps
    * - top setup at SS, hold at FF
      - +21.3 ps, +12.1 ps
      - +39.0 ps, +12.5 ps
+     - +37.5 ps, +13.4 ps
    * - flat insertion delay and skew at SS
      - 360 to 444 ps, 84.3 ps
      - 342.3 to 383.1 ps, 40.8 ps
+     - 346.2 to 391.3 ps, 45.1 ps
    * - top's drop by the stand-in, VDD and VSS
      - 0.85%, 0.46%
      - 0.60%, 0.46%
+     - 0.67%, 0.68%
    * - placed cells, lane and top
      - 32,043, 33,581
      - 31,914, 32,224
+     - 31,914, 32,279
 
-The lane's worst setup path now runs in the unpacker (``pixel_row`` to ``quad_sum``), a path that the removals did not touch, so the loss of 21 ps is the new placement's and not a longer path.
-A trial build of the same RTL before this run gave the same figures to the picosecond, which shows the flow repeats at these thread counts.
+The lane is the same in both clean runs to the picosecond, and so was the top in a trial build of the first run's RTL, so the flow repeats at these thread counts.
+The lane's worst setup path now runs in the unpacker (``pixel_row`` to ``quad_sum``), a path that the removals did not touch, so its loss of 21 ps against the earlier layout is the new placement's and not a longer path.
+In the second run the top's worst VSS point moved to a row segment that reaches an M5 strap from one side only, which ``runs/top_ir.rst`` lists as a weakness of the grid.
 
 Time and memory
 ---------------
 
-``build/times/summary.txt`` holds every stage (``scripts/stage_times.py``).
+``build/times/summary.txt`` holds every stage (``scripts/stage_times.py``); the second run gave these.
 Peak memory is that of the largest process of a step.
 
 .. list-table::
@@ -161,37 +175,37 @@ Peak memory is that of the largest process of a step.
      - wall time
      - peak memory
    * - lane flow, synthesis to final views, with the repair stage
-     - 1.9 min
+     - 2.1 min
      - 1.0 GB
    * - lane sign-off
-     - 11.7 min
-     - 5.2 GB
+     - 12.4 min
+     - 5.7 GB
    * - lane floorplan check and scan shift
-     - 0.8 min
-     - 0.8 GB
+     - 0.9 min
+     - 0.7 GB
    * - top flow, synthesis to GDS
-     - 2.1 min
+     - 2.0 min
      - 1.5 GB
    * - top sign-off
-     - 25.4 min
-     - 9.2 GB
+     - 25.6 min
+     - 9.3 GB
    * - top scan shift, flow clock figures, drop stand-in at four piece lengths
-     - 12.8 min
-     - 2.1 GB
+     - 13.5 min
+     - 2.0 GB
    * - flat timing and clock tree, seven sessions, four at a time
-     - 7.6 min
+     - 7.8 min
      - 2.6 GB
    * - hand-off views, read-back, size account
-     - 0.9 min
+     - 1.1 min
      - 0.6 GB
    * - four-state and withdrawn-macro checks
-     - 0.3 min
+     - 0.4 min
      - 0.1 GB
    * - frame rate, beside the others on one thread
-     - 12.2 min
+     - 12.7 min
      - 0.4 GB
 
-A release run thus takes about an hour on this machine, and its largest process took 9.2 GB.
+A release run thus takes about 66 minutes on this machine, and its largest process took 9.3 GB.
 
 Not run
 -------

@@ -10,10 +10,10 @@ The view leaves on-chip variation to the level that reads it, which applies its 
 For every port and clock each side gives four figures: the late and the early clock-to-output delay, the setup constraint (data delay less clock latency plus the register's setup time) and the hold constraint (clock latency less the early data delay plus the hold time).
 ``scripts/liberty_readback.py`` prints the worst arc of each kind from both sides and, for every port, how far the view errs on the safe side.
 It fails when a view is optimistic by more than 2 ps on any port, when an arc stands on one side only, when a report line does not parse, and when a report is missing.
-The 2 ps lie well above the largest optimism found (0.3 ps) and well below the smallest hold slack at FF of either level (12.1 ps).
+The 2 ps lie well above the largest optimism found (0.4 ps) and well below the smallest hold slack at FF of either level (12.8 ps in the clean run).
 
-The run below is on the layouts of the lane's fourth sign-off run and the top's last one (``runs/lane_signoff.rst``, ``runs/top_signoff.rst``).
-Its twelve sessions, one for each level, corner and side, took 16 s in the layout tool.
+The first run was on the layouts of the lane's fourth sign-off run and the top's last one (``runs/lane_signoff.rst``, ``runs/top_signoff.rst``), and the run below is the one of the clean sign-off run of commit ``c91333e`` (``runs/clean_run.rst``).
+Its twelve sessions, one for each level, corner and side, took about 20 s in the layout tool.
 
 Results
 -------
@@ -22,12 +22,11 @@ Every view passed:
 
 .. code-block:: text
 
-   hdr_lane  SS     setup (clk)                          178.0 in_valid                 161.8 in_valid                  +16.2
-   hdr_top   SS     setup (clk)                           56.4 m_axi_rvalid              17.1 m_axi_rvalid              +39.3
-   hdr_top   SS     clock to output, late        766    -0.3 scan_out[26]             1.1 scan_out[58]
+   hdr_top   SS     setup (clk)                          102.2 m_axi_rvalid              66.1 m_axi_rvalid              +36.1
+   hdr_top   SS     clock to output, late        766    -0.4 scan_out[29]             1.4 ahb_hrdata[22]
    liberty_readback: PASS
 
-.. list-table:: Worst arcs, view against the routed layout (ps)
+.. list-table:: Worst arcs, view against the routed layout, clean run (ps)
    :header-rows: 1
 
    * - level, corner
@@ -38,81 +37,82 @@ Every view passed:
      - setup, layout
      - difference
    * - lane, SS
-     - 427.1
-     - 427.0
-     - +0.2
-     - 178.0
-     - 161.8
-     - +16.2
+     - 476.4
+     - 475.9
+     - +0.5
+     - 200.2
+     - 183.5
+     - +16.7
    * - lane, TT
-     - 298.2
-     - 298.1
-     - +0.2
-     - 118.0
-     - 106.5
-     - +11.5
+     - 330.1
+     - 329.7
+     - +0.4
+     - 127.4
+     - 115.4
+     - +12.0
    * - lane, FF
-     - 226.3
-     - 226.2
-     - +0.1
-     - 86.7
-     - 71.9
-     - +14.8
+     - 251.0
+     - 251.0
+     - +0.0
+     - 86.1
+     - 76.3
+     - +9.8
    * - top, SS, ``clk``
-     - 786.2
-     - 785.5
+     - 727.6
+     - 726.9
      - +0.7
-     - 56.4
-     - 17.1
-     - +39.3
+     - 102.2
+     - 66.1
+     - +36.1
    * - top, SS, ``hclk``
-     - 813.0
-     - 812.1
-     - +0.9
-     - 252.5
-     - 234.3
-     - +18.2
+     - 837.9
+     - 837.1
+     - +0.8
+     - 320.4
+     - 293.1
+     - +27.4
    * - top, TT, ``clk``
-     - 566.1
-     - 566.0
+     - 522.1
+     - 521.9
      - +0.2
-     - 18.6
-     - -9.6
-     - +28.2
+     - 44.1
+     - 20.9
+     - +23.2
    * - top, TT, ``hclk``
-     - 561.4
-     - 561.0
+     - 577.2
+     - 576.8
      - +0.4
-     - 167.7
-     - 154.4
-     - +13.3
+     - 196.7
+     - 177.6
+     - +19.0
    * - top, FF, ``clk``
-     - 445.0
-     - 444.7
-     - +0.3
-     - 3.5
-     - -18.9
-     - +22.4
-   * - top, FF, ``hclk``
-     - 419.9
-     - 419.5
+     - 408.8
+     - 408.4
      - +0.4
-     - 120.4
-     - 109.9
-     - +10.5
+     - 24.0
+     - 3.4
+     - +20.5
+   * - top, FF, ``hclk``
+     - 435.0
+     - 434.6
+     - +0.4
+     - 132.9
+     - 118.2
+     - +14.7
 
-The lane's worst clock-to-output is ``in_ready`` and its worst setup ``in_valid`` at every corner.
-The top's are ``m_axi_awaddr`` and ``ahb_hrdata`` for clock-to-output, and ``m_axi_rvalid`` and ``ahb_hresetn`` for setup.
+The lane's worst clock-to-output is a scan output, and its worst setup ``out_ready`` or ``in_valid``.
+The top's are ``m_axi_awaddr``, a scan output and ``ahb_hrdata`` for clock-to-output, and ``m_axi_rvalid`` and ``ahb_hresetn`` for setup.
 
-Over every port, the views' clock-to-output delays are at most 0.3 ps optimistic and at most 1.1 ps pessimistic, late or early.
-The setup and hold constraints are pessimistic on every port, by 8 to 24 ps in the lane and 5 to 41 ps in the top, the most at SS.
-They cost the reader margin but hide no miss: timed by its view, ``m_axi_rvalid`` of the top has 39.3 ps less setup slack at SS than the layout has.
+Over every port, the views' clock-to-output delays are at most 0.4 ps optimistic and at most 1.4 ps pessimistic, late or early.
+The setup and hold constraints are pessimistic on every port, by 8.1 to 25.9 ps in the lane and 5.0 to 36.1 ps in the top, the most at SS.
+They cost the reader margin but hide no miss: timed by its view, ``m_axi_rvalid`` of the top has 36.1 ps less setup slack at SS than the layout has.
 The cause lies inside the layout tool's model writer and was not traced further.
+On the first layouts the figures were alike: at most 0.3 ps optimistic, and pessimistic by 8 to 24 ps in the lane and 5 to 41 ps in the top.
 
 Timed in OpenSTA
 ----------------
 
-Sign-off times with OpenSTA inside OpenROAD, so the same sessions were also run there (``READBACK_TIMER=sta``, 4.6 minutes for each of the top's full timing sessions).
+Sign-off times with OpenSTA inside OpenROAD, so the same sessions were also run there on the first layouts (``READBACK_TIMER=sta``, 4.6 minutes for each of the top's full timing sessions).
 OpenSTA reads every view to the same figures as the layout tool, to 0.0 ps.
 Its full timing of the routed netlists differs from the layout tool's on single ports, by up to 18 ps on the lane's hold constraints at SS and 17 ps on the early clock-to-output of some of the top's AXI address outputs, from different delays of a few cells (an ``AO32x1`` arc reads 41.5 ps in the layout tool and 58.4 ps in OpenSTA).
 Every view passed there too, with at most 0.2 ps of optimism, and constraints pessimistic by 8 to 35 ps in the lane and 5 to 48 ps in the top.

@@ -27,5 +27,7 @@ lane_signoff_release,sign-off,0.028,0.000,0.012,0,0,9500,31838
 lane_signoff_descriptor,sign-off,0.041,0.000,0.012,0,0,9525,32043
 top_signoff_port_buffer,sign-off,,,,,,,
 top_signoff_released_lane,sign-off,0.0376,0.000,0.0099,16,0,,32402
-clean_run_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
-clean_run_top,sign-off,0.0390,0.000,0.0125,5,0,,32224
+clean_run1_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
+clean_run1_top,sign-off,0.0390,0.000,0.0125,5,0,,32224
+clean_run2_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
+clean_run2_top,sign-off,0.0375,0.000,0.0134,20,0,,32279

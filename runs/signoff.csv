@@ -15,16 +15,16 @@ hdr_lane,timed_endpoints,31600
 hdr_lane,wire_length_um,192022
 hdr_top,bench_frame_cycles,66533
 hdr_top,bench_pixels_per_kcycle,3693
-hdr_top,cell_area_um2,4968.28
+hdr_top,cell_area_um2,4982.53
 hdr_top,core_area_um2,27149.6
 hdr_top,die_area_um2,108005
 hdr_top,excepted_endpoints,1489
 hdr_top,exceptions,15
-hdr_top,hold_slack_ns,0.012526
+hdr_top,hold_slack_ns,0.013435
 hdr_top,max_delays_ns,13.068
 hdr_top,period_ns,0.909
-hdr_top,power_mw,265.894
-hdr_top,setup_slack_ns,0.038971
-hdr_top,synth_cells,20749
-hdr_top,timed_endpoints,34501
-hdr_top,wire_length_um,449058
+hdr_top,power_mw,266.212
+hdr_top,setup_slack_ns,0.037459
+hdr_top,synth_cells,20780
+hdr_top,timed_endpoints,34497
+hdr_top,wire_length_um,453153

@@ -195,6 +195,23 @@ Buffer names then fell on other cells, and a clock buffer's power placed at the 
 Those figures are not used, and the script now fails on such a list.
 That row segment reaches an M5 strap only on its west side, since the strap at x = 168.9 um lies 0.3 um past its end, and a strong cell placed there will show it.
 
+Release run
+-----------
+
+In the clean sign-off run of commit ``c91333e`` (``runs/clean_run.rst``) the stand-in passed with these figures:
+
+.. code-block:: text
+
+   top_ir_spread: whole pins       3.237% (22.66 mV)  2.098% (14.69 mV)  (60.930, 137.430)  (60.570, 137.427)
+   top_ir_spread: 5.4 um pieces    0.667% (4.67 mV)   0.681% (4.77 mV)   (167.778, 12.690)  (167.778, 12.960)
+   top_ir_spread: 1.35 um pieces   0.667% (4.67 mV)   0.681% (4.77 mV)   (167.778, 12.690)  (167.778, 12.960)
+   top_ir_spread: VDD total drop 0.667% top + 0.202% lane = 0.869% (6.08 mV), limit 2.0%, PASS
+   top_ir_spread: VSS total drop 0.681% top + 0.194% lane = 0.875% (6.13 mV), limit 2.0%, PASS
+
+The worst point of both rails now lies at x = 167.8 um, in the row segment between ``u_vec1`` and the high staging memory that reaches an M5 strap only on its west side (see above).
+The placement of that run put more current there than the layouts above, and the top's VSS drop rose from 0.46% to 0.68%.
+It stays within the top's 1.4% and the 2% in all, and the segment stands as a listed weakness of the grid: a strap over its east end would cure it.
+
 Failing inputs
 --------------
 
