@@ -39,7 +39,7 @@ It also fails unless each LEF has both supply pins and an obstruction on every r
 Each timing view is written in a session that holds one corner only, from the layout constraints without port drivers and with that corner's signed-off extraction.
 The top's view reads the lanes' view and the memories' view of the same corner.
 The views leave on-chip variation, clock uncertainty and port delays to you, and include each level's clock tree from its clock pin.
-``make liberty-readback`` holds every view to full timing of its routed netlist (``runs/liberty_readback.rst``): the clock-to-output delays agree within 0.3 ps where the view could err unsafely, and the setup and hold constraints are pessimistic by 5 to 41 ps.
+``make liberty-readback`` holds every view to full timing of its routed netlist (``runs/liberty_readback.rst``): the clock-to-output delays agree within 0.4 ps where the view could err unsafely, and the setup and hold constraints are pessimistic by 5.0 to 36.1 ps.
 
 The kit's extraction rules have a single corner, so the three SPEF files of a level are identical.
 The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which counts each port budget from the register clock pin nearest the mean clock arrival.
@@ -123,11 +123,11 @@ The static drop limit of 2% of the supply is shared between the levels, because 
      - clean sign-off run (``runs/clean_run.rst``)
    * - ``hdr_top``
      - 1.4%
-     - open: sign-off reads 3.24% ``VDD`` and 2.13% ``VSS``; 0.60% and 0.46% with the lanes' current along their straps
+     - open: sign-off reads 3.24% ``VDD`` and 2.13% ``VSS``; 0.67% and 0.68% with the lanes' current along their straps
      - clean sign-off run, ``make top-ir-spread`` (``runs/top_ir.rst``)
 
 The top's figure is open because sign-off draws each lane's whole current at the middle of its supply pins, one row across the lane.
-The stand-in figure with the lanes' current drawn along their straps comes from ``make top-ir-spread``, and with the lane's own drop it is 0.81% on ``VDD`` and 0.66% on ``VSS`` against 2%.
+The stand-in figure with the lanes' current drawn along their straps comes from ``make top-ir-spread``, and with the lane's own drop it is 0.87% on ``VDD`` and 0.88% on ``VSS`` against 2%.
 
 Clocks
 ------
@@ -144,17 +144,17 @@ Every crossing between them goes through a two-flop synchronizer or is qualified
      - delay
      - run
    * - top's ``clk`` pin to every register and memory, flat
-     - 342.3 to 383.1 ps, mean 357.3 ps, skew 40.8 ps
+     - 346.2 to 391.3 ps, mean 358.0 ps, skew 45.1 ps
      - ``make clock-tree-flat``, clean sign-off run (``runs/clean_run.rst``)
    * - top's ``clk`` pin to the top's own registers
-     - mean 341.0 ps, skew 20.6 ps
+     - mean 349.1 ps, skew 35.4 ps
      - top sign-off, clean sign-off run
    * - a lane's ``clk`` pin to its registers
      - mean 210.1 ps, skew 19.1 ps
      - lane sign-off, clean sign-off run
 
-The top's tree brings each lane's clock pin in early by the lane's own insertion, and the lanes' registers are clocked near 359 ps at SS, about 9 ps after the spine's (mean 350.2 ps).
-At TT the flat insertion is 254.8 to 290.0 ps and at FF 203.8 to 242.9 ps.
+The top's tree brings each lane's clock pin in early by the lane's own insertion, and the lanes' registers are clocked near 358 ps at SS, within 5 ps of the spine's (mean 359.0 ps).
+At TT the flat insertion is 255.4 to 293.6 ps and at FF 203.4 to 239.5 ps.
 The timing views carry the same trees as clock tree path arcs (``runs/liberty_readback.rst``).
 
 Port timing
@@ -257,7 +257,7 @@ The block has full scan with 84 chains, which shift from ``scan_in`` to ``scan_o
    * - 64 to 83
      - the top's 20 chains
      - ``ahb_hclk`` for bit 64, ``clk`` for the rest
-     - 374 to 390
+     - 373 to 390
 
 The lengths are those of the clean sign-off run's layouts (``make top-scan``, ``runs/clean_run.rst``), within the limit of 500.
 Chains invert, because the kit's scan flop has only an inverted output, so each chain inverts its input once for each flop.
@@ -271,4 +271,4 @@ Known limits
 * Reads: the fetch tracks at most 128 outstanding reads, which carry the 8K120 rate up to about 150 cycles of read latency. At 200 cycles a lane falls to 720 to 800 pixels a kcycle (``runs/frame_rate.rst``, Read latency). Full 8K frames at 100 cycles took 8,823,870 cycles from one start to the next, 3.7% inside the 9,166,667 of 8K120.
 * Memories: the kit's memories have typical views only, which every corner uses with a 10% derate. Timing into and out of them, their power and the static drop are estimates.
 * Static drop: the top's sign-off item is open, as given under Supplies, and stands in ``signoff/pending``.
-* Timing views: their setup and hold constraints are pessimistic by 5 to 41 ps, which costs you margin at the block's ports (``runs/liberty_readback.rst``).
+* Timing views: their setup and hold constraints are pessimistic by 5.0 to 36.1 ps, which costs you margin at the block's ports (``runs/liberty_readback.rst``).

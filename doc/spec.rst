@@ -429,16 +429,16 @@ The top routes signals on M1 to M7, and M8 and M9 form the power mesh, which dro
 Size account
 ------------
 
-The placed design holds 159,880 cells without taps and fill, four lanes of 31,914 and a top of 32,224.
+The placed design holds 159,935 cells without taps and fill, four lanes of 31,914 and a top of 32,279.
 The first plan gave about 118,000 (26,000 a lane and 14,000 for the top) and did not tell synthesized from placed cells.
-Synthesis gives 129,305 cells, 10% over the plan, and layout adds the rest, most of them hold and repair buffers.
+Synthesis gives 129,336 cells, 10% over the plan, and layout adds the rest, most of them hold and repair buffers.
 A synthesized lane is 4% over its plan and the synthesized top 48% over its own.
-The planned sizes are therefore corrected to those of the signed-off design, about 27,100 synthesized and 32,000 placed cells a lane, about 20,700 and 32,200 for the top, and about 160,000 placed cells in all.
+The planned sizes are therefore corrected to those of the signed-off design, about 27,100 synthesized and 32,000 placed cells a lane, about 20,800 and 32,300 for the top, and about 160,000 placed cells in all.
 
-The counts are of the RTL and layouts of commit ``3bb99e6``, from the clean sign-off run (``runs/clean_run.rst``).
+The counts are of the RTL and layouts of commit ``c91333e``, from its clean sign-off run (``runs/clean_run.rst``).
 ``make size-account`` runs ``scripts/size_account.py``, which prints the tables below from three inputs of each level: the netlist of its own synthesis (``make lane-synth``, ``make top-synth``), the netlist of the same synthesis with every module kept apart, and its final DEF (``make lane-final``, ``make top-final LANE_VIEWS=final``).
 A level's own synthesis optimizes across the unit borders and leaves no border to count by, so each unit's share comes from the build with the modules kept apart.
-That build has the same flops, but 304 more cells in a lane and 969 more in the top, which the level's own build saves by merging logic across the borders.
+That build has the same flops, but 304 more cells in a lane and 1,003 more in the top, which the level's own build saves by merging logic across the borders.
 A placed cell is sorted by its instance name.
 A name that the synthesized netlist holds marks a synthesized cell, and layout names each cell that it adds after the step that adds it.
 
@@ -497,40 +497,40 @@ A name that the synthesized netlist holds marks a synthesized cell, and layout n
      - share
    * - ``hdr_read_dist``
      - 3,521
-     - 7,671
+     - 7,685
      - 35.3%
    * - ``hdr_writeback``
      - 1,672
-     - 5,515
+     - 5,543
      - 25.4%
    * - ``hdr_fetch``
      - 1,270
-     - 4,639
+     - 4,651
      - 21.4%
    * - ``hdr_cfg_cdc``
      - 400
-     - 1,380
-     - 6.4%
+     - 1,383
+     - 6.3%
    * - ``hdr_vectors``
-     - 284
-     - 1,208
+     - 283
+     - 1,215
      - 5.6%
    * - ``hdr_regs``
      - 376
-     - 1,137
+     - 1,138
      - 5.2%
    * - ``hdr_top`` itself, with the wrappers it holds
      - 11
      - 168
      - 0.8%
    * - sum, each unit built apart
-     - 7,534
-     - 21,718
+     - 7,533
+     - 21,783
      - 100%
    * - ``hdr_top`` built whole
-     - 7,534
-     - 20,749
-     - 95.5%
+     - 7,533
+     - 20,780
+     - 95.4%
 
 .. list-table:: Placed cells of each level
    :header-rows: 1
@@ -540,28 +540,28 @@ A name that the synthesized netlist holds marks a synthesized cell, and layout n
      - ``hdr_top``
    * - synthesized
      - 27,139
-     - 20,749
+     - 20,780
    * - removed or merged in layout
      - -68
-     - -457
+     - -229
    * - added, clock tree
      - 348
-     - 427
+     - 406
    * - added, hold repair
      - 2,824
-     - 4,918
+     - 4,933
    * - added, setup and slew repair
      - 1,277
-     - 5,096
+     - 4,890
    * - added, port buffers
      - 389
-     - 1,358
+     - 1,366
    * - added, tie cells
      - 5
      - 133
    * - placed, without taps and fill
      - 31,914
-     - 32,224
+     - 32,279
    * - taps (not counted)
      - 2,126
      - 4,349
@@ -583,23 +583,23 @@ A name that the synthesized netlist holds marks a synthesized cell, and layout n
      - +23%
    * - ``hdr_top``
      - 14,000
-     - 20,749
-     - 32,224
+     - 20,780
+     - 32,279
      - +48%
-     - +130%
+     - +131%
    * - design (4 x ``hdr_lane`` + ``hdr_top``)
      - 118,000
-     - 129,305
-     - 159,880
+     - 129,336
+     - 159,935
      - +10%
-     - +35%
+     - +36%
 
 
 Where the top's cells go
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan gave the top's 14,000 cells without a breakdown.
-The synthesized top holds 7,534 flops, and a few groups of wide registers make up most of them.
+The synthesized top holds 7,533 flops, and a few groups of wide registers make up most of them.
 
 .. list-table:: Largest register groups of the top
    :header-rows: 1
@@ -632,8 +632,8 @@ The synthesized top holds 7,534 flops, and a few groups of wide registers make u
 These groups hold 6,076 flops, 81% of the top's.
 The plan described most of them but gave them no cost in cells, and the skid register (512 flops) came after the first placement, so that ``m_axi_rready`` comes from registers alone.
 The wide paths also cost the top more in layout, which adds 55% to its synthesized cells against 18% to a lane's.
-Hold repair adds 4,918 buffers, most of them on the read data into the pin, skid and beat registers, which load straight from the port or from the register beside them (about 3,000 of 6,306 in the layout of the first full sign-off).
-Setup and slew repair adds 5,096 buffers, and the top's ports take 1,358 buffers.
+Hold repair adds 4,933 buffers, most of them on the read data into the pin, skid and beat registers, which load straight from the port or from the register beside them (about 3,000 of 6,306 in the layout of the first full sign-off).
+Setup and slew repair adds 4,890 buffers, and the top's ports take 1,366 buffers.
 
 A lane is near its plan.
 ``hdr_unpack`` and ``hdr_sad`` hold 70% of its cells.
@@ -674,8 +674,12 @@ Those that hold a constant, or repeat a register of their own unit by constructi
      - tile column of lane 0
      - 8
      - lane 0's stripe starts at column 0, so its tile counter serves as its column
+   * - ``hdr_vectors``
+     - bit 0 of the predictor's ``py``
+     - 1
+     - bit 0 of ``vy`` is cleared, so ``py`` is kept in steps of two pixels
 
-This takes 19 flops from each lane and 66 from the top, 142 from the design, and about 6 um2 of cell area from each lane and 26 um2 from the top.
+This takes 19 flops from each lane and 67 from the top, 143 from the design, and about 6 um2 of cell area from each lane and 26 um2 from the top.
 The tables above are of the RTL after the removal.
 
 The others are kept, because each serves the function or the structure of the design:
@@ -828,29 +832,29 @@ The spine's registers and memories lie behind no lane pin, and the top's tree ba
      - Clean sign-off run, Main figures
    * - top's tree to the lanes' clock pins
      - about 300 ps
-     - about 149 ps (lanes' registers near 359 ps, less 210.1 ps)
+     - about 148 ps (lanes' registers near 358 ps, less 210.1 ps)
      - Clean sign-off run (``make clock-tree-flat``)
    * - spine's registers
      - within the 590 ps
-     - 342.3 to 362.8 ps
+     - 347.3 to 383.1 ps
      - Clean sign-off run (``make clock-tree-flat``)
    * - insertion delay over the hierarchy
      - 590 ps
-     - 342.3 to 383.1 ps, 206.9 ps in hand
+     - 346.2 to 391.3 ps, 198.7 ps in hand
      - Clean sign-off run (``make clock-tree-flat``)
    * - skew over the hierarchy
      - 100 ps
-     - 40.8 ps, 59.2 ps in hand
+     - 45.1 ps, 54.9 ps in hand
      - Clean sign-off run (``make clock-tree-flat``)
 
 Skew keeps the larger share of its limit in use.
-The lanes' registers arrive about 9 ps after the spine's on average, and the lanes' memories, the latest pins, some 15 ps after the lanes' registers.
+The lanes' registers arrive within 5 ps of the spine's on average, and the memories, the latest pins, some 15 ps after the registers.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 Sign-off reads the static drop at the typical corner, so the shares given under Power are of 0.7 V.
-The top takes the larger share because its mesh carries the lanes' current as well as its own, 265.9 mW (380 mA) in the top's workload against 55.0 mW (79 mA) in one lane (Clean sign-off run, Main figures).
+The top takes the larger share because its mesh carries the lanes' current as well as its own, 266.2 mW (380 mA) in the top's workload against 55.0 mW (79 mA) in one lane (Clean sign-off run, Main figures).
 
 .. list-table::
    :header-rows: 1
@@ -868,12 +872,12 @@ The top takes the larger share because its mesh carries the lanes' current as we
    * - top
      - 1.4%
      - 9.8 mV
-     - 0.60% and 0.46% with the lanes' current drawn along their straps, 3.24% and 2.13% as sign-off draws it (open)
+     - 0.67% and 0.68% with the lanes' current drawn along their straps, 3.24% and 2.13% as sign-off draws it (open)
      - Clean sign-off run, Verdicts (``make top-ir-spread``)
    * - both
      - 2%
      - 14 mV
-     - 0.81% and 0.66%
+     - 0.87% and 0.88%
      - Clean sign-off run, Verdicts
 
 Budgets
