@@ -19,6 +19,17 @@ WITHDRAWN_MACROS = fakeram_256x128
 -include $(MEMORY_LIST)
 include flow/common/platform.mk
 
+# Top that the project's own checks take: release 1.1's top after the ECO
+# ("eco"), or release 1.0's routed top, the ECO's start ("start")
+ECO = $(BUILD)/hdr_top_eco
+ECO_FINAL = $(ECO)/final
+CHECK_TOP ?= eco
+CHECK_TOP_NAME_eco = hdr_top_eco
+CHECK_TOP_NAME_start = hdr_top
+CHECK_TOP_NAME = $(CHECK_TOP_NAME_$(CHECK_TOP))
+CHECK_TOP_DIR = $(BUILD)/$(CHECK_TOP_NAME)
+CHECK_TOP_FINAL = $(CHECK_TOP_DIR)/final
+
 # Repair a routed level and report what changed
 # $(call eco_route,CONFIG,BUILD_DIR)
 define eco_route
@@ -251,9 +262,15 @@ TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SIM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_128x64.sv \
   tb/models/ICGx1_ASAP7_75t_R.sv
 
+# The RTL of the checked top: the patched copy for release 1.1
+CHECK_RTL_eco = $(addprefix $(ECO)/src/,$(TOP_RTL))
+CHECK_RTL_start = $(TOP_RTL)
+CHECK_RTL = $(CHECK_RTL_$(CHECK_TOP))
+CHECK_SOURCES_eco = eco-src
+
 .PHONY: xcheck
-xcheck:
-	$(call four_state,hdr_top_xcheck_tb,$(TOP_RTL) $(SIM_MODELS) tests/hdr_top_xcheck_tb.sv,$(BUILD)/xcheck/xcheck.log)
+xcheck: $(CHECK_SOURCES_$(CHECK_TOP))
+	$(call four_state,hdr_top_xcheck_tb,$(CHECK_RTL) $(SIM_MODELS) tests/hdr_top_xcheck_tb.sv,$(BUILD)/xcheck/xcheck.log)
 
 # ---------------------------------------------------------------------------
 # Top
@@ -384,12 +401,12 @@ top-early-synth: $(TOP)/synth/hdr_top.v
 # Each lane is simulated from its own routed netlist, and its chains are
 # read from its own DEF.
 TOP_FINAL = $(TOP)/final
-TOP_SCAN_DIR ?= $(TOP)/scan
+TOP_SCAN_DIR ?= $(CHECK_TOP_DIR)/scan
 
 .PHONY: top-scan
 top-scan: $(LANE_FINAL)/hdr_lane.gds tests/scan_shift.py
 	mkdir -p $(TOP_SCAN_DIR)
-	python3 tests/scan_shift.py --netlist $(TOP_FINAL)/hdr_top.v --layout $(TOP_FINAL)/hdr_top.def \
+	python3 tests/scan_shift.py --netlist $(CHECK_TOP_FINAL)/hdr_top.v --layout $(CHECK_TOP_FINAL)/hdr_top.def \
 	  --block $(LANE_FINAL)/hdr_lane.v $(LANE_FINAL)/hdr_lane.def \
 	  --liberty $(SCAN_CELL_LIBS) --models $(SIM_MODELS) --build $(TOP_SCAN_DIR) --threads $(SCAN_THREADS) \
 	  | tee $(TOP_SCAN_DIR)/scan_shift.txt
@@ -479,17 +496,17 @@ top-image-overview: doc/images/hdr_top_overview.png
 
 # Flat clock figures and timing of the routed top with its routed lanes,
 # one corner a session
-TOP_FLAT_SETTINGS = FLAT_TOP_NETLIST=$(TOP_FINAL)/hdr_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/hdr_top.spef \
+TOP_FLAT_SETTINGS = FLAT_TOP_NETLIST=$(CHECK_TOP_FINAL)/hdr_top.v FLAT_TOP_SPEF=$(CHECK_TOP_FINAL)/hdr_top.spef \
   FLAT_LANE_NETLIST=$(LANE_FINAL)/hdr_lane.v FLAT_LANE_SPEF=$(LANE_FINAL)/hdr_lane.spef FLAT_SDC=$(TOP_SDC)
 TOP_FLAT_LIBS_slow = $(call asap7_cell_libs,SS) $(MEMORY_LIBS)
 TOP_FLAT_LIBS_fast = $(call asap7_cell_libs,FF) $(MEMORY_LIBS)
 
-$(TOP)/reports/flat_%.txt: $(TOP_FINAL)/hdr_top.gds flow/hdr_top/flat_clock.tcl
+$(CHECK_TOP_DIR)/reports/flat_%.txt: $(CHECK_TOP_FINAL)/hdr_top.gds flow/hdr_top/flat_clock.tcl
 	$(call layout_run,flow/hdr_top/flat_clock.tcl,$@,$(TOP_FLAT_SETTINGS) FLAT_CORNER=$* FLAT_LIBS="$(TOP_FLAT_LIBS_$*)")
 	grep "^flat_clock:" $@
 
 .PHONY: top-flat
-top-flat: $(TOP)/reports/flat_slow.txt $(TOP)/reports/flat_fast.txt
+top-flat: $(CHECK_TOP_DIR)/reports/flat_slow.txt $(CHECK_TOP_DIR)/reports/flat_fast.txt
 
 # Full sign-off of the routed top
 .PHONY: top-signoff
@@ -506,12 +523,118 @@ top-clean:
 	rm -rf $(TOP)
 
 # ---------------------------------------------------------------------------
+# Release 1.1: the error cause register as a functional ECO on the routed top
+# The frozen RTL and scripts above still build release 1.0's routed top,
+# which is the ECO's start. The patches in eco/ change a copy of the RTL,
+# bench and design description under build/, which synthesis reads to give
+# the new gates and sign-off reads as the design.
+
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN = $(ECO_SRC)/designs/hdr_top.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_SYNTH_RTL = $(filter-out $(ECO_SRC)/rtl/lane/%,$(ECO_RTL))
+
+# Patched copy of the sources
+$(ECO_DESIGN): $(ECO_PATCHES) $(TOP_RTL) designs/hdr_top.json $(wildcard tb/*.sv tb/models/*.sv) scripts/eco_design.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb designs $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch" && patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $@ --prefix $(ECO_SRC)
+
+.PHONY: eco-src
+eco-src: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, as for the top
+$(ECO)/synth/hdr_top.v: private SLOW_LIB_FILES += $(TOP_LANE_SLOW_LIB)
+$(ECO)/synth/hdr_top.v: $(ECO_DESIGN) $(TOP_SDC) tools/synth.tcl $(MEMORY_LIST) $(TOP_LANE_SLOW_LIB) \
+  $(TOP)/lane_views.choice
+	$(call synthesize,hdr_top,$(ECO)/synth,$(TOP_SDC),$(ECO_SYNTH_RTL),)
+	tclsh scripts/check_vt_mix.tcl $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/hdr_top.v
+
+# Start: the routed top of release 1.0, with its layout constraints
+ECO_RESULTS = $(ECO)/results
+
+$(ECO_RESULTS)/5_0_start.odb: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS) $(ECO)/logs $(ECO)/reports
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_start.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $< $@
+
+# Patch: the new registers and their cones, and the read data joined to
+# the old read mux
+$(ECO)/patch/patch.tsv: $(ECO)/synth/hdr_top.v $(TOP_FINAL)/hdr_top.gds scripts/eco_patch.py
+	mkdir -p $(dir $@)
+	python3 scripts/eco_patch.py --new $< --start $(TOP_FINAL)/hdr_top.v --output $@ | tee $(ECO)/patch/patch.log
+
+# The ECO on the routed database: cells, scan, placement in freed fill,
+# repair, incremental routing and fill. Hold on the new paths is repaired
+# with 15 ps in hand, as in the flow, since sign-off reads a routed block's
+# hold a few ps worse than the flow's own extraction.
+ECO_HOLD_AIM = 15
+
+$(ECO_RESULTS)/5_5_eco.odb: $(ECO_RESULTS)/5_0_start.odb $(ECO)/patch/patch.tsv flow/hdr_top/eco_error_cause.tcl \
+  flow/hdr_top/backend.mk
+	rm -f $@
+	/usr/bin/time -f "%e s, %M kB" -o $(ECO)/logs/5_5_eco.time \
+	  $(call layout,$(TOP_CONFIG),$(ECO),$(ROUTE_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/hdr_top/eco_error_cause.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco ECO_PATCH=$(CURDIR)/$(ECO)/patch/patch.tsv ECO_CAUSE_HOLD_MARGIN=$(ECO_HOLD_AIM)) \
+	  > /dev/null || \
+	  (tail -20 $(ECO)/logs/5_5_eco.log; false)
+	grep "^eco:" $(ECO)/logs/5_5_eco.log | tee $(ECO)/reports/5_5_eco.txt
+	test -s $@
+
+.PHONY: eco-route
+eco-route: $(ECO_RESULTS)/5_5_eco.odb
+
+# Final database, parasitics, netlist and GDS of release 1.1
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_5_eco.odb $(LANE_FINAL)/hdr_lane.gds
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
+	$(call layout,$(TOP_CONFIG),$(ECO),$(ROUTE_THREADS),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+$(ECO_FINAL)/hdr_top.gds: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/hdr_top.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/hdr_top.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/hdr_top.spef
+	cp $(TOP_SDC) $(ECO_FINAL)/hdr_top.sdc
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+.PHONY: eco-final
+eco-final: $(ECO_FINAL)/hdr_top.gds
+
+# Picture of the spine with the ECO's cells in the colours of the viewer's
+# highlight groups: registers, their logic, and the cells of repair
+doc/images/hdr_top_eco.png: $(ECO_FINAL)/hdr_top.gds flow/hdr_top/image_eco.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(LAYOUT_LEFS) $(TOP_LANE_VIEWS_final)/hdr_lane.lef" LAYOUT_DEF=$(ECO_FINAL)/hdr_top.def \
+	  ECO_CELLS=$(ECO)/reports/eco_cells.tsv IMAGE_WORK=$(ECO)/reports/image IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/hdr_top/image_eco.tcl \
+	  > $(ECO)/logs/image_eco.log 2>&1
+
+.PHONY: eco-image
+eco-image: doc/images/hdr_top_eco.png
+
+# Sign-off of release 1.1's top, on the routed lane's views
+ECO_SIGNOFF ?= signoff/hdr_top_eco.toml
+
+.PHONY: eco-signoff
+eco-signoff: eco-final eco-src
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS_final) $(SIGNOFF_RECORD)
+
+# ---------------------------------------------------------------------------
 # Checks over both levels
 
 .PHONY: check-memories
 check-memories:
 	tclsh scripts/check_withdrawn_macro.tcl -macro $(WITHDRAWN_MACROS) \
-	  $(wildcard $(BUILD)/hdr_lane/synth $(BUILD)/hdr_lane/results $(BUILD)/hdr_top/synth $(BUILD)/hdr_top/results)
+	  $(wildcard $(BUILD)/hdr_lane/synth $(BUILD)/hdr_lane/results $(BUILD)/hdr_top/synth $(BUILD)/hdr_top/results \
+	    $(ECO)/synth $(ECO)/results)
 
 # Size account: each level synthesized with its modules kept apart, beside
 # its own synthesis and its final layout
@@ -565,12 +688,12 @@ FLAT_BUILD ?= $(BUILD)/flat_timing
 FLAT_FROM ?= signoff
 FLAT_LANE_NETLIST_signoff = $(BUILD)/signoff/hdr_lane/layout/final.v
 FLAT_LANE_SPEF_signoff = $(BUILD)/signoff/hdr_lane/parasitics/CORNER.spef
-FLAT_TOP_NETLIST_signoff = $(BUILD)/signoff/hdr_top/layout/final.v
-FLAT_TOP_SPEF_signoff = $(BUILD)/signoff/hdr_top/parasitics/CORNER.spef
+FLAT_TOP_NETLIST_signoff = $(BUILD)/signoff/$(CHECK_TOP_NAME)/layout/final.v
+FLAT_TOP_SPEF_signoff = $(BUILD)/signoff/$(CHECK_TOP_NAME)/parasitics/CORNER.spef
 FLAT_LANE_NETLIST_flow = $(LANE_FINAL)/hdr_lane.v
 FLAT_LANE_SPEF_flow = $(LANE_FINAL)/hdr_lane.spef
-FLAT_TOP_NETLIST_flow = $(TOP_FINAL)/hdr_top.v
-FLAT_TOP_SPEF_flow = $(TOP_FINAL)/hdr_top.spef
+FLAT_TOP_NETLIST_flow = $(CHECK_TOP_FINAL)/hdr_top.v
+FLAT_TOP_SPEF_flow = $(CHECK_TOP_FINAL)/hdr_top.spef
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_NETLIST_$(FLAT_FROM))
 FLAT_LANE_SPEF ?= $(FLAT_LANE_SPEF_$(FLAT_FROM))
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_NETLIST_$(FLAT_FROM))
@@ -651,7 +774,7 @@ clock-tree-flat: $(FLAT_CLOCK_REPORTS)
 # into ever shorter pieces, so that the solver draws it all along them. The
 # shortest pieces are judged, and must agree with the length before them.
 # They run in OpenROAD (see tools/README.rst).
-IR_BUILD = $(BUILD)/top_ir
+IR_BUILD = $(BUILD)/top_ir/$(CHECK_TOP_NAME)
 IR_LIMIT_PCT = 1.4
 IR_TOTAL_LIMIT_PCT = 2.0
 IR_SETTLED_PCT = 5
@@ -659,8 +782,8 @@ IR_PIECES = whole 5.4 2.7 1.35
 IR_FINEST = $(lastword $(IR_PIECES))
 IR_COARSER = $(foreach piece,$(filter-out $(IR_FINEST),$(IR_PIECES)),$(IR_BUILD)/$(piece)/report.txt)
 IR_SIGNOFF = build/signoff
-IR_INPUTS = $(TOP_FINAL)/hdr_top.def scripts/top_ir_spread.tcl signoff/hdr_top.power.toml \
-  $(IR_SIGNOFF)/hdr_top/power/instances.tsv $(IR_SIGNOFF)/hdr_lane/report.json
+IR_INPUTS = $(CHECK_TOP_FINAL)/hdr_top.def scripts/top_ir_spread.tcl signoff/hdr_top.power.toml \
+  $(IR_SIGNOFF)/$(CHECK_TOP_NAME)/power/instances.tsv $(IR_SIGNOFF)/hdr_lane/report.json
 
 $(IR_BUILD)/%/hdr_lane.lef: $(LANE_FINAL)/hdr_lane.lef scripts/split_supply_pins.py
 	mkdir -p $(@D)
@@ -679,8 +802,8 @@ $(IR_BUILD)/$(IR_FINEST)/report.txt: $(IR_COARSER) $(IR_BUILD)/limits.choice \
   $(IR_SIGNOFF)/hdr_lane/ir/VDD.voltage.csv $(IR_SIGNOFF)/hdr_lane/ir/VSS.voltage.csv
 
 $(IR_BUILD)/%/report.txt: $(IR_BUILD)/%/hdr_lane.lef $(IR_INPUTS)
-	IR_LEFS="$(LAYOUT_LEFS)" IR_LANE_LEF=$< IR_PIECE=$* IR_DEF=$(TOP_FINAL)/hdr_top.def \
-	  IR_INSTANCES=$(IR_SIGNOFF)/hdr_top/power/instances.tsv \
+	IR_LEFS="$(LAYOUT_LEFS)" IR_LANE_LEF=$< IR_PIECE=$* IR_DEF=$(CHECK_TOP_FINAL)/hdr_top.def \
+	  IR_INSTANCES=$(IR_SIGNOFF)/$(CHECK_TOP_NAME)/power/instances.tsv \
 	  IR_LANE_MW=$$(python3 -c 'import json; print(json.load(open("$(IR_SIGNOFF)/hdr_lane/report.json"))["figures"]["power_mw"])') \
 	  IR_SOURCES=signoff/hdr_top.power.toml IR_VOLTS=0.7 IR_RC=$(ASAP7_DIR)/setRC.tcl IR_OUT=$(@D) \
 	  IR_COARSER="$(if $(filter $*,$(IR_FINEST)),$(IR_COARSER))" IR_LANE_IR=$(IR_SIGNOFF)/hdr_lane/ir \
@@ -694,11 +817,13 @@ top-ir-spread: $(IR_BUILD)/$(IR_FINEST)/report.txt
 	@cat $<
 	@grep -q "^top_ir_spread: PASS" $<
 
-# Every level from a clean checkout to GDS, the sign-off of each level with
-# its figures recorded, the project's own checks across them and the
+# Every level from a clean checkout to GDS, ECO included: the lane, release
+# 1.0's top as the ECO's start, and release 1.1's top after the ECO. Then the
+# sign-off of the lane and of release 1.1's top with their figures recorded,
+# the project's own checks on that top and across the hierarchy, and the
 # hand-off views; each failure is reported and the rest still runs. Each
 # step's wall time and peak memory go to build/times, and the frame-rate run
-# goes on beside the layouts on one thread.
+# of the patched RTL goes on beside the layouts on one thread.
 TIMES = $(BUILD)/times
 TOP_SIGNOFF_THREADS ?= 12
 timed = /usr/bin/time -f "%e s, %M kB" -o $(TIMES)/$(1).time
@@ -707,13 +832,15 @@ timed = /usr/bin/time -f "%e s, %M kB" -o $(TIMES)/$(1).time
 signoff:
 	rm -rf $(TIMES) && mkdir -p $(TIMES)
 	status=0 ; \
-	( $(call timed,frame-rate) bash tests/run_framerate.sh > $(TIMES)/frame-rate.log 2>&1 ; \
+	$(MAKE) eco-src || status=1 ; \
+	( $(call timed,frame-rate) env RTL_DIR=$(ECO)/src/rtl bash tests/run_framerate.sh > $(TIMES)/frame-rate.log 2>&1 ; \
 	  echo $$? > $(TIMES)/frame-rate.status ) & \
 	$(call timed,lane-flow) $(MAKE) lane-final || status=1 ; \
 	$(call timed,lane-signoff) $(MAKE) lane-signoff SIGNOFF_RECORD=--record || status=1 ; \
 	$(call timed,lane-checks) $(MAKE) -k lane-check lane-scan || status=1 ; \
 	$(call timed,top-flow) $(MAKE) top-final LANE_VIEWS=final || status=1 ; \
-	$(call timed,top-signoff) $(MAKE) top-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record \
+	$(call timed,eco-flow) $(MAKE) eco-final LANE_VIEWS=final || status=1 ; \
+	$(call timed,eco-signoff) $(MAKE) eco-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record \
 	  SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) || status=1 ; \
 	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
 	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
@@ -764,15 +891,17 @@ $(HANDOFF_WORK)/hdr_lane.signoff: FORCE
 # The top's record also holds the lane's abstract inside the top to the lane's hand-off
 $(HANDOFF_WORK)/hdr_top.signoff: $(HANDOFF)/hdr_lane/hdr_lane.lef FORCE
 	mkdir -p $(dir $@)
-	python3 scripts/handoff_check.py signed-off hdr_top --report $(HANDOFF_SIGNOFF)/hdr_top/report.json \
-	  --input $(TOP_FINAL)/hdr_top.def $(TOP_FINAL)/hdr_top.gds $(LANE_FINAL)/hdr_lane.gds $(LANE_FINAL)/hdr_lane.lef \
+	python3 scripts/handoff_check.py signed-off hdr_top --report $(HANDOFF_SIGNOFF)/$(CHECK_TOP_NAME)/report.json \
+	  --input $(CHECK_TOP_FINAL)/hdr_top.def $(CHECK_TOP_FINAL)/hdr_top.gds $(LANE_FINAL)/hdr_lane.gds $(LANE_FINAL)/hdr_lane.lef \
 	    flow/hdr_top/hdr_top_func.sdc flow/hdr_top/hdr_top_shift.sdc \
-	  --same $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/hdr_top.def --same $(HANDOFF)/hdr_lane/hdr_lane.lef $(LANE_FINAL)/hdr_lane.lef \
-	  --needs $(addprefix $(HANDOFF_SIGNOFF)/hdr_top/,layout/final.v layout/final.pg.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
+	  --same $(CHECK_TOP_DIR)/results/6_final.def $(CHECK_TOP_FINAL)/hdr_top.def \
+	  --same $(HANDOFF)/hdr_lane/hdr_lane.lef $(LANE_FINAL)/hdr_lane.lef \
+	  --needs $(addprefix $(HANDOFF_SIGNOFF)/$(CHECK_TOP_NAME)/,layout/final.v layout/final.pg.v \
+	    parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
 	  --output $@
 
 # Copies and abstract of one level
-# $(call handoff_level,LEVEL,FINAL_FOLDER,RESULTS_FOLDER)
+# $(call handoff_level,LEVEL,FINAL_FOLDER,RESULTS_FOLDER,SIGNOFF_NAME)
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).def: $(HANDOFF)/$(1)/$(1).%: $(HANDOFF_WORK)/$(1).signoff
 	mkdir -p $$(dir $$@)
@@ -780,15 +909,15 @@ $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).def: $(HANDOFF)/$(1)/$(1).%: $(HAN
 
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1).signoff
 	mkdir -p $$(dir $$@)
-	cp $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $$@
+	cp $(HANDOFF_SIGNOFF)/$(4)/layout/final.v $$@
 
 $(HANDOFF)/$(1)/$(1).pg.v: $(HANDOFF_WORK)/$(1).signoff
 	mkdir -p $$(dir $$@)
-	cp $(HANDOFF_SIGNOFF)/$(1)/layout/final.pg.v $$@
+	cp $(HANDOFF_SIGNOFF)/$(4)/layout/final.pg.v $$@
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).signoff
 	mkdir -p $$(dir $$@)
-	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$(HANDOFF_KIT_$$*).spef $$@
+	cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/$$(HANDOFF_KIT_$$*).spef $$@
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: flow/$(1)/$(1)_%.sdc $(HANDOFF_WORK)/$(1).signoff
 	mkdir -p $$(dir $$@)
@@ -799,8 +928,8 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1).signoff flow/common/write_abstrac
 	$$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/$(1)_lef.log,LAYOUT_DB=$(3)/6_final.odb VIEW_LEF=$$@)
 endef
 
-$(eval $(call handoff_level,hdr_lane,$(LANE_FINAL),$(LANE_RESULTS)))
-$(eval $(call handoff_level,hdr_top,$(TOP_FINAL),$(TOP_RESULTS)))
+$(eval $(call handoff_level,hdr_lane,$(LANE_FINAL),$(LANE_RESULTS),hdr_lane))
+$(eval $(call handoff_level,hdr_top,$(CHECK_TOP_FINAL),$(CHECK_TOP_DIR)/results,$(CHECK_TOP_NAME)))
 
 # Timing views, one corner a session, from the layout constraints without
 # port drivers and the corner's signed-off extraction
@@ -823,7 +952,7 @@ $(HANDOFF)/hdr_top/hdr_top_%.lib: $(HANDOFF)/hdr_top/hdr_top_%.spef $(HANDOFF)/h
   $(HANDOFF_WORK)/hdr_top.signoff $(HANDOFF_WORK)/hdr_top_func_views.sdc flow/common/write_abstract.tcl \
   flow/hdr_top/hdr_top_layout.sdc
 	mkdir -p $(HANDOFF)/logs
-	$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/hdr_top_$*.log,LAYOUT_DB=$(TOP_RESULTS)/6_final.odb \
+	$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/hdr_top_$*.log,LAYOUT_DB=$(CHECK_TOP_DIR)/results/6_final.odb \
 	  VIEW_SPEF=$< VIEW_SDC=flow/hdr_top/hdr_top_layout.sdc TOP_FUNC_SDC=$(HANDOFF_WORK)/hdr_top_func_views.sdc \
 	  VIEW_LIBS="$(call handoff_libs,$*) $(HANDOFF)/hdr_lane/hdr_lane_$*.lib" VIEW_LIB=$@ VIEW_LIBRARY=hdr_top_$*)
 

@@ -38,6 +38,11 @@ rm -f build/ci/*.status
 step_background lane-signoff signoff run signoff/hdr_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane
 step_background top-signoff signoff run signoff/hdr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
 
+# Release 1.1's sources: the patches applied to a copy, then its sign-off
+echo "ci: patched sources of release 1.1"
+step eco-sources make eco-src
+step_background eco-signoff signoff run signoff/hdr_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
+
 step model python3 -m pytest -q model
 step xcheck make xcheck
 step lane-flow make lane-ci
@@ -46,7 +51,7 @@ step memories make check-memories
 
 # Collect the background steps
 wait
-for name in lane-signoff top-signoff; do
+for name in lane-signoff top-signoff eco-signoff; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
   tail -6 "build/ci/$name.log"
   if [ "$status" = 0 ]; then

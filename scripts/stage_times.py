@@ -53,7 +53,9 @@ def main():
 
     # Gather every level's stages, then the steps of the whole run
     try:
-        rows = level_rows(args.build, "hdr_lane") + level_rows(args.build, "hdr_top")
+        rows = []
+        for level in ("hdr_lane", "hdr_top", "hdr_top_eco"):
+            rows += level_rows(args.build, level)
         steps = args.build / "times"
         for timed in sorted(steps.glob("*.time")) if steps.exists() else []:
             rows.append(("run", timed.stem, *read_time_file(timed)))
@@ -65,9 +67,9 @@ def main():
         return 1
 
     # Print one row a stage
-    print(f"{'level':<9} {'stage':<28} {'wall s':>9} {'peak MB':>9}")
+    print(f"{'level':<12} {'stage':<28} {'wall s':>9} {'peak MB':>9}")
     for level, stage, wall, peak in rows:
-        print(f"{level:<9} {stage:<28} {wall:>9.1f} {peak:>9.0f}")
+        print(f"{level:<12} {stage:<28} {wall:>9.1f} {peak:>9.0f}")
     return 0
 
 

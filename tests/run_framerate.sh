@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build_dir=${BUILD_DIR:-build/framerate}
+rtl_dir=${RTL_DIR:-rtl}
 log="$build_dir/run.log"
 
 # Build the bench
@@ -13,7 +14,7 @@ mkdir -p "$build_dir"
 rm -f "$build_dir/obj/Vhdr_top_framerate_tb"
 verilator --binary --timing --assert -O3 -j 4 -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module hdr_top_framerate_tb -Mdir "$build_dir/obj" \
-  rtl/common/*.sv tb/models/*.sv rtl/lane/*.sv rtl/top/*.sv tests/hdr_top_framerate_tb.sv \
+  "$rtl_dir"/common/*.sv tb/models/*.sv "$rtl_dir"/lane/*.sv "$rtl_dir"/top/*.sv tests/hdr_top_framerate_tb.sv \
   > "$build_dir/build.log" 2>&1
 if [ ! -x "$build_dir/obj/Vhdr_top_framerate_tb" ]; then
   grep -m 20 '%Error' "$build_dir/build.log"
