@@ -5,6 +5,7 @@ The design was rebuilt and signed off by ``make signoff`` on a fresh clone with 
 The first run, on commit ``3bb99e6``, failed one project script, which was fixed.
 The second, on commit ``c91333e``, ran to its end with no failure in 66 minutes, from 05:23 to 06:29 on 2026-12-21.
 Every figure of the README and of ``runs/signoff.csv`` comes from the second run, and ``runs/signoff.csv`` is its ``--record`` output.
+A third clean run, of commit ``7e98d87`` on another machine with 15 cores, reproduced every verdict and figure of the second and took 104 minutes, 43 of them in the top's sign-off, so the run time depends on the machine.
 
 Verdicts
 --------
@@ -70,7 +71,7 @@ The project's own checks in the run:
    * - check
      - result
    * - scan shift (``make lane-scan``, ``make top-scan``)
-     - PASS: 16 lane chains and 84 top chains, 37,552 flops, all shift through
+     - PASS: 16 lane chains and 84 top chains, 37,551 flops, all shift through (the top's count, which takes in the lanes' 4 times 7,505; an earlier copy of this record gave 37,552, from before the predictor's ``py`` bit 0 went in c91333e)
    * - flat timing (``make flat-timing``)
      - PASS: setup +20.2 ps at SS, hold +12.8 ps at FF, in both modes
    * - flat clock tree (``make clock-tree-flat``)
