@@ -557,6 +557,14 @@ $(ECO)/synth/hdr_top.v: $(ECO_DESIGN) $(TOP_SDC) tools/synth.tcl $(MEMORY_LIST) 
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth/hdr_top.v
 
+# Error causes crossing around resets: launches swept against short AHB and
+# core resets over the clock phases, on the patched registers and handshake
+.PHONY: cause-race
+cause-race: $(ECO_DESIGN) tests/cause_race_tb.sv tests/run_cause_race.sh
+	BUILD_DIR=$(BUILD)/cause_race RTL_DIR=$(ECO_SRC)/rtl sh tests/run_cause_race.sh > $(BUILD)/cause_race.log 2>&1 || \
+	  (tail -20 $(BUILD)/cause_race.log; false)
+	grep -v "^- " $(BUILD)/cause_race.log | tail -8
+
 # Start: the routed top of release 1.0, with its layout constraints
 ECO_RESULTS = $(ECO)/results
 
@@ -845,7 +853,7 @@ signoff:
 	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
 	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
 	$(call timed,handoff) $(MAKE) -k handoff liberty-readback size-account LANE_VIEWS=final || status=1 ; \
-	$(call timed,source-checks) $(MAKE) -k xcheck check-memories || status=1 ; \
+	$(call timed,source-checks) $(MAKE) -k xcheck cause-race check-memories || status=1 ; \
 	wait ; \
 	tail -4 $(TIMES)/frame-rate.log ; \
 	test "$$(cat $(TIMES)/frame-rate.status)" = 0 || status=1 ; \

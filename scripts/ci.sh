@@ -41,6 +41,7 @@ step_background top-signoff signoff run signoff/hdr_top.toml --only lock,design,
 # Release 1.1's sources: the patches applied to a copy, then its sign-off
 echo "ci: patched sources of release 1.1"
 step eco-sources make eco-src
+step cause-race make cause-race
 step_background eco-signoff signoff run signoff/hdr_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
 
 step model python3 -m pytest -q model
