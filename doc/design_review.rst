@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it.
 A second set of cases came from a later reading of the plan.
+The error cause register of release 1.1 was reviewed the same way by one reviewer, who was given the requirements, the plan with the new register and the released RTL and documents.
+Its fifth row came from simulating the reset races of the patched RTL.
 Each row gives the failing case, its severity, the fix that the specification now holds, and the test or run that covers it.
 
 First review
@@ -104,3 +106,35 @@ Second review
      - serious
      - The core checks for four cycles after the copy that no AHB reset overlapped it, and discards the copy and the start if one did.
      - top bench ``+case=top_first +reset=start``: 24 AHB reset pulses from 1 to 3 ``hclk`` cycles after ``START`` and one at 40 cycles
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1. A core reset cleared the causes before the register side took them. With a launch at a ``clk`` edge and ``rst_n`` asserted 0.4 ns later, the reset cleared ``error_request`` and a reset launch register at 1.8 ns, but the unreset ``u_error_request_sync`` had already caught the request, so ``INT_STATUS.ERROR`` and ``irq`` rose at 8.5 ns with ``ERROR_CAUSE`` zero. A launch register released at the acknowledge loses its data the same way, because the sample falls 2.5 ns after ``error_seen`` rises.
+     - serious
+     - The launch register loads only when an error request is raised, and neither reset clears it.
+     - the top testbench's cause runs with an R error and ``rst_n`` asserted within eight cycles of the launch, which check that ``ERROR_CAUSE`` holds ``READ`` and the lane whenever ``ERROR`` is set; assertion ``error_has_cause`` in ``hdr_regs``
+   * - 2. A one-cycle AHB reset let a cut request through without its cause. With ``ahb_hresetn`` low for one ``hclk`` edge and a launch just before ``ahb_in_reset`` reached the core, the reset set ``error_seen``, which then took the synchronizer's old low and re-armed, so ``ERROR`` rose two edges after the reset with no cause. ``done_seen`` takes the same path, so a completion crossing at a short AHB reset raises ``DONE`` after it.
+     - serious
+     - The interface states what a request that crosses either reset does, for ``DONE`` and ``ERROR`` alike, and the causes arrive with the error.
+     - the top testbench's cause runs with a one-cycle ``ahb_hresetn`` just after an error launch and just after a completion launch
+   * - 3. ``DECODE`` could not be derived from the collected causes, and EXOKAY set ``ERROR`` with no cause. ``read_error`` and ``write_error`` are any response other than OKAY, so SLVERR and DECERR merged before the crossing, and an EXOKAY (2'b01) set ``ERROR`` while ``READ`` was defined for SLVERR and DECERR only.
+     - serious
+     - ``READ`` and ``WRITE`` mean any response other than OKAY, and a DECERR flag is registered beside ``read_error`` in ``hdr_read_dist`` and beside ``write_error`` in ``hdr_writeback``.
+     - the top testbench's cause runs with EXOKAY, SLVERR and DECERR on R and on B
+   * - 4. The frozen placement check would fail on the ECO as planned. The routed top of release 1.0 is filled, so sites are free only once fill is removed, and the repair stage relocks only cells whose master is unchanged, so a resized start cell could move in legalization.
+     - serious
+     - Every start cell is locked and kept out of repair, so none is resized or moved, and new buffers go on new nets only. The fill cells taken out are listed by name in the ECO's record. The frozen check counts no fill cell and refuses an exception that matches no change, so they need no exception in its table.
+     - the frozen check of the ECO's sign-off, with placement kept, and its goals of no start cell moved, removed or resized
+   * - 5. A short AHB reset let a new error overwrite the causes of a cut one while the register side took them. The reset clears ``error_request`` and lets ``error_seen`` fall for a cycle, so the core saw the acknowledge drop while the cut request was still crossing. An error response of the running frame could then launch a new request and reload ``cause_launch`` before the register side sampled it, so the cut request's causes were lost, and as late as 0.7 ns before the sample, inside the crossing's one-period bound, so that the sample could take bits of both requests or none.
+     - serious
+     - A re-arm count holds the acknowledge that the launch logic sees high for 15 ``clk`` cycles after either reset ends, so the register side has taken the cut request before the next launch.
+     - ``make cause-race``: 47,040 error launches swept against one- and two-cycle AHB resets and core resets over the clock phases, with and without further errors after the reset, on ``hdr_cfg_cdc`` and ``hdr_regs``; without the count it fails with the wrong causes in 1,797 launches and a reload 696 ps before the sample

@@ -266,7 +266,7 @@ A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``, and ``CTRL.F
      - [0] ``DONE``, [1] ``ERROR``
      - W1C
      - 0
-     - frame done; AXI error response or refused start
+     - frame done; AXI error response or refused start, as ``ERROR_CAUSE`` tells
    * - 0x00C
      - ``INT_ENABLE``
      - [1:0]
@@ -369,16 +369,71 @@ A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``, and ``CTRL.F
      - RO
      - 0
      - cycles of that frame with ``m_axi_rvalid`` high and ``m_axi_rready`` low
+   * - 0x064
+     - ``ERROR_CAUSE``
+     - [0] ``REFUSED``, [1] ``READ``, [2] ``WRITE``, [3] ``DECODE``, [7:4] ``READ_LANE``
+     - W1C
+     - 0
+     - why ``INT_STATUS.ERROR`` was set, from release 1.1
 
 Frame start and done
 ~~~~~~~~~~~~~~~~~~~~
 
 Writing 1 to ``CTRL.START`` sets ``STATUS.PENDING`` unless it is already set or ``STATUS.CORE_RESET`` is set, in which case the write is ignored.
-A start with ``T`` outside 1 to 60 or ``R`` outside 2 to 270 is refused: ``INT_STATUS.ERROR`` is set and nothing starts.
+A start with ``T`` outside 1 to 60 or ``R`` outside 2 to 270 is refused: ``INT_STATUS.ERROR`` and ``ERROR_CAUSE.REFUSED`` are set and nothing starts.
 The core takes a pending start only when it is idle, so a start written while a frame runs is held until that frame ends.
 The core then copies every setting, checks for four ``clk`` cycles that no AHB reset overlapped the copy, starts the frame and clears ``STATUS.PENDING``.
 Settings may be written again from then on, and the running frame keeps its copy.
 When the frame is done, ``INT_STATUS.DONE`` is set, and ``CYCLES`` and ``STALLS`` are updated together.
+
+Error causes
+~~~~~~~~~~~~
+
+``ERROR_CAUSE`` tells you why ``INT_STATUS.ERROR`` was set.
+It was added in release 1.1.
+In release 1.0 the offset 0x064 is unlisted and reads zero.
+
+.. list-table:: ``ERROR_CAUSE`` bits
+   :header-rows: 1
+
+   * - bits
+     - name
+     - set when
+     - what it tells you
+   * - [0]
+     - ``REFUSED``
+     - a start is refused because of its geometry
+     - Nothing ran, so correct settings and a new start are enough.
+   * - [1]
+     - ``READ``
+     - an R beat returns any response other than OKAY (EXOKAY, SLVERR or DECERR), which is the test that sets ``INT_STATUS.ERROR``
+     - The frame went on with the data as returned, so its merged frame and vectors rest on bad input.
+   * - [2]
+     - ``WRITE``
+     - a B response is other than OKAY
+     - A result beat may be missing, so the next reference is incomplete and the next frame must run with ``CTRL.FIRST_FRAME`` set.
+   * - [3]
+     - ``DECODE``
+     - one of the responses behind ``READ`` or ``WRITE`` was DECERR (2'b11)
+     - No subordinate decodes the address, which usually points at a base register or ``STRIDE``.
+   * - [7:4]
+     - ``READ_LANE``
+     - bit ``L``: a read for lane ``L`` (raw tile row, reference region row or vector entry) returned a response other than OKAY
+     - The address at fault lies in lane ``L``'s window, which is the part of the raw and reference frames that its tiles and regions cover (:doc:`spec`, Predictor and reference region) and its rows of the vector buffer at ``VEC_IN_BASE`` (:doc:`spec`, Vectors).
+   * - [31:8]
+     -
+     - never
+     - They read 0.
+
+A B response names no lane.
+One ``INT_STATUS.ERROR`` can carry several causes, because the core gathers the error responses that arrive while an earlier one is still being reported and reports them together.
+``READ`` and ``WRITE`` can then both be set, and ``DECODE`` does not tell which of them was DECERR.
+
+Each cause bit is set at the same ``ahb_hclk`` edge as the ``INT_STATUS.ERROR`` that it explains, and never later, so a read of ``ERROR_CAUSE`` after ``irq`` always finds a cause.
+This holds in every case on this page, resets and short resets included.
+The bits accumulate until you clear them by writing 1, and writing 0 leaves a bit as it is.
+Clearing ``INT_STATUS.ERROR`` leaves ``ERROR_CAUSE`` as it is, and clearing ``ERROR_CAUSE`` leaves ``INT_STATUS.ERROR``, so you must clear both.
+Write back the value that you read, so that a cause set after your read stays set.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -389,13 +444,35 @@ Resets of one domain
    * - event
      - outcome
    * - ``rst_n`` alone
-     - The engine stops at once and outstanding AXI transfers are abandoned: from the assertion of ``rst_n`` on, no AXI handshake completes, and every AXI valid and ready is low until ``rst_n`` is released. The NoC bridge on this port shares the clock and is reset with ``rst_n``. The registers keep their values, ``STATUS.CORE_RESET`` reads 1 until 16 ``clk`` cycles after the release, a pending start is dropped (``STATUS.PENDING`` clears) and no ``DONE`` is raised for the stopped frame.
+     - The engine stops at once and outstanding AXI transfers are abandoned: from the assertion of ``rst_n`` on, no AXI handshake completes, and every AXI valid and ready is low until ``rst_n`` is released. The NoC bridge on this port shares the clock and is reset with ``rst_n``. The registers keep their values, ``ERROR_CAUSE`` among them, ``STATUS.CORE_RESET`` reads 1 until 16 ``clk`` cycles after the release, a pending start is dropped (``STATUS.PENDING`` clears) and no ``DONE`` is raised for the stopped frame. A completion or error that was crossing when ``rst_n`` was asserted is handled as given below.
    * - ``ahb_hresetn`` alone
-     - Every register returns to its reset value and ``irq`` falls. A running frame finishes on its copied settings and writes its results, but raises no ``DONE`` and does not update ``CYCLES``. A start being copied when the reset arrives is discarded. The next start is held until that frame ends.
+     - Every register returns to its reset value, ``ERROR_CAUSE`` to 0, and ``irq`` falls. A running frame finishes on its copied settings and writes its results, but raises no ``DONE`` and does not update ``CYCLES``. Its error responses set ``INT_STATUS.ERROR`` and ``ERROR_CAUSE`` as usual, apart from those around the reset that are given below. A start being copied when the reset arrives is discarded. The next start is held until that frame ends.
    * - an access in the first ``hclk`` cycle after ``ahb_hresetn`` is released
      - It is taken as in any other cycle.
    * - a lane's ``rst_n``
      - Only with the core reset: the lane drops every tile and pulses ``tile_req`` twice after the release.
+
+Requests crossing a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reports the end of a frame and its error responses to the registers as requests that cross into ``ahb_hclk``.
+The register side's synchronizers of these requests have no reset, so a request that is crossing when either reset is asserted can still set ``INT_STATUS.DONE`` or ``INT_STATUS.ERROR`` after the assertion.
+``DONE`` and ``ERROR`` behave alike in every case below, and an ``ERROR`` always comes with its causes in ``ERROR_CAUSE``.
+An edge below is a rising edge of ``ahb_hclk``, and the release of ``ahb_hresetn`` is the first edge at which it is sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``rst_n`` asserted while a completion or an error is crossing
+     - ``DONE`` or ``ERROR`` is set at the fourth edge after the assertion at the latest, or not at all. ``CYCLES`` and ``STALLS`` taken with such a ``DONE`` are undefined, because the core reset clears the counters while they cross. After the fourth edge, the core sets neither bit until a new frame starts.
+   * - ``ahb_hresetn`` asserted for one or two ``ahb_hclk`` cycles, while a completion or an error that the core raised just before it saw the reset is crossing
+     - ``DONE`` or ``ERROR`` can be set at the second edge after the release, and in rare timing at the third. ``DONE`` then comes with the ``CYCLES`` and ``STALLS`` of the frame that ended. ``ERROR`` comes with the causes of the request that crossed. The core raises no new error request for 15 ``clk`` cycles after it sees either reset end, so an error response that the running frame meets in those cycles is reported afterwards, with its own causes, by a request of its own. ``irq`` rises only if ``INT_ENABLE`` has been written again since the reset.
+   * - ``ahb_hresetn`` asserted for three ``ahb_hclk`` cycles or more
+     - No request crosses the reset.
+   * - an error response that arrives while ``ahb_hresetn`` is asserted, or within four ``clk`` cycles after its release
+     - It can be dropped, and then sets neither ``ERROR`` nor a cause.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,8 +486,12 @@ Order where requests meet
      - ignored
    * - settings written while ``PENDING`` is set
      - ignored
-   * - a write of 1 to ``INT_STATUS.DONE`` in the cycle in which a frame completes
-     - the new ``DONE`` wins and stays set
+   * - a write of 1 to ``INT_STATUS.DONE`` or ``ERROR`` in the cycle in which that bit is set
+     - the set wins and the bit stays set
+   * - a write of 1 to a bit of ``ERROR_CAUSE`` in the cycle in which that bit is set
+     - the set wins and the bit stays set
+   * - a refused start in the cycle in which an AXI error is reported
+     - one ``ERROR``, with ``REFUSED`` and the AXI causes set together
    * - the AR and AW channels
      - independent; the engine never reads an address that it writes in the same frame, provided that ``OUT_BASE`` and ``VEC_OUT_BASE`` regions overlap neither ``RAW_BASE``, ``REF_BASE`` nor ``VEC_IN_BASE`` regions
    * - staging macro shared by the four lanes

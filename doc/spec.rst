@@ -288,15 +288,15 @@ Top
    * - ``hdr_fetch``
      - tile sequencing for each lane; descriptors; single-beat reads; issue spacing; in-order tracker of up to 128 outstanding reads
    * - ``hdr_read_dist``
-     - R pin register; one 512-bit beat register for each lane; serializer of the useful words onto ``in_*``; vector beats to ``hdr_vectors``
+     - R pin register; one 512-bit beat register for each lane; serializer of the useful words onto ``in_*``; vector beats to ``hdr_vectors``; error flags of each R beat
    * - ``hdr_vectors``
      - previous-frame vectors for two tile rows of each lane; predictors to ``hdr_fetch``
    * - ``hdr_writeback``
-     - staging of block 0's half rows; tile-row beats; vector-record beats; AW, W and B
+     - staging of block 0's half rows; tile-row beats; vector-record beats; AW, W and B; error flags of each B response
    * - ``hdr_regs``
      - AHB-Lite registers in the ``hclk`` domain; interrupt
    * - ``hdr_cfg_cdc``
-     - start and done handshakes; frame settings into ``clk``; counters and status into ``hclk``
+     - start, done and error handshakes; frame settings into ``clk``; counters, status and error causes into ``hclk``
 
 Reads
 ~~~~~
@@ -343,6 +343,39 @@ A beat is written when its eighth tile's record arrives, or at the last tile of 
 A frame is done when every lane's last tile has been written and every B response has been received.
 An RRESP or BRESP other than OKAY sets ``INT_STATUS.ERROR``, and the frame goes on with the data as returned.
 
+Error causes
+~~~~~~~~~~~~
+
+From release 1.1, ``ERROR_CAUSE`` records why ``INT_STATUS.ERROR`` was set, as :doc:`interface` gives it.
+``hdr_read_dist`` registers three flags of each R beat that completes, beside ``read_error`` (any RRESP other than OKAY).
+They are ``read_decode`` for DECERR and ``read_lane_error``, one bit a lane, which marks the lane that the tracker head names.
+The tracker records the lane of tile, region and vector reads alike, so a failed vector read also names its lane.
+``hdr_writeback`` registers ``write_decode`` for DECERR beside ``write_error`` (any BRESP other than OKAY).
+Each flag is high for the one cycle after its beat or response.
+
+``hdr_cfg_cdc`` collects the flags beside ``error_held`` in ``cause_held``, seven sticky bits for ``READ``, ``WRITE``, ``DECODE`` (either decode flag) and the four lanes.
+When ``error_launch`` raises ``error_request``, ``cause_held`` moves into the launch register ``cause_launch`` and the collection starts afresh.
+A flag of that same cycle goes into the next collection, as for ``error_held``.
+``rst_n`` and the AHB reset (``ahb_in_reset``) clear the collection together with ``error_held`` and ``error_request``.
+``hdr_regs`` ORs ``cause_launch`` into bits 7:1 of ``ERROR_CAUSE`` in the cycle in which the synchronized request sets ``INT_STATUS.ERROR``, and bit 0 in the cycle in which a start is refused.
+The assertion ``error_has_cause`` in ``hdr_regs`` checks that ``ERROR_CAUSE`` is not zero after any cycle that sets ``INT_STATUS.ERROR``.
+
+``cause_launch`` loads only on ``error_launch``, and neither ``rst_n`` nor the AHB reset clears it.
+The request synchronizer ``u_error_request_sync`` has no reset, so a request that a reset clears in the core after the synchronizer has caught it still sets ``INT_STATUS.ERROR`` three ``hclk`` edges later.
+With a launch at a ``clk`` edge and ``rst_n`` asserted 0.4 ns after it, for example, the core clears the request at 1.8 ns while ``ERROR`` and ``irq`` rise at 8.5 ns.
+A launch register cleared by the reset would give that ``ERROR`` no cause.
+One released at the acknowledge would lose its data the same way, because the register side samples it 2.5 ns after ``error_seen`` rises.
+The launch register therefore holds until the next launch, which in normal operation waits until the acknowledge has returned to the core and fallen again, well after the sample.
+A reset breaks that handshake: it clears ``error_request``, and a one-cycle AHB reset lets ``error_seen`` fall for a cycle, so the acknowledge drops while a cut request may still be crossing.
+A new error could then be launched and reload ``cause_launch`` before the register side's sample, so that the cut request's causes were lost, and as late as 0.7 ns before it, which the crossing's one-period bound does not cover.
+To avoid this, a four-bit re-arm count in ``hdr_cfg_cdc`` is loaded with 15 by ``rst_n`` or ``ahb_in_reset`` and counts down after both have ended, and the acknowledge that the launch logic sees is held high while it runs.
+A request that a reset cut is taken by the register side at most four ``hclk`` edges (10 ns) after it was caught, while the next launch comes at least 15 ``clk`` cycles (13.6 ns) after ``ahb_in_reset`` falls, which is 1.8 ns or more after the AHB reset ends.
+Errors that arrive meanwhile stay in ``error_held`` and ``cause_held`` and are launched when the count reaches zero.
+What a request that crosses a reset does is given in :doc:`interface` (Requests crossing a reset).
+
+The causes take 32 flops: 7 in the collection and 7 in the launch register, 6 flags beside ``read_error`` and ``write_error``, 4 in the re-arm count, and the 8 bits of ``ERROR_CAUSE`` in ``hclk``.
+With some 60 gates they were estimated at fewer than 250 cells, scan and buffering included.
+
 Clocks and resets
 -----------------
 
@@ -365,7 +398,7 @@ Clocks and resets
 In the ``shift`` mode both clocks run at 100 MHz.
 
 Every register resets synchronously, because the kit's scan flops have no asynchronous reset.
-The exceptions are the synchronizer flops that carry the core's status into ``hclk``, which have no reset, so that ``STATUS`` is right in the first cycle after an AHB reset.
+The exceptions are the synchronizer flops that carry the core's status and its completion and error requests into ``hclk``, which have no reset so that they follow the core through an AHB reset and ``STATUS`` is right in the first cycle after it, and the launch register of the error causes, which must hold through both resets (Top, Error causes).
 Clock gates are forced open while their domain is in reset, so that gated registers reset too.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, whose flops are the only asynchronously reset flops of the design.
@@ -378,6 +411,42 @@ In ``test_mode`` the synchronizer is bypassed.
 It is timed as a synchronous input with the AHB budget and used directly, so an access in the first cycle after its release is taken.
 
 What a reset of one domain alone does is given in :doc:`interface`.
+
+.. list-table:: Crossings between ``clk`` and ``hclk``
+   :header-rows: 1
+
+   * - signals
+     - into
+     - crossing
+   * - ``request`` (start)
+     - ``clk``
+     - two-flop synchronizer ``u_request_sync``
+   * - ``ahb_hresetn``
+     - ``clk``
+     - ``u_hresetn_sync``, whose output is ``ahb_in_reset``
+   * - ``done_seen``, ``error_seen`` (acknowledges)
+     - ``clk``
+     - ``u_done_ack_sync``, ``u_error_ack_sync``
+   * - ``alive``, ``active`` (status)
+     - ``hclk``
+     - ``u_alive_sync``, ``u_active_sync``, without reset
+   * - ``done_request``, ``error_request``
+     - ``hclk``
+     - ``u_done_request_sync``, ``u_error_request_sync``, without reset
+   * - frame settings (294 bits)
+     - ``clk``
+     - bundled, copied through the clock gate that the synchronized start request opens
+   * - ``cycles``, ``stalls``
+     - ``hclk``
+     - bundled, captured through the clock gate that the synchronized completion request opens, so qualified by ``u_done_request_sync``
+   * - ``cause_launch`` (release 1.1)
+     - ``hclk``
+     - bundled, taken in the cycle in which the synchronized error request sets ``INT_STATUS.ERROR``, so qualified by ``u_error_request_sync``
+
+A completion or error request is a level that the core holds until the register side's acknowledge returns.
+The register side takes a request when it sees it rise, and its acknowledge (``done_seen``, ``error_seen``) is the synchronized request itself.
+The AHB reset sets both acknowledges, so a request that its synchronizer already shows high when the reset ends is not taken again.
+Every path between the two clocks is bounded to one core period (0.909 ns), so bundled data settle well inside the two cycles of the synchronizer that qualifies them.
 
 Scan and clock gating
 ---------------------
@@ -906,3 +975,24 @@ Budgets
      - lane about 27,100 synthesized and 32,000 placed, top about 20,800 and 33,600, about 162,000 placed in all, corrected from the first plan's 26,000, 14,000 and 118,000 (Size account); the locked limits allow twice the first plan
    * - throughput
      - 905 pixels per 1,000 cycles a lane and 3,619 at the top, with reads returned 100 cycles after issue
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``ERROR_CAUSE`` (Top, Error causes) as a functional ECO on the routed top of release 1.0, and leaves the lane as it is.
+The RTL and scripts of release 1.0 stay frozen, so make still builds that routed top, which is where the ECO starts.
+The RTL and bench changes are patches in ``eco/``, which make applies to a copy of the sources under ``build/``.
+The copy is synthesized to give the new cells, and sign-off reads it as the design.
+
+The ECO script works on the routed top database.
+It adds the new cells and connections and places them near their logic, in sites freed by removing fill cells.
+Every start cell stays locked, because the top's repair stage relocks only cells whose master is unchanged, and a resized start cell could move when the new cells are legalized.
+A start cell is therefore resized only where the larger cell fits in place, and new buffers go on new nets only.
+The new flops become scan flops in a chain of their own clock, which stays within 500 flops, and their clock pins hang on existing leaf buffers of that clock's tree.
+The script then repairs, routes the changed nets, fills and writes the views.
+
+The ECO has its own sign-off configuration with the same limits and a frozen table taken from the routed top of release 1.0.
+The table keeps the ports, pins, pin order, outline and placement, and excepts the removed and replaced fill cells by name with their reason.
+The clock tree and the logic may change, each with its reason.
+Equivalence is checked against the patched RTL.
+The results of the ECO are recorded in ``runs/``.
