@@ -9,6 +9,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their signed-off layouts into ``build/handoff/hdr_top`` and ``build/handoff/hdr_lane``.
+From release 1.1 on, the top's views are those of the top after the error cause ECO (``build/hdr_top_eco``), and the lane's are unchanged.
+``make handoff CHECK_TOP=start`` writes release 1.0's top instead, once its own sign-off has run.
 The top's GDS already contains the lanes, and its LEF and Liberty views stand for the whole block, so the top's views are all you need to place and time it.
 The lane's views are there for whatever reads the top's netlist below its boundary, which instantiates ``hdr_lane`` four times: a netlist simulation and flat timing of the hierarchy, for example.
 

@@ -123,7 +123,11 @@ output_pct = [0, 40]
 # Mutants are drawn from the modules that the ECO changes. The others are
 # those of release 1.0, whose own sign-off drew its mutants from every module.
 [[mutants.keep]]
-module = "hdr_lane*"
+module = "hdr_lane"
+reason = "the lane is unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "hdr_lane_ctrl"
 reason = "the lane is unchanged since release 1.0"
 
 [[mutants.keep]]
@@ -155,7 +159,19 @@ module = "hdr_vectors"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "hdr_sram*"
+module = "hdr_sram_ref"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "hdr_sram_128x64"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "hdr_sram_256x32"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "hdr_sram_256x64"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
