@@ -122,32 +122,9 @@ output_pct = [0, 40]
 
 # Mutants are drawn from the modules that the ECO changes. The others are
 # those of release 1.0, whose own sign-off drew its mutants from every module.
+# A kept lane keeps every module inside it.
 [[mutants.keep]]
 module = "hdr_lane"
-reason = "the lane is unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_lane_ctrl"
-reason = "the lane is unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_unpack"
-reason = "the lane is unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_sad"
-reason = "the lane is unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_align"
-reason = "the lane is unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_blend"
-reason = "the lane is unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_pack"
 reason = "the lane is unchanged since release 1.0"
 
 [[mutants.keep]]
@@ -156,18 +133,6 @@ reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "hdr_vectors"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_sram_ref"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_sram_128x64"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_sram_256x32"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
