@@ -631,9 +631,13 @@ eco-image: doc/images/hdr_top_eco.png
 # Sign-off of release 1.1's top, on the routed lane's views
 ECO_SIGNOFF ?= signoff/hdr_top_eco.toml
 
+# Draw the mutants with seed 2, because the default draw puts none into the
+# new logic and this one puts five there. The seed also draws the DRC windows.
+ECO_SIGNOFF_SEED = 2
+
 .PHONY: eco-signoff
 eco-signoff: eco-final eco-src
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS_final) $(SIGNOFF_RECORD)
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS_final) --seed $(ECO_SIGNOFF_SEED) $(SIGNOFF_RECORD)
 
 # ---------------------------------------------------------------------------
 # Checks over both levels

@@ -42,7 +42,8 @@ step_background top-signoff signoff run signoff/hdr_top.toml --only lock,design,
 echo "ci: patched sources of release 1.1"
 step eco-sources make eco-src
 step cause-race make cause-race
-step_background eco-signoff signoff run signoff/hdr_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
+# Draw the mutants as make eco-signoff does
+step_background eco-signoff signoff run signoff/hdr_top_eco.toml --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out build/signoff/ci_eco
 
 step model python3 -m pytest -q model
 step xcheck make xcheck
