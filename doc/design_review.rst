@@ -121,15 +121,15 @@ Release 1.1 review
    * - 1. A core reset cleared the causes before the register side took them. With a launch at a ``clk`` edge and ``rst_n`` asserted 0.4 ns later, the reset cleared ``error_request`` and a reset launch register at 1.8 ns, but the unreset ``u_error_request_sync`` had already caught the request, so ``INT_STATUS.ERROR`` and ``irq`` rose at 8.5 ns with ``ERROR_CAUSE`` zero. A launch register released at the acknowledge loses its data the same way, because the sample falls 2.5 ns after ``error_seen`` rises.
      - serious
      - The launch register loads only when an error request is raised, and neither reset clears it.
-     - the top testbench's cause runs with an R error and ``rst_n`` asserted within eight cycles of the launch, which check that ``ERROR_CAUSE`` holds ``READ`` and the lane whenever ``ERROR`` is set; assertion ``error_has_cause`` in ``hdr_regs``
+     - top bench ``+case=top_edges +reset=core +backpressure=20 +seed=3 +causes=core``: R errors with ``rst_n`` asserted within eight cycles of the launch, which check that ``ERROR_CAUSE`` holds ``READ`` and the lane whenever ``ERROR`` is set; assertion ``error_has_cause`` in ``hdr_regs``; ``make cause-race``
    * - 2. A one-cycle AHB reset let a cut request through without its cause. With ``ahb_hresetn`` low for one ``hclk`` edge and a launch just before ``ahb_in_reset`` reached the core, the reset set ``error_seen``, which then took the synchronizer's old low and re-armed, so ``ERROR`` rose two edges after the reset with no cause. ``done_seen`` takes the same path, so a completion crossing at a short AHB reset raises ``DONE`` after it.
      - serious
      - The interface states what a request that crosses either reset does, for ``DONE`` and ``ERROR`` alike, and the causes arrive with the error.
-     - the top testbench's cause runs with a one-cycle ``ahb_hresetn`` just after an error launch and just after a completion launch
+     - top bench ``+case=top_first +reset=ahb +causes=ahb``: a one-cycle ``ahb_hresetn`` just after an error launch and just after a completion launch, and read errors in the 15 ``clk`` cycles after it
    * - 3. ``DECODE`` could not be derived from the collected causes, and EXOKAY set ``ERROR`` with no cause. ``read_error`` and ``write_error`` are any response other than OKAY, so SLVERR and DECERR merged before the crossing, and an EXOKAY (2'b01) set ``ERROR`` while ``READ`` was defined for SLVERR and DECERR only.
      - serious
      - ``READ`` and ``WRITE`` mean any response other than OKAY, and a DECERR flag is registered beside ``read_error`` in ``hdr_read_dist`` and beside ``write_error`` in ``hdr_writeback``.
-     - the top testbench's cause runs with EXOKAY, SLVERR and DECERR on R and on B
+     - top bench ``+case=top_first +causes=responses``: EXOKAY, SLVERR and DECERR on R and on B
    * - 4. The frozen placement check would fail on the ECO as planned. The routed top of release 1.0 is filled, so sites are free only once fill is removed, and the repair stage relocks only cells whose master is unchanged, so a resized start cell could move in legalization.
      - serious
      - Every start cell is locked and kept out of repair, so none is resized or moved, and new buffers go on new nets only. The fill cells taken out are listed by name in the ECO's record. The frozen check counts no fill cell and refuses an exception that matches no change, so they need no exception in its table.
