@@ -1,14 +1,121 @@
 Clean sign-off runs
 ===================
 
+Release 1.1
+-----------
+
+Release 1.1 was rebuilt and signed off by ``make signoff`` on a fresh clone of commit ``dc20d37`` with an empty build folder, on another machine of 15 cores and 48 GB, at the same thread counts.
+It builds the lane, release 1.0's routed top as the ECO's start, and the ECO on it, then signs off the lane and the ECO'd top and runs the project's checks on the ECO'd top and the patched RTL.
+The run ended with no failure in 79 minutes, from 12:58 to 14:18 on 2026-12-21.
+Development runs of single sign-off checks shared the cores for its first 35 minutes, so the time is a little long.
+Every figure of the README and ``doc/release_1.1.rst`` comes from this run, and ``runs/signoff.csv`` is its ``--record`` output, with the rows of ``hdr_top_eco`` added and those of ``hdr_lane`` unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS hdr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   OPEN  ir           0 of 2 items passed, 887 s
+           fail drop/VDD: 3.2363 % (at most 1.4), 22.7 mV at u_lane0 (60.93, 137.43) [open: tool: ...]
+           fail drop/VSS: 2.1301 % (at most 1.4), 14.9 mV at u_lane0 (60.57, 137.427) [open: tool: ...]
+
+The ECO'd top's only open item is its static drop, the 'tool:' row ``hdr_top_eco:ir`` of ``signoff/pending``, with the same figures as on release 1.0.
+Its stand-in passed in the same run:
+
+.. code-block:: text
+
+   top_ir_spread: VDD total drop 0.667% top + 0.202% lane = 0.869% (6.08 mV), limit 2.0%, PASS
+   top_ir_spread: VSS total drop 0.681% top + 0.194% lane = 0.875% (6.13 mV), limit 2.0%, PASS
+
+.. list-table:: Main figures of release 1.1
+   :header-rows: 1
+
+   * - figure
+     - ``hdr_lane``
+     - ECO'd ``hdr_top``
+   * - setup at SS, functional mode
+     - +20.2 ps
+     - +36.8 ps
+   * - hold at FF
+     - +12.8 ps
+     - +13.4 ps
+   * - clock insertion delay and skew of the level's own registers, SS
+     - 210.1 ps, 19.1 ps
+     - 349.3 ps, 35.4 ps
+   * - power, typical workload
+     - 55.0 mW
+     - 266.3 mW with the lanes
+   * - synthesized cells, placed cells without taps and fill
+     - 27,139, 31,914
+     - 20,819, 32,490
+   * - ECO: cells added, start cells moved, removed or resized, nets routed again
+     -
+     - 211, 0, 0, 0, 356
+   * - router violations, DRC violations
+     - 0, 0
+     - 0, 0
+   * - line and branch coverage
+     - 100%, 99.3%
+     - 99.9%, 99.4%
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 17 of 20, drawn with seed 2
+   * - bench throughput
+     - 953 pixels a kcycle
+     - 3,693 pixels a kcycle
+
+.. list-table:: The project's own checks in the run
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``make lane-scan``, ``make top-scan``)
+     - PASS: 16 lane chains and 84 top chains, 37,583 flops, all shift through
+   * - flat timing (``make flat-timing``)
+     - PASS: setup +20.2 ps at SS, hold +12.8 ps at FF, in both modes
+   * - flat clock tree (``make clock-tree-flat``)
+     - PASS: insertion delay 346.2 to 391.6 ps and skew 45.4 ps at SS (limits 590 and 100 ps); SLVT 3.4% of the lane's cells and 6.5% of the top's
+   * - floorplan check (``make lane-check``)
+     - PASS
+   * - top's drop stand-in (``make top-ir-spread``)
+     - PASS, as above
+   * - hand-off views and Liberty read-back (``make handoff``, ``make liberty-readback``)
+     - PASS: the ECO'd top and the lane; clock-to-output arcs within 0.4 ps of the routed timing on the unsafe side, setup and hold constraints 4.9 to 36.3 ps pessimistic
+   * - size account (``make size-account``)
+     - written, of release 1.0's top, as the specification's section Size account gives it
+   * - four-state check (``make xcheck``), reset race of the causes (``make cause-race``), withdrawn macro (``make check-memories``)
+     - PASS, PASS (worst margin 7,507 ps), PASS (92 netlists)
+   * - frame rate (``tests/run_framerate.sh``, patched RTL)
+     - PASS: 8,823,870 cycles start to start, 3.7% inside 8K120
+
+.. list-table:: Wall time of the steps
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - lane to GDS, lane sign-off, lane checks
+     - 2.3, 14.6, 0.8
+   * - release 1.0's top to GDS, the ECO to GDS
+     - 2.7, 1.0
+   * - the ECO'd top's sign-off
+     - 29.7
+   * - top checks (scan, flat extraction, drop stand-in), flat timing and clock tree
+     - 15.6, 10.4
+   * - hand-off and read-back, source checks
+     - 1.4, 0.9
+   * - frame rate, beside the rest
+     - 15.3
+
+Release 1.0
+-----------
+
 The design was rebuilt and signed off by ``make signoff`` on a fresh clone with an empty build folder, twice, on 15 cores and 48 GB, at the thread counts pinned in ``tools/tools.mk`` and the Makefile: eight for the layout stages and the lane's sign-off, twelve for the top's, four flat timing sessions at a time, and one thread for the frame-rate simulation beside them.
 The first run, on commit ``3bb99e6``, failed one project script, which was fixed.
 The second, on commit ``c91333e``, ran to its end with no failure in 66 minutes, from 05:23 to 06:29 on 2026-12-21.
-Every figure of the README and of ``runs/signoff.csv`` comes from the second run, and ``runs/signoff.csv`` is its ``--record`` output.
+Release 1.0's figures in ``doc/release_1.0.rst`` come from the second run, whose ``--record`` output gave the rows of ``hdr_lane`` and ``hdr_top`` in ``runs/signoff.csv``.
 A third clean run, of commit ``7e98d87`` on another machine with 15 cores, reproduced every verdict and figure of the second and took 104 minutes, 43 of them in the top's sign-off, so the run time depends on the machine.
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -90,7 +197,7 @@ The project's own checks in the run:
      - PASS: 8,823,870 cycles start to start, 3.7% inside 8K120
 
 Failures and what was done
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first run, on ``3bb99e6``, gave the same verdicts at both levels, but ``make signoff`` ended with an error in one step, of one class: a project script that judged its own log wrongly.
 The frame-rate run printed ``FRAMERATE PASS`` and ``BENCH PASS``, but the script read the last line of the log, which is the simulator's closing report:
@@ -110,7 +217,7 @@ Before the second run one register that served nothing was removed, bit 0 of the
 That changed the top, so the whole design was run again from a fresh clone.
 
 Repair stage
-------------
+~~~~~~~~~~~~
 
 The post-route repair stage (``flow/common/eco_route.tcl``) ran on both routed databases and changed nothing, because no figure lay below its aims (setup 0 ps, hold 5 ps on the flow's own extraction):
 
@@ -127,7 +234,7 @@ The flow's own extraction reads the lane's setup 5 ps worse than sign-off, and t
 With the hold aim raised to 20 ps on the lane, the same stage added 1,734 hold buffers, resized 266 cells and routed them with no violation, taking FF hold from +12.1 to +20.0 ps, which shows that the repair path works.
 
 Against the earlier layouts
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL changed after the last sign-off runs: registers that serve nothing were removed (``runs/size_account.rst``) and the vector reader clears bit 0 of ``vy`` (``runs/vector_parity.rst``), and the top's grid has a VDD strap over the first rows (``runs/top_ir.rst``).
 
@@ -164,7 +271,7 @@ The lane's worst setup path now runs in the unpacker (``pixel_row`` to ``quad_su
 In the second run the top's worst VSS point moved to a row segment that reaches an M5 strap from one side only, which ``runs/top_ir.rst`` lists as a weakness of the grid.
 
 Time and memory
----------------
+~~~~~~~~~~~~~~~
 
 ``build/times/summary.txt`` holds every stage (``scripts/stage_times.py``); the second run gave these.
 Peak memory is that of the largest process of a step.
@@ -209,7 +316,7 @@ Peak memory is that of the largest process of a step.
 A release run thus takes about 66 minutes on this machine, and its largest process took 9.3 GB.
 
 Not run
--------
+~~~~~~~
 
 The run leaves out what CI runs on every landing alone (the lane's placed netlist proved by the equivalence checker outside sign-off, and the early sign-off of the placed levels), since sign-off's own equivalence check covers the routed netlists.
 Sign-off's DRC ran on 220 of the top's 1,100 windows and 39 of the lane's 192, as it draws them.

@@ -31,3 +31,9 @@ clean_run1_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
 clean_run1_top,sign-off,0.0390,0.000,0.0125,5,0,,32224
 clean_run2_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
 clean_run2_top,sign-off,0.0375,0.000,0.0134,20,0,,32279
+eco_try1_top,eco route,-0.1671,,-0.0033,,0,,
+eco_try2_top,eco route,-0.0595,,-0.0001,,0,,
+eco_dev_top,eco route,0.0346,,0.0051,,0,,
+eco_dev_top,sign-off,0.0368,0.000,0.0134,,0,,32490
+clean_run3_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
+clean_run3_top_eco,sign-off,0.0368,0.000,0.0134,,0,,32490

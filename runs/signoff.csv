@@ -28,3 +28,18 @@ hdr_top,setup_slack_ns,0.037459
 hdr_top,synth_cells,20780
 hdr_top,timed_endpoints,34497
 hdr_top,wire_length_um,453153
+hdr_top_eco,bench_frame_cycles,66533
+hdr_top_eco,bench_pixels_per_kcycle,3693
+hdr_top_eco,cell_area_um2,5008.42
+hdr_top_eco,core_area_um2,27149.6
+hdr_top_eco,die_area_um2,108005
+hdr_top_eco,excepted_endpoints,1517
+hdr_top_eco,exceptions,15
+hdr_top_eco,hold_slack_ns,0.013378
+hdr_top_eco,max_delays_ns,13.068
+hdr_top_eco,period_ns,0.909
+hdr_top_eco,power_mw,266.273
+hdr_top_eco,setup_slack_ns,0.036771
+hdr_top_eco,synth_cells,20819
+hdr_top_eco,timed_endpoints,34625
+hdr_top_eco,wire_length_um,458815
