@@ -41,7 +41,7 @@ It also fails unless each LEF has both supply pins and an obstruction on every r
 Each timing view is written in a session that holds one corner only, from the layout constraints without port drivers and with that corner's signed-off extraction.
 The top's view reads the lanes' view and the memories' view of the same corner.
 The views leave on-chip variation, clock uncertainty and port delays to you, and include each level's clock tree from its clock pin.
-``make liberty-readback`` holds every view to full timing of its routed netlist (``runs/liberty_readback.rst``): the clock-to-output delays agree within 0.4 ps where the view could err unsafely, and the setup and hold constraints are pessimistic by 5.0 to 36.1 ps.
+``make liberty-readback`` holds every view to full timing of its routed netlist (``runs/liberty_readback.rst``): the clock-to-output delays agree within 0.4 ps where the view could err unsafely, and the setup and hold constraints are pessimistic by 4.9 to 36.3 ps in release 1.1 (``runs/clean_run.rst``).
 
 The kit's extraction rules have a single corner, so the three SPEF files of a level are identical.
 The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which counts each port budget from the register clock pin nearest the mean clock arrival.
@@ -273,4 +273,4 @@ Known limits
 * Reads: the fetch tracks at most 128 outstanding reads, which carry the 8K120 rate up to about 150 cycles of read latency. At 200 cycles a lane falls to 720 to 800 pixels a kcycle (``runs/frame_rate.rst``, Read latency). Full 8K frames at 100 cycles took 8,823,870 cycles from one start to the next, 3.7% inside the 9,166,667 of 8K120.
 * Memories: the kit's memories have typical views only, which every corner uses with a 10% derate. Timing into and out of them, their power and the static drop are estimates.
 * Static drop: the top's sign-off item is open, as given under Supplies, and stands in ``signoff/pending``.
-* Timing views: their setup and hold constraints are pessimistic by 5.0 to 36.1 ps, which costs you margin at the block's ports (``runs/liberty_readback.rst``).
+* Timing views: their setup and hold constraints are pessimistic by 4.9 to 36.3 ps, which costs you margin at the block's ports (``runs/liberty_readback.rst``).
