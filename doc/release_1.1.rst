@@ -94,6 +94,7 @@ Known limits
 * Above about 150 cycles of read latency the 128-entry read tracker limits the rate.
 * The memories have typical views only, so power, the drop and the timing through the memories are estimates.
 * The hand-off timing views are pessimistic on setup and hold at the ports.
+* The post-route repair stage of release 1.0 (``flow/common/eco_route.tcl``) takes the slack of the last path group in its timing summary, not the least of all groups, so it could skip a repair that another clock needs. Sign-off judges the slack on its own, and in the clean runs it found every group met. The script is frozen with release 1.0 and stays as it is; the ECO script takes the least slack over all groups.
 * A row segment of the top's grid between ``u_vec1`` and the high staging memory is fed from one side and holds the worst point of the stand-in's drop.
 * One ``INT_STATUS.ERROR`` can carry the causes of several responses, and then ``DECODE`` does not tell whether the read or the write was DECERR.
 * Top mutant 109 (``held_buffer`` of the unpacker stuck at 1) still survives release 1.0's sign-off. It changes an output only when a raw plane write is held back behind a region write, and no fill order reaches that: it was seen in none of some 450 top and lane runs with latencies, backpressure and link gaps swept, and the link order keeps raw writes at least 4 cycles from region issues (``runs/error_cause_bench.rst``). The top bench has no case for it.
