@@ -639,6 +639,20 @@ ECO_SIGNOFF_SEED = 2
 eco-signoff: eco-final eco-src
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS_final) --seed $(ECO_SIGNOFF_SEED) $(SIGNOFF_RECORD)
 
+# Review draws of the mutants: the sign-off's default draw and seeds 1 to 8 of
+# the lane, release 1.0's top and release 1.1's top, on the sources and
+# benches alone, three draws at a time on four cores each. Neither make ci nor
+# make signoff runs them; they take about an hour on 15 cores.
+REVIEW_DRAWS = $(BUILD)/review/draws
+REVIEW_JOBS ?= 3
+REVIEW_THREADS ?= 4
+
+.PHONY: mutant-review
+mutant-review: $(ECO_DESIGN)
+	mkdir -p $(REVIEW_DRAWS)
+	REVIEW_JOBS=$(REVIEW_JOBS) REVIEW_THREADS=$(REVIEW_THREADS) bash scripts/mutant_review.sh $(REVIEW_DRAWS) \
+	  | tee $(BUILD)/review/mutant_review.log
+
 # ---------------------------------------------------------------------------
 # Checks over both levels
 
