@@ -21,7 +21,7 @@ import sys
 from pathlib import Path
 
 DRAWS = ("all", "control")
-VERDICTS = {"caught", "survived", "equivalent", "set aside"}
+VERDICTS = {"caught", "hung", "survived", "equivalent", "set aside"}
 SOURCE = re.compile(r"^(?:\.\./)*(?:var/cache/[^/]+/hdr_top_eco/src/)?")
 
 
