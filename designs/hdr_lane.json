@@ -45,7 +45,7 @@
       "+case=lane_bfp_max",
       "+case=lane_short +latency=1 +backpressure=80 +seed=3",
       "+case=lane_long +reset=1",
-      "+case=lane_narrow_west",
+      "+case=lane_narrow_west +late_tile=16 +late_latency=1",
       "+case=lane_narrow_east +latency=1 +gaps=10 +backpressure=50 +reset=2 +reset_tile=3 +seed=6",
       "+case=lane_narrow_west +latency=600"
     ],

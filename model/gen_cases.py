@@ -185,11 +185,18 @@ def write_file(path, lines):
     return path
 
 
-def write_lane_case(name, settings, trace, lane, written):
-    tiles = settings.tiles * settings.rows
-    values = (tiles, settings.gain, settings.sat_level, settings.noise_floor,
-              settings.ghost_threshold, settings.ghost_slope, settings.recursion_weight,
-              settings.motion_penalty, settings.exposure, settings.first_frame)
+def setting_values(settings):
+    return (settings.gain, settings.sat_level, settings.noise_floor, settings.ghost_threshold,
+            settings.ghost_slope, settings.recursion_weight, settings.motion_penalty,
+            settings.exposure, settings.first_frame)
+
+
+def write_lane_case(name, settings, trace, lane, written, change=None):
+    # A change (first tile, settings) switches the settings between two tiles
+    tiles = len(trace.fill_kinds[lane]) // model.FILL_WORDS
+    values = (tiles,) + setting_values(settings)
+    if change is not None:
+        values += (change[0],) + setting_values(change[1])
     written.append(write_file(LANE_DIRECTORY / f"{name}.cfg.hex",
                               [f"{value:08x}" for value in values]))
     written.append(write_file(LANE_DIRECTORY / f"{name}.in.hex",
@@ -616,6 +623,7 @@ def bfp_case(written):
 NARROW_ROWS = 16
 NARROW_WEST_PREDICTORS = ((8, 2), (8, -4), (-8, 6), (8, 0), (0, -6), (8, 4), (16, -2), (8, 8))
 NARROW_EAST_PREDICTORS = ((-8, 4), (0, -2), (-8, -6), (8, 8), (-8, 0), (16, 2), (-8, -4), (0, 6))
+NARROW_WEST_SECOND_PREDICTORS = ((0, 2), (8, -4), (-8, 6), (8, 0), (0, -6), (16, 4), (-8, -2), (8, 8))
 
 
 def narrow_motion(rng, block, px, py, rox, roy, avoid):
@@ -631,47 +639,117 @@ def narrow_motion(rng, block, px, py, rox, roy, avoid):
             return vx, vy
 
 
-def narrow_case(written, name, lane, settings, predictors, radiance, rng):
-    # Move every block on its own, so that block 1's vector changes from one tile of a
-    # buffer to the next
+def narrow_reference(radiance):
     width, height = model.frame_size(1, NARROW_ROWS)
     radiance = np.clip(np.rint(radiance), 0, model.FULL_SCALE).astype(np.int64)
     reference_words = model.pack_values(radiance.reshape(height, width // 8, 8))
     reference = model.unpack_words(reference_words).reshape(height, width)
+    return reference_words, reference
 
-    # Cut each tile's region from the reference and move its raw blocks
+
+def narrow_tile(lane, index, tx, ty, settings, predictors, reference_words, reference, rng,
+                choose_vector, dark_block=None, level_rows=None):
+    # Cut the tile's region from the reference and move its raw blocks
+    width, height = model.frame_size(1, NARROW_ROWS)
+    tile_x, tile_y = model.tile_origin(lane, tx, ty, 1)
+    px, py = predictors[index % len(predictors)]
+    ox, oy, rox, roy = model.region_origin(tile_x, tile_y, px, py, width, height)
+    region_words = reference_words[oy:oy + model.REGION_HEIGHT, ox // 8:ox // 8 + 8]
+    raw = np.zeros((model.TILE_HEIGHT, model.TILE_WIDTH))
+    for block in range(2):
+        vx, vy = choose_vector(block, px, py, rox, roy)
+        left = tile_x + model.BLOCK_SIZE * block + vx
+        patch = reference[tile_y + vy:tile_y + vy + model.TILE_HEIGHT,
+                          left:left + model.BLOCK_SIZE]
+        columns = slice(model.BLOCK_SIZE * block, model.BLOCK_SIZE * (block + 1))
+        raw[:, columns] = patch * 256 / settings.gain
+    raw = np.clip(np.rint(raw * rng.normal(1.0, 0.004, raw.shape)), 0, 65535).astype(np.int64)
+    if dark_block is not None:
+        raw[:, model.BLOCK_SIZE * dark_block:model.BLOCK_SIZE * (dark_block + 1)] = 0
+    if level_rows is not None:
+        raw[-2:, :model.BLOCK_SIZE] = level_rows
+    descriptor = model.encode_descriptor(px, py, rox, roy, tx, ty)
+    return model.assemble_fill(descriptor, region_words, model.raw_words_from_pixels(raw))
+
+
+def narrow_case(written, name, lane, settings, predictors, radiance, rng, second=None):
+    # Move every block on its own, so that block 1's vector changes from one tile of a
+    # buffer to the next
+    reference_words, reference = narrow_reference(radiance)
     kinds = []
     words = []
     block1_vectors = [None, None]
     for index, (tx, ty) in enumerate(model.tile_order(1, NARROW_ROWS)):
-        tile_x, tile_y = model.tile_origin(lane, tx, ty, 1)
-        px, py = predictors[index % len(predictors)]
-        ox, oy, rox, roy = model.region_origin(tile_x, tile_y, px, py, width, height)
-        region_words = reference_words[oy:oy + model.REGION_HEIGHT, ox // 8:ox // 8 + 8]
-        raw = np.zeros((model.TILE_HEIGHT, model.TILE_WIDTH))
-        for block in range(2):
+        def choose_vector(block, px, py, rox, roy):
             avoid = block1_vectors[index % 2] if block == 1 else None
             vx, vy = narrow_motion(rng, block, px, py, rox, roy, avoid)
             if block == 1:
                 block1_vectors[index % 2] = (vx, vy)
-            left = tile_x + model.BLOCK_SIZE * block + vx
-            patch = reference[tile_y + vy:tile_y + vy + model.TILE_HEIGHT,
-                              left:left + model.BLOCK_SIZE]
-            columns = slice(model.BLOCK_SIZE * block, model.BLOCK_SIZE * (block + 1))
-            raw[:, columns] = patch * 256 / settings.gain
-        raw = np.clip(np.rint(raw * rng.normal(1.0, 0.004, raw.shape)), 0, 65535).astype(np.int64)
-        descriptor = model.encode_descriptor(px, py, rox, roy, tx, ty)
-        tile_kinds, tile_words = model.assemble_fill(descriptor, region_words,
-                                                     model.raw_words_from_pixels(raw))
+            return vx, vy
+        tile_kinds, tile_words = narrow_tile(lane, index, tx, ty, settings, predictors,
+                                             reference_words, reference, rng, choose_vector)
         kinds.append(tile_kinds)
         words.append(tile_words)
 
     kinds = np.concatenate(kinds)
     words = np.concatenate(words)
     result_kinds, result_words = model.lane_process(kinds, words, settings)
+
+    # Append a second frame over a new reference, with its own settings if given
+    change = None
+    if second is not None:
+        second_settings = second[-1] or settings
+        if second_settings != settings:
+            change = (NARROW_ROWS, second_settings)
+        second_kinds, second_words = narrow_second_frame(lane, second_settings, *second[:-1])
+        second_kinds = np.concatenate(second_kinds)
+        second_words = np.concatenate(second_words)
+        second_results = model.lane_process(second_kinds, second_words, second_settings)
+        kinds = np.concatenate([kinds, second_kinds])
+        words = np.concatenate([words, second_words])
+        result_kinds = np.concatenate([result_kinds, second_results[0]])
+        result_words = np.concatenate([result_words, second_results[1]])
+
     trace = model.FrameTrace(fill_kinds={lane: kinds}, fill_words={lane: words},
                              result_kinds={lane: result_kinds}, result_words={lane: result_words})
-    write_lane_case(name, settings, trace, lane, written)
+    write_lane_case(name, settings, trace, lane, written, change)
+
+
+def exclusion_rows(settings):
+    # Put pixels one step of each bit below and above the exclusion level, so that every
+    # bit of SAT_LEVEL or NOISE_FLOOR decides some pixel
+    level = settings.noise_floor if settings.exposure else settings.sat_level
+    steps = 1 << np.arange(16)
+    below = np.clip(level - steps, 0, 65535)
+    above = np.clip(level + steps // 2, 0, 65535)
+    return np.stack([below, above])
+
+
+def narrow_second_frame(lane, settings, predictors, radiance, rng, dark_block):
+    # Odd tiles leave the outer block dark against a bright region, so that only the
+    # out-of-frame test keeps its candidates beyond the frame edge from winning. Even
+    # tiles move block 1 to vy = roy, so that it reads region row y for tile row y while
+    # the next fill of its buffer writes that row, and in the west as far left as the
+    # search allows, so that it also reads the first words of each region row.
+    reference_words, reference = narrow_reference(radiance)
+    kinds = []
+    words = []
+    for index, (tx, ty) in enumerate(model.tile_order(1, NARROW_ROWS)):
+        def choose_vector(block, px, py, rox, roy):
+            vx, vy = narrow_motion(rng, block, px, py, rox, roy, None)
+            if block == 1 and index % 2 == 0 and py - 8 <= roy <= py + 6:
+                lowest = max(px - 16, rox - model.BLOCK_SIZE)
+                if lane == 0 and lowest < rox - 8:
+                    vx = lowest + 2 * int(rng.integers(0, (rox - 8 - lowest) // 2))
+                return vx, roy
+            return vx, vy
+        dark = dark_block if index % 2 else None
+        tile_kinds, tile_words = narrow_tile(lane, index, tx, ty, settings, predictors,
+                                             reference_words, reference, rng, choose_vector,
+                                             dark, exclusion_rows(settings))
+        kinds.append(tile_kinds)
+        words.append(tile_words)
+    return kinds, words
 
 
 def narrow_cases(written):
@@ -683,8 +761,12 @@ def narrow_cases(written):
     rng = np.random.default_rng(701)
     settings = replace(base, gain=0x02C9, ghost_threshold=0x000400, recursion_weight=0x60,
                        motion_penalty=1)
-    narrow_case(written, "lane_narrow_west", 0, settings, NARROW_WEST_PREDICTORS,
-                texture(rng, height, width, 4.0), rng)
+    radiance = texture(rng, height, width, 4.0)
+    second_rng = np.random.default_rng(703)
+    second = (NARROW_WEST_SECOND_PREDICTORS, texture(second_rng, height, width, 4.0), second_rng, 0,
+              None)
+    narrow_case(written, "lane_narrow_west", 0, settings, NARROW_WEST_PREDICTORS, radiance, rng,
+                second)
 
     # East edge of a short exposure at a gain near full scale, with radiance from the noise
     # floor to the top of the log-luma range
@@ -693,7 +775,17 @@ def narrow_cases(written):
                        recursion_weight=0x38, motion_penalty=5, exposure=1)
     radiance = 0.4 * texture(rng, height, width, 1.0) \
         * np.exp2(14 * smooth_noise(rng, height, width, 6) - 3)
-    narrow_case(written, "lane_narrow_east", 3, settings, NARROW_EAST_PREDICTORS, radiance, rng)
+    # Follow it with a long exposure at a gain whose CLIP lets region quad sums set both
+    # bits 25 and 24, over radiance up to full scale
+    second_rng = np.random.default_rng(704)
+    second_settings = replace(base, gain=0xF3C5, sat_level=0xF3D7, noise_floor=0x1234,
+                              ghost_threshold=0x00C000, ghost_slope=6, recursion_weight=0xA7,
+                              motion_penalty=9)
+    second_radiance = np.minimum(texture(second_rng, height, width, 1.0) / 3000.0, 1.0) \
+        * model.FULL_SCALE * np.exp2(1 - 4 * smooth_noise(second_rng, height, width, 5))
+    second = (NARROW_EAST_PREDICTORS, second_radiance, second_rng, 1, second_settings)
+    narrow_case(written, "lane_narrow_east", 3, settings, NARROW_EAST_PREDICTORS, radiance, rng,
+                second)
 
 
 # Bright scene at a high gain

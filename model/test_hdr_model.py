@@ -350,17 +350,30 @@ def test_lane_cases_replay():
         pytest.skip("no generated lane cases")
     for name in names:
         values = [int(line, 16) for line in hex_lines(CASES / "lane" / f"{name}.cfg.hex")]
-        assert len(values) == 10
-        settings = model.Settings(gain=values[1], sat_level=values[2], noise_floor=values[3],
-                                  ghost_threshold=values[4], ghost_slope=values[5],
-                                  recursion_weight=values[6], motion_penalty=values[7],
-                                  exposure=values[8], first_frame=values[9])
+        assert len(values) in (10, 20), name
         kinds, words = link_words(CASES / "lane" / f"{name}.in.hex")
         assert len(kinds) == model.FILL_WORDS * values[0]
         expected_kinds, expected_words = link_words(CASES / "lane" / f"{name}.out.hex")
-        result_kinds, result_words = model.lane_process(kinds, words, settings)
-        assert np.array_equal(result_kinds, expected_kinds), name
-        assert np.array_equal(result_words, expected_words), name
+
+        # Replay each part of the case on its own settings
+        change = values[10] if len(values) == 20 else values[0]
+        assert 0 < change <= values[0], name
+        parts = [(0, change, values[1:10]), (change, values[0], values[11:20])]
+        result_kinds = []
+        result_words = []
+        for first, end, fields in parts:
+            if first == end:
+                continue
+            settings = model.Settings(gain=fields[0], sat_level=fields[1], noise_floor=fields[2],
+                                      ghost_threshold=fields[3], ghost_slope=fields[4],
+                                      recursion_weight=fields[5], motion_penalty=fields[6],
+                                      exposure=fields[7], first_frame=fields[8])
+            fill = slice(first * model.FILL_WORDS, end * model.FILL_WORDS)
+            part_kinds, part_words = model.lane_process(kinds[fill], words[fill], settings)
+            result_kinds.append(part_kinds)
+            result_words.append(part_words)
+        assert np.array_equal(np.concatenate(result_kinds), expected_kinds), name
+        assert np.array_equal(np.concatenate(result_words), expected_words), name
 
 
 def test_top_cases_replay():

@@ -20,6 +20,7 @@ module hdr_lane_tb;
   localparam int MIN_PIXELS_PER_KCYCLE = 905;
   localparam int GROUP_CYCLES = 8;
   localparam int GROUP_WAITS = 2;
+  localparam int SETTING_CYCLES = 8;
 
   // Run options
   string case_name = "lane_workload";
@@ -30,13 +31,16 @@ module hdr_lane_tb;
   int seed = 1;
   int reset_run = 0;
   int reset_tile = 0;
+  int late_tile = -1;
+  int late_latency = 1;
   logic is_workload = 1'b0;
 
   // Case data
   logic [131:0] fill_words [IN_WORDS * MAX_TILES];
   logic [131:0] expected [OUT_WORDS * MAX_TILES];
-  logic [31:0] settings [10];
+  logic [31:0] settings [20];
   int tiles = 0;
+  int change_tile = 0;
 
   // Lane ports
   logic clk = 1'b0;
@@ -114,12 +118,34 @@ module hdr_lane_tb;
   int result_waits = 0;
   logic [GROUP_CYCLES-1:0] wait_history = '0;
   int unsigned random_state = 32'h1;
+  int settings_frame = 0;
+  int settings_cycle = 0;
 
   task automatic fail(string message);
     $display("BENCH FAIL: %s", message);
     $error("%s", message);
     $finish;
   endtask
+
+  // Drive the settings of frame 0 or 1 of the case
+  task automatic apply_settings(int frame);
+    int first;
+    first = frame == 0 ? 1 : 11;
+    cfg_gain <= settings[first][15:0];
+    cfg_sat_level <= settings[first + 1][15:0];
+    cfg_noise_floor <= settings[first + 2][15:0];
+    cfg_ghost_threshold <= settings[first + 3][23:0];
+    cfg_ghost_slope <= settings[first + 4][4:0];
+    cfg_recursion_weight <= settings[first + 5][7:0];
+    cfg_motion_penalty <= settings[first + 6][7:0];
+    cfg_exposure <= settings[first + 7][0];
+    cfg_first_frame <= settings[first + 8][0];
+  endtask
+
+  // Request latency of a tile, shorter from late_tile on where a run asks for it
+  function automatic int tile_latency(int tile);
+    return (late_tile >= 0 && tile >= late_tile) ? late_latency : latency;
+  endfunction
 
   // Draw a percentage from a xorshift generator
   function automatic int percent_roll();
@@ -217,6 +243,8 @@ module hdr_lane_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reset=%d", reset_run));
     void'($value$plusargs("reset_tile=%d", reset_tile));
+    void'($value$plusargs("late_tile=%d", late_tile));
+    void'($value$plusargs("late_latency=%d", late_latency));
     for (int i = 0; i + 8 <= case_name.len(); i++) begin
       if (case_name.substr(i, i + 7) == "workload") begin
         is_workload = 1'b1;
@@ -229,8 +257,14 @@ module hdr_lane_tb;
     if (latency < 1) begin
       latency = 1;
     end
+    if (late_latency < 1) begin
+      late_latency = 1;
+    end
     $display("hdr_lane_tb: case %s, period %0.3f ns, latency %0d, backpressure %0d%%, gaps %0d%%, seed %0d, reset %0d at tile %0d",
              case_name, period_ns, latency, backpressure, gaps, seed, reset_run, reset_tile);
+    if (late_tile >= 0) begin
+      $display("hdr_lane_tb: latency %0d from tile %0d on", late_latency, late_tile);
+    end
 
     // Read the case files
     base = {"tests/cases/lane/", case_name};
@@ -263,6 +297,10 @@ module hdr_lane_tb;
     if (tiles < 1 || tiles > MAX_TILES || settings[9] === 32'hffff_ffff) begin
       fail($sformatf("%s.cfg.hex: bad tile count %0d or short file", base, tiles));
     end
+    change_tile = settings[10] === 32'hffff_ffff ? tiles : int'(settings[10]);
+    if (change_tile < tiles && (change_tile < 1 || settings[19] === 32'hffff_ffff)) begin
+      fail($sformatf("%s.cfg.hex: bad settings change at tile %0d or short file", base, change_tile));
+    end
     for (int i = 0; i < IN_WORDS * MAX_TILES; i++) begin
       if (i < IN_WORDS * tiles && fill_words[i][131:128] !== {2'b0, fill_kind(i % IN_WORDS)}) begin
         fail($sformatf("%s.in.hex: word %0d has kind %h", base, i, fill_words[i][131:128]));
@@ -280,18 +318,12 @@ module hdr_lane_tb;
       end
     end
 
-    // Hold the settings for the whole run
-    cfg_gain = settings[1][15:0];
-    cfg_sat_level = settings[2][15:0];
-    cfg_noise_floor = settings[3][15:0];
-    cfg_ghost_threshold = settings[4][23:0];
-    cfg_ghost_slope = settings[5][4:0];
-    cfg_recursion_weight = settings[6][7:0];
-    cfg_motion_penalty = settings[7][7:0];
-    cfg_exposure = settings[8][0];
-    cfg_first_frame = settings[9][0];
     $display("hdr_lane_tb: %0d tiles, gain %h, exposure %0d, first frame %0d",
-             tiles, cfg_gain, cfg_exposure, cfg_first_frame);
+             tiles, settings[1][15:0], settings[8][0], settings[9][0]);
+    if (change_tile < tiles) begin
+      $display("hdr_lane_tb: settings change before tile %0d to gain %h, exposure %0d",
+               change_tile, settings[11][15:0], settings[18][0]);
+    end
 
     /* verilator lint_off ZERODLY */
     forever #(period_ns / 2.0) clk = ~clk;
@@ -319,6 +351,11 @@ module hdr_lane_tb;
     logic unexplained;
 
     cycle <= cycle + 1;
+
+    // Hold the first settings until the case changes them
+    if (cycle == 0) begin
+      apply_settings(0);
+    end
 
     // Apply random backpressure, or hold the result link ahead of a reset
     if (stall_left > 0) begin
@@ -389,6 +426,14 @@ module hdr_lane_tb;
       send_tile <= next_tile;
       send_word <= next_word;
 
+      // Change the settings once every tile before the change has returned
+      if (settings_frame == 0 && send_tile == change_tile && send_word == 0 && records == change_tile) begin
+        apply_settings(1);
+        settings_frame <= 1;
+        settings_cycle <= cycle;
+        $display("hdr_lane_tb: settings changed at cycle %0d, lane idle %b", cycle + 1, idle);
+      end
+
       // Offer the next fill word once its tile is granted and the latency has passed
       if (!in_valid || moved_in) begin
         grant_time = 0;
@@ -398,7 +443,9 @@ module hdr_lane_tb;
           grant_time = cycle;
         end
         eligible = next_tile < tiles
-                   && (next_word != 0 || (next_tile < grants_now && cycle + 1 >= grant_time + latency));
+                   && (next_word != 0 || (next_tile < grants_now && cycle + 1 >= grant_time + tile_latency(next_tile)))
+                   && (next_tile < change_tile || next_word != 0
+                       || (settings_frame == 1 && cycle + 1 >= settings_cycle + SETTING_CYCLES));
         if (eligible && (gaps == 0 || percent_roll() >= gaps)) begin
           index = next_tile * IN_WORDS + next_word;
           in_valid <= 1'b1;
@@ -493,6 +540,10 @@ module hdr_lane_tb;
         reset_done <= 1'b1;
         in_valid <= 1'b0;
         reset_count <= 0;
+        if (settings_frame != 0) begin
+          apply_settings(0);
+          settings_frame <= 0;
+        end
       end
 
       // Drain and finish
