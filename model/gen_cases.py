@@ -135,7 +135,8 @@ class Session:
 
     @staticmethod
     def mark(flags, base, size):
-        flags[base // model.BEAT_BYTES:-(-(base + size) // model.BEAT_BYTES)] = True
+        beats = np.arange(base // model.BEAT_BYTES, -(-(base + size) // model.BEAT_BYTES))
+        flags[beats % len(flags)] = True
 
     def fill_pattern(self, base, size):
         model.write_memory(self.memory, base, self.rng.integers(0, 256, size, dtype=np.uint8))
@@ -421,8 +422,16 @@ def multi_case(written):
     scene.add_patch(200, 8, 36, 14, 0.0)
     raws = expose_frames(scene, exposures, session.rng)
     fill_first_reference(session, frames[0])
-    initial, traces = run_case_frames(session, frames, raws)
-    write_top_case("top_multi", session, initial, frames, written)
+    for index, (settings, raw) in enumerate(zip(frames, raws)):
+        session.prepare(settings, raw, index == 0)
+    spread = spread_frames(session, SPREAD_FRAMES, 403)
+    initial = session.memory.copy()
+    traces = [session.run(settings) for settings in frames + spread]
+    write_top_case("top_multi", session, initial, frames + spread, written)
+    for settings in spread:
+        report(f"top_multi spread frame: T={settings.tiles} R={settings.rows} "
+               f"stride {settings.stride:#x} raw {settings.raw_base:#012x} "
+               f"out {settings.out_base:#012x} vectors {settings.vec_out_base:#012x}")
     for index, (settings, raw) in enumerate(zip(frames, raws)):
         limit = settings.noise_floor if settings.exposure else settings.sat_level
         excluded = (raw < limit) if settings.exposure else (raw >= limit)
@@ -439,6 +448,194 @@ def multi_case(written):
         if any(edge[:2] != (-4, 0) for edge in edges):
             raise AssertionError(f"top_multi frame {index}: the edge blocks found {edges}")
         report(f"top_multi frame {index}: flat blocks keep (0, 0), edge blocks find {edges}")
+
+
+# Frames at the ends of the register ranges
+
+# Address bits 39:22 of a base, the odd or the even ones set, so that every bit is 1 in one
+# frame and 0 in another. Bits 21:6 come from the free space of the window.
+UPPER_ODD_BITS = 0x2AAAA
+UPPER_EVEN_BITS = 0x15555
+
+SPREAD_FRAMES = (
+    # Smallest frame, widest stride
+    dict(tiles=1, rows=2, stride=0xFFFC0, first_frame=0, exposure=0, gain=0x5A5A,
+         sat_level=0x5A5A, recursion_weight=0x30,
+         upper=(UPPER_ODD_BITS, UPPER_EVEN_BITS, UPPER_ODD_BITS, UPPER_EVEN_BITS, UPPER_EVEN_BITS)),
+    # One tile a row over nine tile rows
+    dict(tiles=1, rows=9, stride=0x55540, first_frame=0, exposure=1, gain=0xA5A5,
+         sat_level=0x25A5, noise_floor=0x5A5A, ghost_threshold=0x5A5A5A, ghost_slope=0,
+         recursion_weight=0xA5, motion_penalty=0x5A,
+         upper=(UPPER_EVEN_BITS, UPPER_ODD_BITS, UPPER_EVEN_BITS, UPPER_ODD_BITS, UPPER_ODD_BITS)),
+    # Eleven tiles a row, so that a row ends in a vector beat of three tiles
+    dict(tiles=11, rows=2, stride=0xABA80, first_frame=0, exposure=0, gain=0x0FF0,
+         sat_level=0x5A55, noise_floor=0xA5A5, ghost_threshold=0xA5A5A5, ghost_slope=0x15,
+         recursion_weight=0x5A, motion_penalty=0xA5,
+         upper=(0x3FFF0, 0x0000F, 0x3C3C3, 0x03C3C, 0x2D2D2)),
+    # Threshold bits the other way
+    dict(tiles=1, rows=2, stride=0x1000, first_frame=0, exposure=1, gain=0xF0F0,
+         sat_level=0x5A5A, noise_floor=0xA5A5, ghost_threshold=0xA5A5A5, ghost_slope=0,
+         recursion_weight=0x5A, motion_penalty=0xA5,
+         upper=(0x3FFFF, 0x00000, 0x3FFFF, 0x00000, 0x3FFFF)),
+)
+
+# A tall frame, for the upper bits of the tile row counters
+TALL_FRAME = dict(tiles=1, rows=33, stride=0x140, first_frame=0, exposure=0, gain=0x0180,
+                  upper=(0x00001, 0x00002, 0x00004, 0x00008, 0x00010))
+
+# Bits of these settings are each given a pixel in every lane whose output depends on them.
+# The output of such a pixel must move by at least PLANTED_DIFFERENCE, which survives packing
+# at the largest exponent.
+THRESHOLD_WIDTHS = {"noise_floor": 16, "ghost_threshold": 24}
+PLANTED_DIFFERENCE = 1024
+
+
+def spread_footprint(base, stride, count, size):
+    # Beats of the window that count rows of size bytes, stride apart, fall on
+    starts = base + stride * np.arange(count)
+    beats = (starts[:, None] + np.arange(0, size, model.BEAT_BYTES)[None, :]) // model.BEAT_BYTES
+    return np.unique(beats.ravel() % BEATS)
+
+
+def place_rows(taken, stride, count, size, upper):
+    # Find the first page whose rows miss every beat in use, and take them
+    for page in range(BEATS * model.BEAT_BYTES // model.PAGE_BYTES):
+        low = page * model.PAGE_BYTES
+        beats = spread_footprint(low, stride, count, size)
+        if beats.size != count * (size // model.BEAT_BYTES):
+            raise ValueError(f"rows {stride:#x} apart fold onto each other in the window")
+        if not taken[beats].any():
+            taken[beats] = True
+            return upper * model.MEMORY_BYTES + low
+    raise ValueError("no free place in the window for a spread region")
+
+
+def spread_frames(session, entries, seed):
+    rng = np.random.default_rng(seed)
+    taken = session.loaded | session.checked
+    taken[:-(-session.next_free // model.BEAT_BYTES)] = True
+    frames = []
+    for entry in entries:
+        entry = dict(entry)
+        upper = entry.pop("upper")
+        settings = model.Settings(**entry)
+        width, height = model.frame_size(settings.tiles, settings.rows)
+        row_bytes = 2 * width
+        vector_bytes = settings.rows * model.LANES * model.VECTOR_ROW_BYTES
+        bases = dict(
+            raw_base=place_rows(taken, settings.stride, height, row_bytes, upper[0]),
+            ref_base=place_rows(taken, settings.stride, height, row_bytes, upper[1]),
+            out_base=place_rows(taken, settings.stride, height, row_bytes, upper[2]),
+            vec_in_base=place_rows(taken, 0, 1, vector_bytes, upper[3]),
+            vec_out_base=place_rows(taken, 0, 1, vector_bytes, upper[4]))
+        settings = replace(settings, **bases)
+
+        # Raw pixels over the whole range, and random reference words and vectors
+        raw = rng.integers(0, 65536, (height, width))
+        model.store_raw_frame(session.memory, settings.raw_base, settings.stride, raw)
+        for row in range(height):
+            model.write_memory(session.memory, settings.ref_base + row * settings.stride,
+                               rng.integers(0, 256, row_bytes, dtype=np.uint8))
+            for base in (settings.raw_base, settings.ref_base):
+                session.mark(session.loaded, base + row * settings.stride, row_bytes)
+        if not settings.first_frame:
+            model.write_memory(session.memory, settings.vec_in_base,
+                               rng.integers(0, 256, vector_bytes, dtype=np.uint8))
+            session.mark(session.loaded, settings.vec_in_base, vector_bytes)
+
+        # Preset the outputs, so that a missed write shows
+        for row in range(height):
+            address = settings.out_base + row * settings.stride
+            model.write_memory(session.memory, address,
+                               rng.integers(0, 256, row_bytes, dtype=np.uint8))
+            session.mark(session.loaded, address, row_bytes)
+            session.mark(session.checked, address, row_bytes)
+        model.write_memory(session.memory, settings.vec_out_base,
+                           rng.integers(0, 256, vector_bytes, dtype=np.uint8))
+        session.mark(session.loaded, settings.vec_out_base, vector_bytes)
+        session.mark(session.checked, settings.vec_out_base, vector_bytes)
+        if settings.exposure:
+            plant_thresholds(session, settings, raw, rng)
+        else:
+            plant_saturation(session, settings, raw)
+        frames.append(settings)
+    return frames
+
+
+def aligned_references(memory, settings):
+    # Aligned reference pixel and block SAD of every pixel of the frame
+    width, height = model.frame_size(settings.tiles, settings.rows)
+    reference = np.zeros((height, width), dtype=np.int64)
+    block_sad = np.zeros((height, width), dtype=np.int64)
+    _, trace = model.run_frame(memory, settings)
+    for record in trace.tiles:
+        index = record.ty * settings.tiles + record.tx
+        words = trace.fill_words[record.lane][index * model.FILL_WORDS:(index + 1) * model.FILL_WORDS]
+        region = model.unpack_words(words[model.REGION_FILL_INDEX])
+        region = region.reshape(model.REGION_HEIGHT, model.REGION_WIDTH)
+        for block, (vx, vy, sad) in enumerate(record.vectors):
+            rows = slice(record.tile_y, record.tile_y + model.TILE_HEIGHT)
+            columns = slice(record.tile_x + model.BLOCK_SIZE * block,
+                            record.tile_x + model.BLOCK_SIZE * (block + 1))
+            reference[rows, columns] = model.warped_reference(region, block, vx, vy, record.rox,
+                                                              record.roy)
+            block_sad[rows, columns] = sad
+    return reference, block_sad, trace
+
+
+def plant_thresholds(session, settings, raw, rng):
+    # In a short exposure every pixel at or above SAT_LEVEL gives the same log-luma, so such a
+    # pixel can take any value above SAT_LEVEL without moving a vector. Give one of them, in
+    # each lane, a value whose output changes when one bit of NOISE_FLOOR or GHOST_THRESHOLD
+    # is inverted.
+    reference, block_sad, trace = aligned_references(session.memory, settings)
+    width, _ = model.frame_size(settings.tiles, settings.rows)
+    lane_width = width // model.LANES
+    values = np.arange(settings.sat_level, 65536)
+    normalized = model.normalize(values, settings.gain)
+    used = np.zeros(raw.shape, dtype=bool)
+    missed = []
+    for lane in range(model.LANES):
+        candidates = [(y, x) for y in range(raw.shape[0])
+                      for x in range(lane * lane_width, (lane + 1) * lane_width, 8)]
+        order = rng.permutation(len(candidates))
+        for field, field_width in THRESHOLD_WIDTHS.items():
+            for bit in range(field_width):
+                value = getattr(settings, field)
+                flipped = replace(settings, **{field: value ^ (1 << bit)})
+                placed = False
+                for index in order:
+                    y, x = candidates[index]
+                    if used[y, x] or raw[y, x] < settings.sat_level:
+                        continue
+                    arguments = (normalized, reference[y, x], block_sad[y, x])
+                    wanted = model.blend(values, *arguments, settings)
+                    other = model.blend(values, *arguments, flipped)
+                    hits = np.flatnonzero(np.abs(wanted - other) >= PLANTED_DIFFERENCE)
+                    if hits.size:
+                        raw[y, x] = values[hits[0]]
+                        used[y, x:x + 8] = True
+                        placed = True
+                        break
+                if not placed:
+                    missed.append(f"{field}[{bit}] lane {lane}")
+    model.store_raw_frame(session.memory, settings.raw_base, settings.stride, raw)
+
+    # The vectors must not have moved
+    _, _, check = aligned_references(session.memory, settings)
+    if [record.vectors for record in check.tiles] != [record.vectors for record in trace.tiles]:
+        raise AssertionError("a planted threshold pixel moved a vector")
+    report(f"top_multi: {int(used.sum()) // 8} threshold pixels planted in a short exposure"
+           + (f", none for {', '.join(missed)}" if missed else ""))
+
+
+def plant_saturation(session, settings, raw):
+    # In a long exposure put pixels just below and at SAT_LEVEL in every tile
+    for y in range(3, raw.shape[0], model.TILE_HEIGHT):
+        for x in range(5, raw.shape[1], model.TILE_WIDTH):
+            raw[y, x] = settings.sat_level - 1
+            raw[y + 6, x + 17] = settings.sat_level
+    model.store_raw_frame(session.memory, settings.raw_base, settings.stride, raw)
 
 
 # Far predictors and clamped regions
@@ -819,8 +1016,11 @@ def bright_case(written):
     model.store_rows(session.memory, settings.ref_base, settings.stride,
                      model.pack_values(previous.reshape(height, width // 8, 8)))
     raw = expose(scene.radiance(1), BRIGHT_GAIN >> 8, session.rng)
-    initial, traces = run_case_frames(session, [settings], [raw])
-    write_top_case("top_bright", session, initial, [settings], written)
+    session.prepare(settings, raw, True)
+    tall = spread_frames(session, (TALL_FRAME,), 802)
+    initial = session.memory.copy()
+    traces = [session.run(frame) for frame in [settings] + tall]
+    write_top_case("top_bright", session, initial, [settings] + tall, written)
 
     # Report how far the quad sums reach
     limit = model.clip_level(settings.sat_level, settings.gain)

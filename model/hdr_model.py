@@ -19,6 +19,7 @@ BEAT_BYTES = 64
 PAGE_BYTES = 4096
 VECTOR_ROW_BYTES = 512
 MEMORY_BYTES = 1 << 22
+ADDRESS_SPACE = 1 << 40
 
 DX_OFFSETS = np.arange(-16, 16, 2)
 DY_OFFSETS = np.arange(-8, 8, 2)
@@ -418,17 +419,22 @@ def lane_process(kinds, words, settings):
 
 # Memory image
 
+# The store is a window that repeats over the 40-bit address space, so that frames can lie at
+# any base. Cases keep the frames of one case apart in the window.
+
+def memory_indices(memory, address, count):
+    if address < 0 or address + count > ADDRESS_SPACE:
+        raise ValueError(f"access at {address:#x} leaves the address space")
+    return (address + np.arange(count)) % len(memory)
+
+
 def read_memory(memory, address, count):
-    if address < 0 or address + count > len(memory):
-        raise ValueError(f"read at {address:#x} leaves the memory")
-    return memory[address:address + count]
+    return memory[memory_indices(memory, address, count)]
 
 
 def write_memory(memory, address, data):
     data = np.asarray(data, dtype=np.uint8).reshape(-1)
-    if address < 0 or address + len(data) > len(memory):
-        raise ValueError(f"write at {address:#x} leaves the memory")
-    memory[address:address + len(data)] = data
+    memory[memory_indices(memory, address, len(data))] = data
 
 
 def store_rows(memory, base, stride, rows):
@@ -450,16 +456,22 @@ def vector_entry_address(base, lane, tx, ty, block):
     return base + ((ty * LANES + lane) * 64 + tx) * 8 + 4 * block
 
 
-def frame_ranges(settings):
+def frame_beats(settings):
+    # Beats that the frame reads and writes, row by row, so that frames with a wide stride may
+    # interleave their rows
     width, height = frame_size(settings.tiles, settings.rows)
-    vector_bytes = settings.rows * LANES * VECTOR_ROW_BYTES
-    reads = [(settings.raw_base, (height - 1) * settings.stride + 2 * width),
-             (settings.ref_base, (height - 1) * settings.stride + 2 * width)]
+    row_beats = np.arange(2 * width // BEAT_BYTES)
+    vector_beats = np.arange(settings.rows * LANES * VECTOR_ROW_BYTES // BEAT_BYTES)
+
+    def rows(base):
+        starts = (base + settings.stride * np.arange(height)) // BEAT_BYTES
+        return (starts[:, None] + row_beats[None, :]).ravel()
+
+    reads = [rows(settings.raw_base), rows(settings.ref_base)]
     if not settings.first_frame:
-        reads.append((settings.vec_in_base, vector_bytes))
-    writes = [(settings.out_base, (height - 1) * settings.stride + 2 * width),
-              (settings.vec_out_base, vector_bytes)]
-    return reads, writes
+        reads.append(settings.vec_in_base // BEAT_BYTES + vector_beats)
+    writes = [rows(settings.out_base), settings.vec_out_base // BEAT_BYTES + vector_beats]
+    return np.concatenate(reads), np.concatenate(writes)
 
 
 def check_frame(settings):
@@ -471,11 +483,9 @@ def check_frame(settings):
              settings.vec_out_base)
     if any(base % BEAT_BYTES for base in bases):
         raise ValueError("a base address is not 64-byte aligned")
-    reads, writes = frame_ranges(settings)
-    for write_base, write_size in writes:
-        for read_base, read_size in reads:
-            if write_base < read_base + read_size and read_base < write_base + write_size:
-                raise ValueError("an output region overlaps an input region")
+    reads, writes = frame_beats(settings)
+    if np.intersect1d(reads, writes).size:
+        raise ValueError("an output region overlaps an input region")
 
 
 def tile_fill(memory, settings, lane, tx, ty):

@@ -76,6 +76,8 @@ module hdr_top_tb_axi_memory #(
   bit           listed [BEATS];
   bit           written [BEATS];
   byte          kind [BEATS];
+  logic [17:0]  upper [BEATS];
+  logic [17:0]  reported_upper [BEATS];
 
   // Frames seen, for the region map and for reports
   int           frame_count = 0;
@@ -169,6 +171,7 @@ module hdr_top_tb_axi_memory #(
       expected_probe[i] = '1;
       written[i] = 0;
       kind[i] = KIND_NONE;
+      reported_upper[i] = '0;
     end
     fd = $fopen({prefix, ".mem.hex"}, "r");
     if (fd == 0) begin
@@ -195,11 +198,27 @@ module hdr_top_tb_axi_memory #(
     end
   endtask
 
-  // Region map of one frame
+  // Region map of one frame. The store repeats every WINDOW_BYTES over the 40-bit address space,
+  // so each beat of a region also records address bits 39:22, which every access must match.
+  function automatic int window_beat(input longint address);
+    return int'((address % WINDOW_BYTES) >> 6);
+  endfunction
+
+  function automatic logic [17:0] window_upper(input longint address);
+    return 18'(address / WINDOW_BYTES);
+  endfunction
+
   function automatic void mark(input longint address, input byte beat_kind);
-    if (address >= 0 && address < WINDOW_BYTES) begin
-      kind[int'(address >> 6)] = beat_kind;
+    if (address >= 0 && address < (longint'(1) << 40)) begin
+      kind[window_beat(address)] = beat_kind;
+      upper[window_beat(address)] = window_upper(address);
+      reported_upper[window_beat(address)] = window_upper(address);
     end
+  endfunction
+
+  // Check the upper address bits of an access against the region map
+  function automatic bit upper_matches(input longint address);
+    return upper[window_beat(address)] == window_upper(address);
   endfunction
 
   task automatic set_frame(
@@ -219,6 +238,7 @@ module hdr_top_tb_axi_memory #(
     vector_beats = (tiles + 7) / 8;
     foreach (kind[i]) begin
       kind[i] = KIND_NONE;
+      upper[i] = '0;
     end
 
     // Mark inputs
@@ -286,7 +306,7 @@ module hdr_top_tb_axi_memory #(
     for (int word = 0; word < 4; word++) begin
       if (got[128 * word +: 128] != want[128 * word +: 128]) begin
         longint address;
-        address = longint'(beat) * 64 + word * 16;
+        address = longint'(reported_upper[beat]) * WINDOW_BYTES + longint'(beat) * 64 + word * 16;
         $display("  %s at 0x%06h, %s: got %032h expected %032h", what, address, describe(address),
                  got[128 * word +: 128], want[128 * word +: 128]);
         break;
@@ -345,9 +365,7 @@ module hdr_top_tb_axi_memory #(
     if ((address & 4095) + (longint'(arlen) + 1) * (longint'(1) << arsize) > 4096) begin
       report_error($sformatf("AR burst at 0x%0h crosses 4 KB", address));
     end
-    if (address >= WINDOW_BYTES) begin
-      report_error($sformatf("AR address 0x%0h outside the memory", address));
-    end else if (kind[int'(address >> 6)] != KIND_INPUT) begin
+    if (kind[window_beat(address)] != KIND_INPUT || !upper_matches(address)) begin
       report_error($sformatf("AR address 0x%0h outside the input regions (%s)", address, describe(address)));
     end
   endtask
@@ -355,11 +373,15 @@ module hdr_top_tb_axi_memory #(
   // Check a write request and its data, then write
   task automatic apply_write(input longint address, input logic [511:0] data, input logic [63:0] strobes);
     int beat;
-    if (address >= WINDOW_BYTES || address[5:0] != 0) begin
-      report_error($sformatf("write to 0x%0h outside the memory or unaligned", address));
+    if (address[5:0] != 0) begin
+      report_error($sformatf("write to 0x%0h unaligned", address));
       return;
     end
-    beat = int'(address >> 6);
+    beat = window_beat(address);
+    if (!upper_matches(address)) begin
+      report_error($sformatf("write to 0x%0h outside the output regions (%s)", address, describe(address)));
+      return;
+    end
     if (kind[beat] == KIND_FRAME) begin
       if (strobes != '1) begin
         report_error($sformatf("frame write at 0x%0h with strobes %016h", address, strobes));
@@ -397,6 +419,65 @@ module hdr_top_tb_axi_memory #(
   function automatic bit write_window();
     return write_stall > 0 && (cycle % longint'(4 * write_stall)) < longint'(write_stall);
   endfunction
+
+  // With W stalls, raise wready only for a W beat already seen, and hold the beat of a tile's last row for half of
+  // write_stall. The tile's vector record then reaches the write-back while the port is busy, and the lane's next
+  // tile moves on while the vector beat waits.
+  int last_row_hold = 0;
+  bit last_row_seen = 0;
+  bit w_hold = 0;
+
+  function automatic bit last_tile_row(input longint address);
+    longint offset;
+    longint stride;
+    int f;
+    f = frame_count - 1;
+    if (f < 0) begin
+      return 0;
+    end
+    stride = frame_stride[f];
+    offset = address - frame_out_base[f];
+    if (offset < 0 || offset >= stride * frame_rows[f] * 16 || offset % stride >= longint'(frame_tiles[f]) * 256) begin
+      return 0;
+    end
+    return (offset / stride) % 16 == 15;
+  endfunction
+
+  function automatic bit hold_w();
+    if (write_stall == 0) begin
+      return 0;
+    end
+    if (!wvalid || wready || cycles_out_of_reset <= 1) begin
+      last_row_seen = 0;
+      last_row_hold = 0;
+      return 1;
+    end
+    if (!last_row_seen) begin
+      last_row_seen = 1;
+      if (last_tile_row(aw_addr_q.size() > 0 ? aw_addr_q[0] : longint'(awaddr))) begin
+        last_row_hold = write_stall / 2;
+      end
+    end
+    if (last_row_hold > 0) begin
+      last_row_hold--;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // With W stalls, also hold every B response for 4 x write_stall cycles out of every 32 x write_stall, long enough
+  // for more than 32 writes to wait for their responses
+  always @(posedge clk) begin
+    if (rst_n && write_stall > 0 && cycle % longint'(32 * write_stall) < longint'(4 * write_stall)) begin
+      longint window_end;
+      window_end = cycle - cycle % longint'(32 * write_stall) + longint'(4 * write_stall);
+      foreach (b_due_q[i]) begin
+        if (b_due_q[i] < window_end) begin
+          b_due_q[i] = window_end;
+        end
+      end
+    end
+  end
 
   // Channels
   always @(posedge clk) begin
@@ -507,9 +588,10 @@ module hdr_top_tb_axi_memory #(
       end
 
       // Draw the readies
+      w_hold = hold_w();
       arready <= !stall(STREAM_AR);
       awready <= !stall(STREAM_AW);
-      wready <= !stall(STREAM_W) && !write_window();
+      wready <= !stall(STREAM_W) && !write_window() && !w_hold;
 
       outstanding = read_beat_q.size() + aw_addr_q.size() + w_data_q.size() + b_due_q.size();
     end
