@@ -859,6 +859,322 @@ module hdr_top_tb;
     end
   endtask
 
+  // ERROR_CAUSE of release 1.1. Release 1.0 leaves the offset unlisted, so the clear is ignored there.
+  localparam logic [11:0] CAUSE_REGISTER = 12'h064;
+
+  function automatic logic [31:0] geometry_value(input int tiles, input int rows);
+    return {7'd0, 9'(rows), 10'd0, 6'(tiles)};
+  endfunction
+
+  task automatic clear_error();
+    ahb_write(INT_STATUS, 32'h2);
+    ahb_write(CAUSE_REGISTER, 32'hff);
+  endtask
+
+  // Read STATUS in every hclk cycle after a core reset release. CORE_RESET must hold for 16 clk
+  // cycles, fall within 50, and stay low, with no frame pending or running.
+  task automatic follow_core_reset_release(input real release_time, input string what);
+    bit cleared;
+    real elapsed;
+    cleared = 0;
+    for (int batch = 0; batch < 8 && !cleared; batch++) begin
+      for (int k = 0; k < u_ahb.SLOTS; k++) begin
+        u_ahb.set_slot(k, 0, STATUS, 0);
+      end
+      @(posedge ahb_hclk);
+      u_ahb.run_now(u_ahb.SLOTS);
+      for (int k = 0; k < u_ahb.SLOTS; k++) begin
+        elapsed = (u_ahb.slot_time[k] - release_time) / period_ns;
+        if (u_ahb.slot_rdata[k][1:0] != 2'b00) begin
+          report_error($sformatf("%s: STATUS 0x%08h %0.1f cycles after a core reset release", what,
+                                 u_ahb.slot_rdata[k], elapsed));
+        end
+        if (!cleared && !u_ahb.slot_rdata[k][2]) begin
+          cleared = 1;
+          if (elapsed < 16.0) begin
+            report_error($sformatf("%s: STATUS.CORE_RESET fell %0.1f cycles after the release", what, elapsed));
+          end
+        end else if (cleared && u_ahb.slot_rdata[k][2]) begin
+          report_error($sformatf("%s: STATUS.CORE_RESET set again %0.1f cycles after the release", what, elapsed));
+        end
+      end
+      if (!cleared && (u_ahb.slot_time[u_ahb.SLOTS - 1] - release_time) / period_ns > 50.0) begin
+        report_error($sformatf("%s: STATUS.CORE_RESET still set 50 cycles after the release", what));
+        break;
+      end
+    end
+  endtask
+
+  // Stop a frame in its first reads by a core reset, before it can write
+  task automatic stop_by_core_reset(input string what);
+    real release_time;
+    @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    @(posedge clk);
+    #(period_ns * 0.53);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    follow_core_reset_release(release_time, what);
+  endtask
+
+  // Mark the first 48 raw and reference rows of a wide frame as inputs
+  function automatic void mark_start_inputs(input int tiles);
+    longint stride;
+    stride = longint'(shadow[index(STRIDE)]);
+    for (int y = 0; y < 48; y++) begin
+      for (int b = 0; b < 4 * tiles; b++) begin
+        u_memory.mark(shadow_base(RAW_BASE) + y * stride + b * 64, u_memory.KIND_INPUT);
+        u_memory.mark(shadow_base(REF_BASE) + y * stride + b * 64, u_memory.KIND_INPUT);
+      end
+    end
+  endfunction
+
+  // A start outside the limits sets INT_STATUS.ERROR alone and leaves STATUS clear
+  task automatic try_refused_start(input int tiles, input int rows);
+    logic [31:0] status;
+    string what;
+    what = $sformatf("start with T %0d R %0d", tiles, rows);
+    write_setting(GEOMETRY, geometry_value(tiles, rows));
+    write_setting(CTRL, 32'h3);
+    expect_register(INT_STATUS, 32'h3, 32'h2, {what, ", INT_STATUS"});
+    ahb_read(STATUS, status);
+    if (status[2:0] != 3'b000) begin
+      report_error($sformatf("%s: STATUS 0x%08h, expected the start refused", what, status));
+      if (status[1:0] != 2'b00) begin
+        stop_by_core_reset(what);
+      end
+    end
+    clear_error();
+    expect_register(INT_STATUS, 32'h3, 32'h0, {what, ", INT_STATUS after the clear"});
+  endtask
+
+  // A start inside the limits raises no ERROR and begins to read
+  task automatic try_accepted_start(input int tiles, input int rows);
+    logic [31:0] status;
+    longint deadline;
+    int reads;
+    string what;
+    what = $sformatf("start with T %0d R %0d", tiles, rows);
+    write_setting(GEOMETRY, geometry_value(tiles, rows));
+    mark_start_inputs(tiles);
+    reads = ar_total;
+    write_setting(CTRL, 32'h3);
+    ahb_read(INT_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      report_error($sformatf("%s: INT_STATUS 0x%08h, expected the start taken", what, status));
+      clear_error();
+      return;
+    end
+    deadline = cycle + 400;
+    while (ar_total == reads && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (ar_total == reads) begin
+      report_error($sformatf("%s: no read within 400 cycles", what));
+    end
+    stop_by_core_reset(what);
+    expect_register(INT_STATUS, 32'h3, 32'h0, {what, ", INT_STATUS after the core reset"});
+  endtask
+
+  // Starts at and around the limits of T (1 to 60) and R (2 to 270), each bit of either field set
+  // and clear on both sides. Accepted starts are stopped by a core reset before their first write.
+  task automatic check_start_limits();
+    logic [31:0] geometry;
+    logic [31:0] ctrl;
+    int refused_tiles [4];
+    int refused_rows [8];
+    int accepted_tiles [13];
+    int accepted_rows [13];
+    int reads;
+    int writes;
+    refused_tiles = '{0, 61, 62, 63};
+    refused_rows = '{0, 1, 271, 272, 288, 320, 384, 511};
+    accepted_tiles = '{1, 2, 4, 8, 16, 29, 32, 45, 53, 57, 60, 60, 1};
+    accepted_rows = '{2, 4, 8, 15, 16, 32, 64, 128, 256, 263, 267, 269, 270};
+    geometry = shadow[index(GEOMETRY)];
+    ctrl = shadow[index(CTRL)];
+    $display("%0t starts at the limits of T and R", $realtime);
+
+    // Refused starts
+    reads = ar_total;
+    foreach (refused_tiles[k]) begin
+      try_refused_start(refused_tiles[k], int'(geometry[24:16]));
+    end
+    foreach (refused_rows[k]) begin
+      try_refused_start(int'(geometry[5:0]), refused_rows[k]);
+    end
+    wait_cycles(200);
+    if (ar_total != reads) begin
+      report_error("reads after refused starts");
+    end
+
+    // Accepted starts
+    writes = w_total;
+    foreach (accepted_tiles[k]) begin
+      try_accepted_start(accepted_tiles[k], accepted_rows[k]);
+    end
+    wait_cycles(200);
+    if (w_total != writes) begin
+      report_error("writes from starts stopped by a core reset");
+    end
+    $display("%0t %0d starts refused, %0d taken and stopped", $realtime, $size(refused_tiles) + $size(refused_rows),
+             $size(accepted_tiles));
+
+    // Restore the case
+    write_setting(GEOMETRY, geometry);
+    write_setting(CTRL, {ctrl[31:1], 1'b0});
+    set_regions();
+  endtask
+
+  // Settings registers, CTRL among them for FIRST_FRAME and EXPOSURE
+  function automatic bit is_setting(input int i);
+    return i == index(CTRL) || (i >= index(GEOMETRY) && i < index(CYCLES));
+  endfunction
+
+  // Write a value to every setting, START left clear
+  task automatic write_all_settings(input logic [31:0] value [REGISTERS]);
+    for (int i = 0; i < REGISTERS; i++) begin
+      if (is_setting(i)) begin
+        write_setting(12'(4 * i), (i == index(CTRL)) ? {value[i][31:1], 1'b0} : value[i]);
+      end
+    end
+  endtask
+
+  // Check CYCLES and STALLS of a frame that ended, while a later one may run
+  task automatic check_counters(input int f);
+    logic [31:0] cycles_value;
+    logic [31:0] stalls_value;
+    longint frame_cycles;
+    frame_cycles = frame_last_b[f] - frame_first_ar[f] + 1;
+    ahb_read(CYCLES, cycles_value);
+    if (longint'(cycles_value) < frame_cycles - 2 || longint'(cycles_value) > cycle - frame_arm_cycle[f] + 2) begin
+      report_error($sformatf("frame %0d: CYCLES %0d outside %0d to %0d", f + 1, cycles_value, frame_cycles - 2,
+                             cycle - frame_arm_cycle[f] + 2));
+    end
+    ahb_read(STALLS, stalls_value);
+    if (stalls_value != frame_stall_end[f] - frame_stall_start[f]) begin
+      report_error($sformatf("frame %0d: STALLS %0d, bench counted %0d", f + 1, stalls_value,
+                             frame_stall_end[f] - frame_stall_start[f]));
+    end
+  endtask
+
+  // A START written while a frame runs is held until that frame ends, and a START or a setting written
+  // while it is pending is ignored. Every setting changes while the first frame runs on its copy.
+  task automatic run_held_start();
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    logic [31:0] saved [REGISTERS];
+    logic [31:0] changed [REGISTERS];
+    longint done_cycle;
+    int running;
+    int held;
+    bit ok;
+    ctrl = entry_value(first_start());
+    shadow_reset();
+    program_settings();
+    check_settings("settings before a start held behind a frame");
+    saved = shadow;
+    set_regions();
+    running = new_frame();
+    $display("%0t frame %0d: START, a second to be held behind it", $realtime, running + 1);
+    write_setting(CTRL, ctrl);
+    for (int i = 0; i < 40; i++) begin
+      ahb_read(STATUS, status);
+      if (status[2:0] == 3'b010) begin
+        break;
+      end
+    end
+    if (status[2:0] != 3'b010) begin
+      report_error($sformatf("frame %0d: STATUS 0x%08h, expected BUSY alone", running + 1, status));
+    end
+
+    // Change every setting for the first half of the frame
+    foreach (changed[i]) begin
+      changed[i] = ~saved[i];
+    end
+    write_all_settings(changed);
+    check_settings("settings changed while a frame runs");
+    while (w_total - frame_w_start[running] < frame_beats[running] / 2
+           && cycle - frame_arm_cycle[running] < frame_timeout()) begin
+      @(posedge clk);
+    end
+    write_all_settings(saved);
+
+    // Hold a start, then try a second START and a setting while it is pending
+    held = new_frame();
+    write_setting(CTRL, ctrl);
+    expect_register(STATUS, 32'h7, 32'h3, "STATUS with a start held behind a running frame");
+    ahb_write(CTRL, ctrl);
+    ahb_write(GAIN, ~saved[index(GAIN)]);
+    ahb_write(GEOMETRY, geometry_value(0, 0));
+    check_settings("settings written while PENDING");
+    expect_register(INT_STATUS, 32'h3, 32'h0, "INT_STATUS with a start held behind a running frame");
+    if (frame_last_b[running] >= 0) begin
+      report_error("frame finished before its start was held; the case is too short");
+    end
+
+    // The running frame ends with DONE, and the held one follows
+    wait_done(running, ok, done_cycle);
+    if (ok) begin
+      if (frame_last_b[running] < 0 || w_total - frame_w_start[running] < frame_beats[running]) begin
+        report_error($sformatf("frame %0d: DONE before its writes were answered", running + 1));
+      end
+      check_counters(running);
+      $display("%0t frame %0d done, frame %0d held behind it", $realtime, running + 1, held + 1);
+      ahb_write(INT_STATUS, 32'h1);
+      expect_register(INT_STATUS, 32'h1, 32'h0, "INT_STATUS.DONE of the first frame cleared");
+      for (int i = 0; i < 40; i++) begin
+        ahb_read(STATUS, status);
+        if (status[1:0] == 2'b10) begin
+          break;
+        end
+      end
+      if (status[2:0] != 3'b010) begin
+        report_error($sformatf("frame %0d: STATUS 0x%08h, expected BUSY alone once the held start is taken",
+                               held + 1, status));
+      end
+    end
+    wait_done(held, ok, done_cycle);
+    if (ok) begin
+      check_frame(held, done_cycle, 0);
+    end
+
+    // No third frame from the START written while PENDING
+    irq_forbidden = 1;
+    wait_cycles(1500);
+    if (w_total != frame_w_start[held] + frame_beats[held]) begin
+      report_error("writes after the held frame");
+    end
+    expect_register(STATUS, 32'h7, 32'h0, "STATUS after the held frame");
+    irq_forbidden = 0;
+  endtask
+
+  // Write every setting with ones and with alternate bits and read it back, then check that an AHB
+  // reset brings every register back from ones to its reset value
+  task automatic check_register_fields();
+    logic [31:0] pattern [3];
+    logic [31:0] value [REGISTERS];
+    pattern = '{32'haaaa_aaaa, 32'h5555_5555, 32'hffff_ffff};
+    $display("%0t register fields", $realtime);
+    foreach (pattern[p]) begin
+      foreach (value[i]) begin
+        value[i] = pattern[p];
+      end
+      write_all_settings(value);
+      write_setting(INT_ENABLE, pattern[p]);
+      check_settings($sformatf("settings written with 0x%08h", pattern[p]));
+    end
+
+    // Pulse the AHB reset while every setting holds ones
+    @(posedge ahb_hclk);
+    drive_ahb_reset(1'b0);
+    repeat (3) @(posedge ahb_hclk);
+    drive_ahb_reset(1'b1);
+    check_defaults("reset value after an AHB reset from ones");
+  endtask
+
   // Core reset alone, idle and in mid-traffic
   task automatic run_core_reset();
     logic [31:0] ctrl;
@@ -1191,9 +1507,20 @@ module hdr_top_tb;
     if (ok) begin
       power_on();
       case (reset_kind)
-        "": run_list();
-        "core": run_core_reset();
-        "ahb": run_ahb_reset();
+        "": begin
+          run_list();
+          if (case_name == "top_first" && backpressure == 0) begin
+            run_held_start();
+          end
+        end
+        "core": begin
+          run_core_reset();
+          check_start_limits();
+        end
+        "ahb": begin
+          run_ahb_reset();
+          check_register_fields();
+        end
         "start": run_start_reset();
         default: report_error($sformatf("unknown reset run %s", reset_kind));
       endcase

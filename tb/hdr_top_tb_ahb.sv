@@ -28,6 +28,22 @@ module hdr_top_tb_ahb (
   int errors = 0;
   int transfers = 0;
 
+  // Measure the clock phases
+  realtime rise_time = 0.0;
+  realtime high_ns = 0.0;
+  realtime period_ns = 0.0;
+
+  always @(posedge hclk) begin
+    if (rise_time > 0.0) begin
+      period_ns = $realtime - rise_time;
+    end
+    rise_time = $realtime;
+  end
+
+  always @(negedge hclk) begin
+    high_ns = $realtime - rise_time;
+  end
+
   task automatic report_error(input string message);
     errors++;
     $display("%0t ERROR ahb: %s", $realtime, message);
@@ -52,6 +68,8 @@ module hdr_top_tb_ahb (
   // Run slots 0 to count-1 back to back from the current rising edge. Inputs change a little after the edge, as
   // they would behind a flop of the fabric, so that no bench process races the registers on the edge.
   task automatic run_now(input int count);
+    logic [31:0] early;
+    bit          early_taken;
     for (int i = 0; i <= count; i++) begin
       // Drive address phase i and data phase i-1 shortly after the edge
       #(DRIVE_DELAY_NS);
@@ -70,6 +88,14 @@ module hdr_top_tb_ahb (
         hwdata = slot_wdata[i - 1];
       end
 
+      // Sample just ahead of the falling edge too
+      early_taken = 0;
+      if (i > 0 && high_ns > DRIVE_DELAY_NS + 0.1) begin
+        #(high_ns - DRIVE_DELAY_NS - 0.05);
+        early = hrdata;
+        early_taken = 1;
+      end
+
       // Sample in the middle of the data phase
       @(negedge hclk);
       if (i > 0) begin
@@ -78,6 +104,15 @@ module hdr_top_tb_ahb (
         end
         if (!slot_write[i - 1]) begin
           slot_rdata[i - 1] = hrdata;
+        end
+      end
+
+      // Read data must hold through the data phase, up to the edge where a manager takes it
+      if (i > 0 && !slot_write[i - 1] && early_taken && period_ns > high_ns + 0.1) begin
+        #(period_ns - high_ns - 0.05);
+        if (hrdata !== slot_rdata[i - 1] || early !== slot_rdata[i - 1]) begin
+          report_error($sformatf("read of 0x%03h: hrdata 0x%08h, 0x%08h and 0x%08h in one data phase",
+                                 slot_addr[i - 1], early, slot_rdata[i - 1], hrdata));
         end
       end
       @(posedge hclk);
