@@ -988,6 +988,59 @@ def narrow_cases(written):
 # Bright scene at a high gain
 
 BRIGHT_GAIN = 0xC000
+BRIGHT_STEPS = {1: (21, 22, 23), 2: (24, 16, 17), 3: (15, 14, 13)}
+
+
+def add_lane_levels(scene, tiles):
+    # Give every lane log-luma steps, a clipped highlight and a dark area, so that each
+    # lane's packer writes exponents 0 to 9 and saturated mantissas
+    lane_width = tiles * model.TILE_WIDTH
+    for lane in range(model.LANES):
+        left = lane * lane_width
+        if lane in BRIGHT_STEPS:
+            row = 16 if lane == 3 else 6
+            for x, position in zip((4, 22, 40), BRIGHT_STEPS[lane]):
+                scene.add_patch(left + x, row, 14, 10, mid_step_level(position, lane + 2))
+        if lane < 3:
+            scene.add_patch(left + 4, 20, 24, 8, 2.0e7)
+            scene.add_patch(left + 36, 22, 14, 8, 6000.0)
+        else:
+            scene.add_patch(left + 48, 26, 12, 6, 6000.0)
+
+
+# Block of frame 1 and its vector, at a corner of the search range, for each lane
+END_MOTION = {0: (48, 16, -16, -8), 1: (16, 0, 14, 6), 2: (32, 16, 14, -8), 3: (16, 0, -16, 6)}
+
+
+def add_lane_motion(scene, tiles):
+    # Move one block of every lane by a vector at the ends of both search ranges
+    lane_width = tiles * model.TILE_WIDTH
+    for lane, (x, y, vx, vy) in END_MOTION.items():
+        scene.add_sprite(lane * lane_width + x + vx, y + vy, model.BLOCK_SIZE, model.TILE_HEIGHT,
+                         (-vx, -vy), scale=1.5)
+
+
+# Short exposure after the bright frame, with the high bits of each blend and search field set
+RECURSION_RATIO = 48
+FLOOR_STEPS = (0, 1, 2, 4, 8, 16, 32, 64, 128)
+
+
+def recursion_frame(session, previous, scene):
+    settings = replace(previous, exposure=1, gain=RECURSION_RATIO << 8, noise_floor=0x80FF,
+                       ghost_threshold=0x812345, ghost_slope=17, recursion_weight=0xA0,
+                       motion_penalty=0x83)
+    settings = chain(settings, session.frame_buffers(settings.tiles, settings.rows,
+                                                     settings.stride), previous)
+    raw = expose(scene.radiance(2), RECURSION_RATIO, session.rng)
+
+    # Put raw pixels at NOISE_FLOOR and just below it in every lane, so that each of its low
+    # bits decides whether a pixel is excluded
+    lane_width = settings.tiles * model.TILE_WIDTH
+    for lane in range(model.LANES):
+        for row in range(4, raw.shape[0], 8):
+            for index, step in enumerate(FLOOR_STEPS):
+                raw[row, lane * lane_width + 3 + 7 * index] = settings.noise_floor - step
+    return settings, raw
 
 
 def bright_case(written):
@@ -1004,23 +1057,30 @@ def bright_case(written):
                        **session.frame_buffers(tiles, rows, settings.stride))
 
     # Brighten a panning scene by a smooth factor of 1 to 512, with flat patches at chosen
-    # log-luma steps in lane 0 and at full scale in lane 3
+    # log-luma steps in lane 0 and at full scale in lane 3, then levels and motion in every lane
     scene = Scene(width, height, 81, pan=(-4, 2))
     canvas_height, canvas_width = scene.canvas.shape
     scene.canvas *= np.exp2(9 * smooth_noise(scene.rng, canvas_height, canvas_width, 20))
     for x, position, fraction in ((4, 18, 5), (22, 19, 3), (40, 20, 1)):
         scene.add_patch(x, 6, 14, 12, mid_step_level(position, fraction))
     scene.add_patch(212, 2, 30, 10, 2.0e7)
+    add_lane_levels(scene, tiles)
+    add_lane_motion(scene, tiles)
     mosaic = np.tile(BAYER_RESPONSE, (height // 2, width // 2))
     previous = np.clip(np.rint(scene.radiance(0) * mosaic), 0, model.FULL_SCALE).astype(np.int64)
     model.store_rows(session.memory, settings.ref_base, settings.stride,
                      model.pack_values(previous.reshape(height, width // 8, 8)))
     raw = expose(scene.radiance(1), BRIGHT_GAIN >> 8, session.rng)
+    second, second_raw = recursion_frame(session, settings, scene)
     session.prepare(settings, raw, True)
+    session.prepare(second, second_raw, False)
     tall = spread_frames(session, (TALL_FRAME,), 802)
+    frames = [settings, second] + tall
     initial = session.memory.copy()
-    traces = [session.run(frame) for frame in [settings] + tall]
-    write_top_case("top_bright", session, initial, [settings] + tall, written)
+    traces = [session.run(frame) for frame in frames]
+    write_top_case("top_bright", session, initial, frames, written)
+    excluded = int((second_raw < second.noise_floor).sum())
+    report(f"top_bright frame 2: {excluded} of {second_raw.size} raw pixels below NOISE_FLOOR")
 
     # Report how far the quad sums reach
     limit = model.clip_level(settings.sat_level, settings.gain)

@@ -692,6 +692,11 @@ module hdr_top_tb;
     end
     $display("FIGURE pixels_per_kcycle %0d", rate);
     $display("FIGURE frame_cycles %0d", frame_cycles);
+
+    // Check the rate at a read latency of 100 cycles and with no W stalls
+    if (latency == 100 && write_stall == 0 && rate < 3619) begin
+      report_error($sformatf("frame %0d: %0d pixels per kcycle, below 3619", f + 1, rate));
+    end
   endtask
 
   // Start a frame from the settings in the shadow and see it through
