@@ -653,6 +653,15 @@ mutant-review: $(ECO_DESIGN)
 	REVIEW_JOBS=$(REVIEW_JOBS) REVIEW_THREADS=$(REVIEW_THREADS) bash scripts/mutant_review.sh $(REVIEW_DRAWS) \
 	  | tee $(BUILD)/review/mutant_review.log
 
+# Top runs that fail on the design as it stands: each is a finding of the
+# mutant review, kept as a listed miss until an RTL change mends it
+# (runs/mutant_review.rst, Findings). Neither make ci nor make signoff runs it.
+BENCH_FINDINGS = +case=top_multi +backpressure=40 +seed=5 +error=1 +wstall=100 +latency=20
+
+.PHONY: bench-findings
+bench-findings:
+	BUILD_DIR=$(BUILD)/bench_findings TOP_BENCH_RUNS='$(BENCH_FINDINGS)' sh tb/run_top_bench.sh
+
 # ---------------------------------------------------------------------------
 # Checks over both levels
 

@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 build_dir=${BUILD_DIR:-build/top_tb}
 period_ns=0.909
 
-# Runs, one plusargs entry a line
-runs='+case=top_workload +latency=100
+# Runs, one plusargs entry a line, unless TOP_BENCH_RUNS gives others
+default_runs='+case=top_workload +latency=100
 +case=top_first
 +case=top_multi
 +case=top_edges
@@ -20,6 +20,7 @@ runs='+case=top_workload +latency=100
 +case=top_workload +backpressure=25 +latency=300 +seed=4
 +case=top_first +latency=1 +backpressure=50 +seed=6
 +case=top_bright +wstall=100'
+runs=${TOP_BENCH_RUNS:-$default_runs}
 
 # Build the bench
 echo "building in $build_dir"
