@@ -642,7 +642,7 @@ eco-signoff: eco-final eco-src
 # Review draws of the mutants: the sign-off's default draw and seeds 1 to 8 of
 # the lane, release 1.0's top and release 1.1's top, on the sources and
 # benches alone, three draws at a time on four cores each. Neither make ci nor
-# make signoff runs them; they take about an hour on 15 cores.
+# make signoff runs them; they take about an hour and a half on 15 cores.
 REVIEW_DRAWS = $(BUILD)/review/draws
 REVIEW_JOBS ?= 3
 REVIEW_THREADS ?= 4

@@ -274,3 +274,4 @@ Known limits
 * Memories: the kit's memories have typical views only, which every corner uses with a 10% derate. Timing into and out of them, their power and the static drop are estimates.
 * Static drop: the top's sign-off item is open, as given under Supplies, and stands in ``signoff/pending``.
 * Timing views: their setup and hold constraints are pessimistic by 4.9 to 36.3 ps, which costs you margin at the block's ports (``runs/liberty_readback.rst``).
+* Vector reads: a read of the previous frame's vectors can go out with the address of the lane-row before it, when a lane-row's request starts in the last cycle of the gap after the one before. The tile is then predicted from another lane's vector, and its merged words and vector record differ from the specification's. It was seen at 20 cycles of read latency with the write channels held, on a frame of one tile a row; no sign-off run meets that timing, and ``make bench-findings`` shows it. Both releases have it, and an RTL change is to mend it.

@@ -1,6 +1,57 @@
 Clean sign-off runs
 ===================
 
+Benches of the mutant review
+----------------------------
+
+After the benches were strengthened (``runs/mutant_review.rst``), release 1.1 was rebuilt and signed off again by ``make signoff`` on a fresh clone of commit ``93428c2`` with an empty build folder, on 15 cores and 48 GB, at the same thread counts.
+The run ended with no failure in 84 minutes, from 18:59 to 20:23 on 2026-12-21, while review draws of the mutants shared the cores.
+Release 1.0's top was then signed off on the same build with ``make top-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record``.
+The RTL and the layouts did not change, and every verdict and every figure of the README came out as in the run of ``dc20d37`` below, and release 1.0's top as in its last sign-off, open only on its 'tool:' row ``hdr_top:ir``.
+``runs/signoff.csv`` is the ``--record`` output of these runs; of the recorded figures only the power moved, by less than 0.01 mW, because the benches' activity differs.
+
+.. code-block:: text
+
+   SIGNOFF PASS hdr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   OPEN  ir           0 of 2 items passed, 985 s
+           fail drop/VDD: 3.2361 % (at most 1.4), 22.7 mV at u_lane0 (60.93, 137.43) [open: tool: ...]
+           fail drop/VSS: 2.1301 % (at most 1.4), 14.9 mV at u_lane0 (60.57, 137.427) [open: tool: ...]
+   SIGNOFF OPEN hdr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Benches in sign-off, before and after the review
+   :header-rows: 1
+
+   * - figure
+     - ``dc20d37``
+     - ``93428c2``
+   * - lane coverage, lines and branches
+     - 100%, 99.3%
+     - 100%, 99.3%
+   * - lane mutants, default draw
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - ECO'd top coverage, lines and branches
+     - 99.9%, 99.4%
+     - 99.9%, 99.4%
+   * - ECO'd top mutants, seed 2
+     - 29 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+   * - release 1.0's top coverage, lines and branches
+     - 99.9%, 99.4%
+     - 99.9%, 99.4%
+   * - release 1.0's top mutants, default draw
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+   * - setup at SS and hold at FF, lane and ECO'd top
+     - +20.2 and +12.8 ps, +36.8 and +13.4 ps
+     - +20.2 and +12.8 ps, +36.8 and +13.4 ps
+   * - full 8K frame rate, start to start
+     - 8,823,870 cycles
+     - 8,823,870 cycles
+
+The project's own checks passed in the run as before: scan shift through every chain at both levels, flat timing and the flat clock tree at every corner, the top's drop with the lanes' current along their straps (0.87% and 0.88% in all), the four-state reset check, the reset race of the error causes, the withdrawn-macro check over 92 netlists, the hand-off views and their Liberty read-back.
+
 Release 1.1
 -----------
 

@@ -8,7 +8,7 @@ hdr_lane,excepted_endpoints,0
 hdr_lane,exceptions,2
 hdr_lane,hold_slack_ns,0.0128
 hdr_lane,period_ns,0.909
-hdr_lane,power_mw,55.0032
+hdr_lane,power_mw,55.0029
 hdr_lane,setup_slack_ns,0.020236
 hdr_lane,synth_cells,27139
 hdr_lane,timed_endpoints,31600
@@ -23,7 +23,7 @@ hdr_top,exceptions,15
 hdr_top,hold_slack_ns,0.013435
 hdr_top,max_delays_ns,13.068
 hdr_top,period_ns,0.909
-hdr_top,power_mw,266.212
+hdr_top,power_mw,266.211
 hdr_top,setup_slack_ns,0.037459
 hdr_top,synth_cells,20780
 hdr_top,timed_endpoints,34497
@@ -38,7 +38,7 @@ hdr_top_eco,exceptions,15
 hdr_top_eco,hold_slack_ns,0.013378
 hdr_top_eco,max_delays_ns,13.068
 hdr_top_eco,period_ns,0.909
-hdr_top_eco,power_mw,266.273
+hdr_top_eco,power_mw,266.271
 hdr_top_eco,setup_slack_ns,0.036771
 hdr_top_eco,synth_cells,20819
 hdr_top_eco,timed_endpoints,34625
