@@ -1113,4 +1113,4 @@ Weaknesses that remain
 * Two lane mutants reached through the top (seed 4 mutant 8 and seed 6 mutant 100, ``searching`` cleared in ``hdr_lane_ctrl``) show only when the lane's search runs ahead of a merge that the output link holds, which needs long W stalls at a short read latency.
   ``+case=top_workload +wstall=300 +latency=20`` is one such run at an earlier stage of the bench; all twelve runs are in use, and giving one of them those conditions would drop the conditions it was made for.
 * The write-enable mutants of the staging and vector memories are class 2 only because the memory models return the old data on a write, as the kit's models do.
-* The ``reset=start`` run accepts either outcome for an AHB reset pulse near the settings copy, so a copy check of two cycles instead of four (ECO seed 8, mutant 29) passes it.
+* The ``reset=start`` run accepts either outcome for an AHB reset pulse near the settings copy, so a copy check of two cycles instead of four (ECO seed 8, mutant 29) passes that run; another run catches that mutant, but the copy window itself is not measured.
