@@ -38,7 +38,7 @@ The twelve runs of each bench were already the most that sign-off allows, so eve
      - log-luma steps, a clipped highlight and a dark area in every lane, so that every lane writes exponents 0 to 9, and a block of each lane at a corner of the search range; a second frame on the first one's output, a short exposure with the high bits of the blend and search settings set and raw pixels at and below ``NOISE_FLOOR``; a third frame of T = 1, R = 33
    * - top
      - memory model
-     - address bits 39:22 of every read and write checked against the frame's regions over the whole 40-bit space; in the runs with W stalls, the W beat of each tile's last row held and B responses held in periodic windows, so that vector beats wait behind tile rows and more than 32 writes wait for their responses
+     - address bits 39:22 of every read and write checked against the frame's regions over the whole 40-bit space; in the runs with W stalls, ``wready`` raised only for a W beat already offered, the W beat of each tile's last row held and B responses held in periodic windows, so that vector beats wait behind tile rows and more than 32 writes wait for their responses
    * - top
      - AHB model
      - read data sampled just before the falling edge and just before the edge that ends the data phase too, so that a status register's synchronizer shows through ``STATUS``
@@ -64,7 +64,7 @@ Review draws
 The first draws ran on the benches of commit ``b6b0b9d``, and the second on those of ``93428c2``, which holds the new benches.
 The draws themselves did not move, because the RTL did not change: every survivor of the second draws was a survivor of the first, under the same number.
 ``build/review/before`` and ``build/review/after`` hold the reports, and ``scripts/mutant_review.py`` gives the list below from their mutant tables.
-The ECO configuration's draws in the second set ran as ``scripts/mutant_review.sh build/review/draws_eco signoff/hdr_top_eco.toml``, two at a time on three cores each, beside the rest.
+The second set ran at three cores a draw (``REVIEW_THREADS=3``), and its ECO draws ran as ``scripts/mutant_review.sh build/review/draws_eco signoff/hdr_top_eco.toml``, two at a time, beside the lane and top draws, whose list was stopped before it reached them.
 
 .. list-table:: Review draws before and after the bench changes (caught of 30 over all modules, of 20 in control logic)
    :header-rows: 1
