@@ -530,7 +530,7 @@ top-clean:
 # the new gates and sign-off reads as the design.
 
 ECO_SRC = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/error_cause_bench.patch eco/error_cause_rtl.patch
 ECO_DESIGN = $(ECO_SRC)/designs/hdr_top.json
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_SYNTH_RTL = $(filter-out $(ECO_SRC)/rtl/lane/%,$(ECO_RTL))
@@ -627,6 +627,31 @@ doc/images/hdr_top_eco.png: $(ECO_FINAL)/hdr_top.gds flow/hdr_top/image_eco.tcl
 
 .PHONY: eco-image
 eco-image: doc/images/hdr_top_eco.png
+
+# ---------------------------------------------------------------------------
+# Release 1.2: the vector request address as a functional ECO on release
+# 1.1's routed top. The patches of release 1.2 apply after those of release
+# 1.1 to another copy of the sources under build/.
+
+VEC = $(BUILD)/hdr_top_eco_vectors
+VEC_FINAL = $(VEC)/final
+VEC_SRC = $(VEC)/src
+VEC_PATCHES = $(ECO_PATCHES) $(wildcard eco/vector_request_bench.patch) eco/vector_request_rtl.patch
+VEC_DESIGN = $(VEC_SRC)/designs/hdr_top.json
+VEC_RTL = $(addprefix $(VEC_SRC)/,$(TOP_RTL))
+VEC_SYNTH_RTL = $(filter-out $(VEC_SRC)/rtl/lane/%,$(VEC_RTL))
+
+# Twice-patched copy of the sources
+$(VEC_DESIGN): $(VEC_PATCHES) $(TOP_RTL) designs/hdr_top.json $(wildcard tb/*.sv tb/models/*.sv) scripts/eco_design.py
+	rm -rf $(VEC_SRC) && mkdir -p $(VEC_SRC)
+	cp -r rtl tb designs $(VEC_SRC)/
+	for patch in $(VEC_PATCHES); do \
+	  echo "applying $$patch" && patch -d $(VEC_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $@ --prefix $(VEC_SRC)
+
+.PHONY: vec-src
+vec-src: $(VEC_DESIGN)
 
 # Sign-off of release 1.1's top, on the routed lane's views
 ECO_SIGNOFF ?= signoff/hdr_top_eco.toml
