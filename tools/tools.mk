@@ -60,11 +60,12 @@ define write_netlist
 	  -threads $(LAYOUT_THREADS) flow/common/write_netlist.tcl > $(2).log 2>&1 || (tail -20 $(2).log; false)
 endef
 
-# Prove a netlist equal to the RTL, scan held off and scan outputs dropped
+# Write the checker's job for a netlist against the RTL, scan held off and
+# scan outputs dropped
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one folder below.
-# $(call equivalence,TOP,FOLDER,RTL_FILES,NETLIST,STAGES)
-define equivalence
+# $(call equivalence_job,TOP,FOLDER,RTL_FILES,NETLIST,STAGES)
+define equivalence_job
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
 	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; false)
@@ -77,8 +78,40 @@ define equivalence
 	  "constants: {scan_en: 0, test_mode: 0}" "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
 	  "hints: [in/stages]" "threads: $(LAYOUT_THREADS)" "budget_wall_s: 1200" \
 	  "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
+endef
+
+# Prove a netlist equal to the RTL
+# $(call equivalence,TOP,FOLDER,RTL_FILES,NETLIST,STAGES)
+define equivalence
+	$(call equivalence_job,$(1),$(2),$(3),$(4),$(5))
 	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status
+endef
+
+# List the registers whose next state differs between a netlist and the RTL
+# The RTL is read as synthesized, whose own proof (PROOF-001) holds it equal
+# to the RTL, so that registers pair by name and each difference is one
+# register's next state or one output. Only the answer "not equivalent"
+# with the whole list passes; "equivalent", no answer or a list cut short
+# fails the step.
+# $(call equivalence_differences,TOP,FOLDER,RTL_FILES,SYNTHESIZED,NETLIST,CLOCKS,LIST)
+define equivalence_differences
+	rm -rf $(2) && mkdir -p $(2)/in
+	grep -q "PROOF-001.*proved" $(dir $(4))synth.log || (echo "no proof of synthesis in $(dir $(4))synth.log"; false)
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; false)
+	cp $(4) $(2)/in/synthesized.v
+	cp $(5) $(2)/in/netlist.v
+	printf '%s\n' "input_paths:" "  - ['in/synthesized.v', 'in/ref.v.boxes']" "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(shell echo $(SLOW_LIB_FILES) | sed 's/ /, /g')]" \
+	  "registers: paired" "clock: [$(shell echo $(6) | sed 's/ /, /g')]" "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
+	  "threads: $(LAYOUT_THREADS)" "budget_wall_s: 1200" "max_reported_differences: 256" \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -1 run.log; test $$status = 1 || (echo "equivalence: exit $$status where 1 (not equivalent) was expected"; false)
+	python3 tools/equivalence_differences.py $(2)/report.json --output $(7)
 endef
 
 # Run a bench in four states from unknown start values
