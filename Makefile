@@ -19,11 +19,12 @@ WITHDRAWN_MACROS = fakeram_256x128
 -include $(MEMORY_LIST)
 include flow/common/platform.mk
 
-# Top that the project's own checks take: release 1.1's top after the ECO
-# ("eco"), or release 1.0's routed top, the ECO's start ("start")
+# Top that the project's own checks take: release 1.2's top after its ECO
+# ("vectors"), release 1.1's ("eco"), or release 1.0's routed top ("start")
 ECO = $(BUILD)/hdr_top_eco
 ECO_FINAL = $(ECO)/final
-CHECK_TOP ?= eco
+CHECK_TOP ?= vectors
+CHECK_TOP_NAME_vectors = hdr_top_eco_vectors
 CHECK_TOP_NAME_eco = hdr_top_eco
 CHECK_TOP_NAME_start = hdr_top
 CHECK_TOP_NAME = $(CHECK_TOP_NAME_$(CHECK_TOP))
@@ -262,10 +263,15 @@ TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SIM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_128x64.sv \
   tb/models/ICGx1_ASAP7_75t_R.sv
 
-# The RTL of the checked top: the patched copy for release 1.1
+# The RTL of the checked top: the patched copy for releases 1.1 and 1.2
+CHECK_SRC_vectors = $(BUILD)/hdr_top_eco_vectors/src
+CHECK_SRC_eco = $(ECO)/src
+CHECK_SRC = $(CHECK_SRC_$(CHECK_TOP))
+CHECK_RTL_vectors = $(addprefix $(CHECK_SRC_vectors)/,$(TOP_RTL))
 CHECK_RTL_eco = $(addprefix $(ECO)/src/,$(TOP_RTL))
 CHECK_RTL_start = $(TOP_RTL)
 CHECK_RTL = $(CHECK_RTL_$(CHECK_TOP))
+CHECK_SOURCES_vectors = vec-src
 CHECK_SOURCES_eco = eco-src
 
 .PHONY: xcheck
@@ -559,9 +565,10 @@ eco-synth: $(ECO)/synth/hdr_top.v
 
 # Error causes crossing around resets: launches swept against short AHB and
 # core resets over the clock phases, on the patched registers and handshake
+# of the checked top's release
 .PHONY: cause-race
-cause-race: $(ECO_DESIGN) tests/cause_race_tb.sv tests/run_cause_race.sh
-	BUILD_DIR=$(BUILD)/cause_race RTL_DIR=$(ECO_SRC)/rtl sh tests/run_cause_race.sh > $(BUILD)/cause_race.log 2>&1 || \
+cause-race: $(CHECK_SOURCES_$(CHECK_TOP)) tests/cause_race_tb.sv tests/run_cause_race.sh
+	BUILD_DIR=$(BUILD)/cause_race RTL_DIR=$(CHECK_SRC)/rtl sh tests/run_cause_race.sh > $(BUILD)/cause_race.log 2>&1 || \
 	  (tail -20 $(BUILD)/cause_race.log; false)
 	grep -v "^- " $(BUILD)/cause_race.log | tail -8
 
@@ -663,6 +670,103 @@ ECO_SIGNOFF_SEED = 2
 .PHONY: eco-signoff
 eco-signoff: eco-final eco-src
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS_final) --seed $(ECO_SIGNOFF_SEED) $(SIGNOFF_RECORD)
+
+# Synthesis of the twice-patched RTL, as for the top
+$(VEC)/synth/hdr_top.v: private SLOW_LIB_FILES += $(TOP_LANE_SLOW_LIB)
+$(VEC)/synth/hdr_top.v: $(VEC_DESIGN) $(TOP_SDC) tools/synth.tcl $(MEMORY_LIST) $(TOP_LANE_SLOW_LIB) \
+  $(TOP)/lane_views.choice
+	$(call synthesize,hdr_top,$(VEC)/synth,$(TOP_SDC),$(VEC_SYNTH_RTL),)
+	tclsh scripts/check_vt_mix.tcl $@
+
+.PHONY: vec-synth
+vec-synth: $(VEC)/synth/hdr_top.v
+
+# Next-state bits of release 1.1's routed netlist that differ from the
+# twice-patched RTL. The ECO edits exactly their cones. The plan expects
+# bit 0 of the vector request gap alone, and the top's own scan outputs,
+# which the chains drive and the synthesized netlist ties low.
+VEC_DIFF = $(VEC)/diff
+
+$(VEC_DIFF)/bits.txt: private SLOW_LIB_FILES += $(abspath $(TOP_LANE_SLOW_LIB))
+$(VEC_DIFF)/bits.txt: $(ECO_FINAL)/hdr_top.gds $(VEC)/synth/hdr_top.v
+	$(call write_netlist,$(ECO_RESULTS)/6_final.odb,$(VEC_DIFF)/start.v,$(VEC_DIFF)/start_equivalence.v)
+	$(call equivalence_differences,hdr_top,$(VEC_DIFF)/run,$(VEC_SYNTH_RTL),$(VEC)/synth/hdr_top.v,$(VEC_DIFF)/start.v,clk ahb_hclk,$@)
+	python3 scripts/check_differences.py $@ --registers 'u_vectors.request_gap[0]' --outputs 'scan_out[64:83]'
+
+.PHONY: vec-diff
+vec-diff: $(VEC_DIFF)/bits.txt
+
+# The same comparison on release 1.2's routed netlist, where no register
+# may differ any more
+VEC_DIFF_AFTER = $(VEC)/diff_after
+
+$(VEC_DIFF_AFTER)/bits.txt: private SLOW_LIB_FILES += $(abspath $(TOP_LANE_SLOW_LIB))
+$(VEC_DIFF_AFTER)/bits.txt: $(VEC_FINAL)/hdr_top.gds $(VEC)/synth/hdr_top.v
+	$(call write_netlist,$(VEC_RESULTS)/6_final.odb,$(VEC_DIFF_AFTER)/final.v,$(VEC_DIFF_AFTER)/final_equivalence.v)
+	$(call equivalence_differences,hdr_top,$(VEC_DIFF_AFTER)/run,$(VEC_SYNTH_RTL),$(VEC)/synth/hdr_top.v,$(VEC_DIFF_AFTER)/final.v,clk ahb_hclk,$@)
+	python3 scripts/check_differences.py $@ --outputs 'scan_out[64:83]'
+
+.PHONY: vec-diff-after
+vec-diff-after: $(VEC_DIFF_AFTER)/bits.txt
+
+# Start: release 1.1's final, filled and signed-off top
+VEC_RESULTS = $(VEC)/results
+
+$(VEC_RESULTS)/5_0_start.odb: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(VEC_RESULTS) $(VEC)/logs $(VEC)/reports
+	cp $(ECO_RESULTS)/6_final.sdc $(VEC_RESULTS)/5_0_start.sdc
+	cp $(ECO_RESULTS)/5_route.sdc $(VEC_RESULTS)/5_route.sdc
+	cp $< $@
+
+# The ECO on the routed database: the new gates beside the gap register,
+# in fill taken out by name, incremental routing and fill again
+$(VEC_RESULTS)/5_5_eco.odb: $(VEC_RESULTS)/5_0_start.odb $(VEC_DIFF)/bits.txt flow/hdr_top/eco_vector_request.tcl \
+  flow/hdr_top/backend.mk
+	rm -f $@
+	/usr/bin/time -f "%e s, %M kB" -o $(VEC)/logs/5_5_eco.time \
+	  $(call layout,$(TOP_CONFIG),$(VEC),$(ROUTE_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/hdr_top/eco_vector_request.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco ECO_BITS=$(CURDIR)/$(VEC_DIFF)/bits.txt) > /dev/null || \
+	  (tail -20 $(VEC)/logs/5_5_eco.log; false)
+	grep "^eco:" $(VEC)/logs/5_5_eco.log | tee $(VEC)/reports/5_5_eco.txt
+	test -s $@
+
+.PHONY: vec-route
+vec-route: $(VEC_RESULTS)/5_5_eco.odb
+
+# Final database, parasitics, netlist and GDS of release 1.2
+$(VEC_RESULTS)/6_final.odb: $(VEC_RESULTS)/5_5_eco.odb $(LANE_FINAL)/hdr_lane.gds
+	cp $< $(VEC_RESULTS)/6_1_fill.odb
+	$(call layout,$(TOP_CONFIG),$(VEC),$(ROUTE_THREADS),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+$(VEC_FINAL)/hdr_top.gds: $(VEC_RESULTS)/6_final.odb
+	mkdir -p $(VEC_FINAL)
+	cp $(VEC_RESULTS)/6_final.def $(VEC_FINAL)/hdr_top.def
+	cp $(VEC_RESULTS)/6_final.v $(VEC_FINAL)/hdr_top.v
+	cp $(VEC_RESULTS)/6_final.spef $(VEC_FINAL)/hdr_top.spef
+	cp $(TOP_SDC) $(VEC_FINAL)/hdr_top.sdc
+	cp $(VEC_RESULTS)/6_final.gds $@
+
+.PHONY: vec-final
+vec-final: $(VEC_FINAL)/hdr_top.gds
+
+# Picture of the spine with the new gates
+doc/images/hdr_top_eco_vectors.png: $(VEC_FINAL)/hdr_top.gds flow/hdr_top/image_eco.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(LAYOUT_LEFS) $(TOP_LANE_VIEWS_final)/hdr_lane.lef" LAYOUT_DEF=$(VEC_FINAL)/hdr_top.def \
+	  ECO_CELLS=$(VEC)/reports/eco_cells.tsv IMAGE_WORK=$(VEC)/reports/image IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/hdr_top/image_eco.tcl \
+	  > $(VEC)/logs/image_eco.log 2>&1
+
+.PHONY: vec-image
+vec-image: doc/images/hdr_top_eco_vectors.png
+
+# Sign-off of release 1.2's top, on the routed lane's views, with the
+# default mutant draw
+VEC_SIGNOFF ?= signoff/hdr_top_eco_vectors.toml
+
+.PHONY: vec-signoff
+vec-signoff: vec-final vec-src
+	signoff run $(VEC_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS_final) $(SIGNOFF_RECORD)
 
 # Review draws of the mutants: the sign-off's default draw and seeds 1 to 8 of
 # the lane, release 1.0's top and release 1.1's top, on the sources and
@@ -892,15 +996,16 @@ timed = /usr/bin/time -f "%e s, %M kB" -o $(TIMES)/$(1).time
 signoff:
 	rm -rf $(TIMES) && mkdir -p $(TIMES)
 	status=0 ; \
-	$(MAKE) eco-src || status=1 ; \
-	( $(call timed,frame-rate) env RTL_DIR=$(ECO)/src/rtl bash tests/run_framerate.sh > $(TIMES)/frame-rate.log 2>&1 ; \
+	$(MAKE) eco-src vec-src || status=1 ; \
+	( $(call timed,frame-rate) env RTL_DIR=$(VEC_SRC)/rtl bash tests/run_framerate.sh > $(TIMES)/frame-rate.log 2>&1 ; \
 	  echo $$? > $(TIMES)/frame-rate.status ) & \
 	$(call timed,lane-flow) $(MAKE) lane-final || status=1 ; \
 	$(call timed,lane-signoff) $(MAKE) lane-signoff SIGNOFF_RECORD=--record || status=1 ; \
 	$(call timed,lane-checks) $(MAKE) -k lane-check lane-scan || status=1 ; \
 	$(call timed,top-flow) $(MAKE) top-final LANE_VIEWS=final || status=1 ; \
 	$(call timed,eco-flow) $(MAKE) eco-final LANE_VIEWS=final || status=1 ; \
-	$(call timed,eco-signoff) $(MAKE) eco-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record \
+	$(call timed,vec-flow) $(MAKE) vec-diff vec-final vec-diff-after LANE_VIEWS=final || status=1 ; \
+	$(call timed,vec-signoff) $(MAKE) vec-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record \
 	  SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) || status=1 ; \
 	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
 	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \

@@ -90,6 +90,11 @@ AXI outputs that never change hold ``ARID = AWID = 0``, ``ARLEN = AWLEN = 0``, `
 The AXI data bus is little-endian: byte ``k`` of a beat is ``data[8k + 7 : 8k]``.
 ``m_axi_bready`` is high whenever the core is out of reset.
 
+Each R beat answers the oldest AR that has no answer yet, since every read is one beat under one ID.
+The reads of a frame are exactly those that :doc:`spec` (Reads, Vectors) defines for it, with none missing, none repeated and none out of order: each lane-row's vector beats once and in beat order, and each tile's raw rows and region rows at the addresses of its own tile and its own lane-row's predictor.
+Every AW and its W beat belong to one record.
+This holds in whatever cycle a request starts, and the memory may return reads with any latency and stall either channel.
+
 Lane ports
 ----------
 

@@ -330,6 +330,21 @@ The entry of block ``b`` of lane ``L``'s tile ``(tx, ty)`` lies at ``base + ((ty
 ``hdr_vectors`` reads the previous frame's entries from ``VEC_IN_BASE`` one lane-row ahead, into one ``fakeram7_256x32`` a lane (two rows of 128 entries).
 These reads share the read channel with the tiles and go ahead of tile reads.
 
+The reads take one lane-row at a time, lanes short of vectors first.
+Beat ``k`` of lane ``L``'s tile row ``ty`` lies at ``VEC_IN_BASE + (ty*4 + L)*512 + 64*k``, and a lane-row reads beats 0 to ``(T - 1) / 8`` (integer division), in that order.
+The request engine keeps a gap of idle cycles in front of each request, in which the address register takes the new lane-row or beat.
+A grant loads a gap of 7, since each beat fills eight entries of the lane's memory.
+A lane-row starts only when the engine is idle, and a start loads a gap of 1 where the gap is 0 or 1, and counts a larger gap down by one.
+So a request never goes out in the cycle after its lane-row or beat loads.
+Release 1.0 and 1.1 loaded 0 at a start in the last cycle of a gap, which sent out the previous lane-row's last beat again in place of the new lane-row's beat 0 (:doc:`release_1.2`).
+
+Every read is one beat on one ID and returns in order, so each R beat pairs with its AR.
+In every frame, whatever the cycle in which a request starts, these rules hold at the AXI port:
+
+* The vector reads cover each lane-row's beats exactly once and in beat order.
+* Each tile's tile rows and region rows are read at the addresses that its own tile and its own lane-row's predictor give.
+* Every write's address and its W beat belong to one record, a tile row of merged words or a beat of vector records.
+
 Writes
 ~~~~~~
 

@@ -41,9 +41,15 @@ step_background top-signoff signoff run signoff/hdr_top.toml --only lock,design,
 # Release 1.1's sources: the patches applied to a copy, then its sign-off
 echo "ci: patched sources of release 1.1"
 step eco-sources make eco-src
-step cause-race make cause-race
 # Draw the mutants as make eco-signoff does
 step_background eco-signoff signoff run signoff/hdr_top_eco.toml --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out build/signoff/ci_eco
+
+# Release 1.2's sources: release 1.1's copy with its own patches, signed
+# off on the default draw as make vec-signoff does
+echo "ci: patched sources of release 1.2"
+step vec-sources make vec-src
+step cause-race make cause-race
+step_background vec-signoff signoff run signoff/hdr_top_eco_vectors.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_vectors
 
 step model python3 -m pytest -q model
 step xcheck make xcheck
@@ -53,7 +59,7 @@ step memories make check-memories
 
 # Collect the background steps
 wait
-for name in lane-signoff top-signoff eco-signoff; do
+for name in lane-signoff top-signoff eco-signoff vec-signoff; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
   tail -6 "build/ci/$name.log"
   if [ "$status" = 0 ]; then

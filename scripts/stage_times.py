@@ -54,7 +54,7 @@ def main():
     # Gather every level's stages, then the steps of the whole run
     try:
         rows = []
-        for level in ("hdr_lane", "hdr_top", "hdr_top_eco"):
+        for level in ("hdr_lane", "hdr_top", "hdr_top_eco", "hdr_top_eco_vectors"):
             rows += level_rows(args.build, level)
         steps = args.build / "times"
         for timed in sorted(steps.glob("*.time")) if steps.exists() else []:
@@ -67,9 +67,9 @@ def main():
         return 1
 
     # Print one row a stage
-    print(f"{'level':<12} {'stage':<28} {'wall s':>9} {'peak MB':>9}")
+    print(f"{'level':<20} {'stage':<28} {'wall s':>9} {'peak MB':>9}")
     for level, stage, wall, peak in rows:
-        print(f"{level:<12} {stage:<28} {wall:>9.1f} {peak:>9.0f}")
+        print(f"{level:<20} {stage:<28} {wall:>9.1f} {peak:>9.0f}")
     return 0
 
 
