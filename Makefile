@@ -275,8 +275,16 @@ CHECK_SOURCES_vectors = vec-src
 CHECK_SOURCES_eco = eco-src
 
 .PHONY: xcheck
-xcheck: $(CHECK_SOURCES_$(CHECK_TOP))
+xcheck: $(CHECK_SOURCES_$(CHECK_TOP)) $(XCHECK_MORE_$(CHECK_TOP))
 	$(call four_state,hdr_top_xcheck_tb,$(CHECK_RTL) $(SIM_MODELS) tests/hdr_top_xcheck_tb.sv,$(BUILD)/xcheck/xcheck.log)
+
+# Release 1.2: a start in the last cycle of the vector request gap, and a
+# core reset in a start cycle, on hdr_vectors alone
+XCHECK_MORE_vectors = xcheck-vectors
+
+.PHONY: xcheck-vectors
+xcheck-vectors: vec-src
+	$(call four_state,hdr_vectors_xcheck_tb,$(CHECK_RTL_vectors) $(SIM_MODELS) tests/hdr_vectors_xcheck_tb.sv,$(BUILD)/xcheck/vectors.log)
 
 # ---------------------------------------------------------------------------
 # Top
