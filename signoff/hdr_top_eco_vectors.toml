@@ -133,19 +133,11 @@ module = "hdr_fetch"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "hdr_sram_256x64"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "hdr_sram_256x32"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "hdr_clock_gate"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "hdr_sync"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
