@@ -924,6 +924,19 @@ module hdr_top_tb;
     follow_core_reset_release(release_time, what);
   endtask
 
+  // Catch the address of the first read after a start
+  bit           first_read_armed = 0;
+  bit           first_read_seen = 0;
+  logic [39:0]  first_read_address;
+
+  always @(posedge clk) begin
+    if (rst_n && first_read_armed && m_axi_arvalid && m_axi_arready) begin
+      first_read_address = m_axi_araddr;
+      first_read_seen = 1;
+      first_read_armed = 0;
+    end
+  end
+
   // Mark the first 48 raw and reference rows of a wide frame as inputs
   function automatic void mark_start_inputs(input int tiles);
     longint stride;
@@ -965,6 +978,8 @@ module hdr_top_tb;
     write_setting(GEOMETRY, geometry_value(tiles, rows));
     mark_start_inputs(tiles);
     reads = ar_total;
+    first_read_seen = 0;
+    first_read_armed = 1;
     write_setting(CTRL, 32'h3);
     ahb_read(INT_STATUS, status);
     if (status[1:0] != 2'b00) begin
@@ -980,6 +995,14 @@ module hdr_top_tb;
       report_error($sformatf("%s: no read within 400 cycles", what));
     end
     stop_by_core_reset(what);
+
+    // Lanes 1 to 3 wait at least 128 cycles, so the first read is lane 0's first region beat. Its region is
+    // clamped to the frame's corner, and that beat lies at REF_BASE whichever lane the setup takes first.
+    first_read_armed = 0;
+    if (first_read_seen && longint'(first_read_address) != shadow_base(REF_BASE)) begin
+      report_error($sformatf("%s: first read at 0x%010h, expected REF_BASE 0x%010h", what, first_read_address,
+                             shadow_base(REF_BASE)));
+    end
     expect_register(INT_STATUS, 32'h3, 32'h0, {what, ", INT_STATUS after the core reset"});
   endtask
 
