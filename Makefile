@@ -790,14 +790,29 @@ mutant-review: $(ECO_DESIGN)
 	REVIEW_JOBS=$(REVIEW_JOBS) REVIEW_THREADS=$(REVIEW_THREADS) bash scripts/mutant_review.sh $(REVIEW_DRAWS) \
 	  | tee $(BUILD)/review/mutant_review.log
 
-# Top runs that fail on the design as it stands: each is a finding of the
-# mutant review, kept as a listed miss until an RTL change mends it
-# (runs/mutant_review.rst, Findings). Neither make ci nor make signoff runs it.
-BENCH_FINDINGS = +case=top_multi +backpressure=40 +seed=5 +error=1 +wstall=100 +latency=20
+# Top runs of the mutant review's findings (runs/mutant_review.rst, Findings),
+# each release on its own bench. RELEASE picks 1.0 (rtl/ with tb/), 1.1 (the
+# copy of make eco-src) or 1.2 (that of make vec-src). Release 1.2 must pass,
+# and 1.0 and 1.1 must fail at the port check's report of the stale vector
+# read; the script names any other failure. Release 1.1's bench accesses the
+# registers more around each frame, which moves the later frames in time, so
+# its run takes seed 17 to start the same lane-row in the last cycle of the
+# gap. Neither make ci nor make signoff runs it.
+RELEASE ?= 1.2
+BENCH_FINDINGS_1.0 = +case=top_multi +backpressure=40 +seed=5 +error=1 +wstall=100 +latency=20
+BENCH_FINDINGS_1.1 = +case=top_multi +backpressure=40 +seed=17 +error=1 +wstall=100 +latency=20
+BENCH_FINDINGS_1.2 = $(BENCH_FINDINGS_1.1)
+BENCH_FINDINGS_SOURCE_1.0 = .
+BENCH_FINDINGS_SOURCE_1.1 = $(ECO_SRC)
+BENCH_FINDINGS_SOURCE_1.2 = $(VEC_SRC)
+BENCH_FINDINGS_COPY_1.1 = $(ECO_DESIGN)
+BENCH_FINDINGS_COPY_1.2 = $(VEC_DESIGN)
 
 .PHONY: bench-findings
-bench-findings:
-	BUILD_DIR=$(BUILD)/bench_findings TOP_BENCH_RUNS='$(BENCH_FINDINGS)' sh tb/run_top_bench.sh
+bench-findings: $(BENCH_FINDINGS_COPY_$(RELEASE))
+	@test -n "$(BENCH_FINDINGS_$(RELEASE))" || (echo "RELEASE must be 1.0, 1.1 or 1.2"; false)
+	bash scripts/bench_findings.sh $(RELEASE) $(BENCH_FINDINGS_SOURCE_$(RELEASE)) $(BUILD)/bench_findings/$(RELEASE) \
+	  '$(BENCH_FINDINGS_$(RELEASE))'
 
 # ---------------------------------------------------------------------------
 # Checks over both levels

@@ -458,6 +458,13 @@ module hdr_top_tb;
     end
   end
 
+  // Give the port check the settings that a START will copy
+  function automatic void arm_port_check(input int f, input bit first_frame);
+    u_memory.port_arm(f, shadow_base(RAW_BASE), shadow_base(REF_BASE), shadow_base(VEC_IN_BASE), shadow_base(OUT_BASE),
+                      shadow_base(VEC_OUT_BASE), longint'(shadow[index(STRIDE)]), shadow_tiles(), shadow_rows(),
+                      first_frame);
+  endfunction
+
   // Allocate a frame before its START is written
   function automatic int new_frame();
     int f;
@@ -485,11 +492,13 @@ module hdr_top_tb;
       frame_ar_start[f] = ar_total;
     end
     frames_allocated++;
+    arm_port_check(f, shadow[index(CTRL)][1]);
     return f;
   endfunction
 
   function automatic void abandon_frame(input int f);
     frame_abandoned[f] = 1;
+    u_memory.port_abandon(f);
     if (monitor_frame == f) begin
       monitor_frame++;
     end
@@ -977,6 +986,7 @@ module hdr_top_tb;
     what = $sformatf("start with T %0d R %0d", tiles, rows);
     write_setting(GEOMETRY, geometry_value(tiles, rows));
     mark_start_inputs(tiles);
+    arm_port_check(-1, 1'b1);
     reads = ar_total;
     first_read_seen = 0;
     first_read_armed = 1;

@@ -636,4 +636,526 @@ module hdr_top_tb_axi_memory #(
   reset_quiet : assert property (@(posedge clk) !rst_n |-> !(arvalid || awvalid || wvalid || rready || bready))
     else report_error("AXI handshake signal high while rst_n is low");
 
+  // Port check
+  // Every transfer at the port is held to the frame that the bench started, from the ports and this
+  // memory alone, so that the check holds on a netlist too.
+  localparam int PORT_TRACKER_DEPTH = 128;
+  localparam int PORT_CHOICES = 16;
+  localparam int PORT_REPORTS = 3;
+  localparam int PART_PAIRING = 0;
+  localparam int PART_VECTOR = 1;
+  localparam int PART_TILE = 2;
+  localparam int PART_WRITE = 3;
+
+  typedef struct packed {
+    int     number;
+    longint raw_base;
+    longint ref_base;
+    longint vec_base;
+    longint out_base;
+    longint vec_out_base;
+    longint stride;
+    int     tiles;
+    int     rows;
+    bit     first;
+  } port_frame_t;
+
+  port_frame_t  port_armed_q [$];
+  port_frame_t  port_frame;
+  bit           port_active = 0;
+  int           port_responses = 0;
+  int           port_tile_reads = 0;
+  int           port_vector_reads = 0;
+  int           port_vector_next [4];
+  int           port_violations [4] = '{0, 0, 0, 0};
+  bit           port_written [longint];
+  logic [127:0] port_choice_q [$];
+  logic [127:0] port_next_q [$];
+  logic [2:0]   port_ar_id_q [$];
+  longint       port_ar_address_q [$];
+  longint       port_aw_q [$];
+  logic [511:0] port_w_data_q [$];
+  logic [63:0]  port_w_strobe_q [$];
+
+  // Frames as the bench starts them
+  function automatic void port_arm(input int number, input longint raw_base, input longint ref_base,
+                                   input longint vec_base, input longint out_base, input longint vec_out_base,
+                                   input longint stride, input int tiles, input int rows, input bit first);
+    port_frame_t frame;
+    frame.number = number;
+    frame.raw_base = raw_base;
+    frame.ref_base = ref_base;
+    frame.vec_base = vec_base;
+    frame.out_base = out_base;
+    frame.vec_out_base = vec_out_base;
+    frame.stride = stride;
+    frame.tiles = tiles;
+    frame.rows = rows;
+    frame.first = first;
+    port_armed_q.push_back(frame);
+  endfunction
+
+  function automatic void port_abandon(input int number);
+    for (int i = port_armed_q.size() - 1; i >= 0; i--) begin
+      if (port_armed_q[i].number == number) begin
+        port_armed_q.delete(i);
+      end
+    end
+    if (port_active && port_frame.number == number) begin
+      port_active = 0;
+    end
+  endfunction
+
+  function automatic string port_name();
+    if (!port_active) begin
+      return "no frame";
+    end
+    if (port_frame.number < 0) begin
+      return $sformatf("start at T %0d R %0d", port_frame.tiles, port_frame.rows);
+    end
+    return $sformatf("frame %0d", port_frame.number + 1);
+  endfunction
+
+  // Report the first violations of each part in a frame and count the rest
+  function automatic void port_violation(input int part, input string message);
+    if (port_violations[part] < PORT_REPORTS) begin
+      errors++;
+      $display("%0t ERROR port check: %s: %s", $realtime, port_name(), message);
+    end
+    port_violations[part]++;
+  endfunction
+
+  function automatic int port_clamp(input int value, input int low, input int high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  // Raw row 0, the first beat of region row 0 and the beats of a region row of a lane's tile
+  function automatic void port_tile(input int lane, input int tile, output longint raw_row,
+                                    output longint region_row, output int beats);
+    int     tx;
+    int     ty;
+    int     tile_x;
+    int     tile_y;
+    int     px;
+    int     py;
+    int     ox;
+    int     oy;
+    longint address;
+    tx = tile % port_frame.tiles;
+    ty = tile / port_frame.tiles;
+    tile_x = (lane * port_frame.tiles + tx) * 32;
+    tile_y = ty * 16;
+    px = 0;
+    py = 0;
+
+    // Predict from block 0 of the same tile in the previous frame
+    if (!port_frame.first) begin
+      logic [15:0] entry;
+      int          offset;
+      offset = ((ty * 4 + lane) * 64 + tx) * 8;
+      address = port_frame.vec_base + longint'(offset);
+      entry = mem[window_beat(address)][8 * int'(address % 64) +: 16];
+      px = port_clamp(((int'($signed(entry[7:0])) + 4) >>> 3) * 8, -8, 16);
+      py = port_clamp(int'($signed(entry[15:8])) & ~1, -6, 8);
+    end
+    ox = port_clamp(tile_x - 16 + px, 0, port_frame.tiles * 128 - 64);
+    oy = port_clamp(tile_y - 8 + py, 0, port_frame.rows * 16 - 32);
+    raw_row = port_frame.raw_base + longint'(tile_y) * port_frame.stride + 2 * tile_x;
+    address = port_frame.ref_base + longint'(oy) * port_frame.stride + 2 * ox;
+    region_row = address - address % 64;
+    beats = (address % 64 == 0) ? 2 : 3;
+  endfunction
+
+  // Row and beat of a step in the fill order, where a beat equal to the region beats is the raw row
+  function automatic void port_step(input int step, input int beats, output int row, output int beat);
+    if (step < 16 * (beats + 1)) begin
+      row = step / (beats + 1);
+      beat = step % (beats + 1);
+    end else begin
+      row = 16 + (step - 16 * (beats + 1)) / beats;
+      beat = (step - 16 * (beats + 1)) % beats;
+    end
+  endfunction
+
+  // Read of a lane's tile at one step, and the steps of the tile
+  function automatic longint port_tile_read(input int lane, input int tile, input int step, output int steps);
+    longint raw_row;
+    longint region_row;
+    int     beats;
+    int     row;
+    int     beat;
+    port_tile(lane, tile, raw_row, region_row, beats);
+    steps = 32 * beats + 16;
+    port_step(step, beats, row, beat);
+    if (beat == beats) begin
+      return raw_row + longint'(row) * port_frame.stride;
+    end
+    return region_row + longint'(row) * port_frame.stride + longint'(64 * beat);
+  endfunction
+
+  function automatic string port_tile_what(input int lane, input int tile, input int step);
+    longint raw_row;
+    longint region_row;
+    int     beats;
+    int     row;
+    int     beat;
+    string  what;
+    port_tile(lane, tile, raw_row, region_row, beats);
+    port_step(step, beats, row, beat);
+    what = $sformatf("tile %0d,%0d", tile % port_frame.tiles, tile / port_frame.tiles);
+    if (beat == beats) begin
+      return $sformatf("%s raw row %0d", what, row);
+    end
+    return $sformatf("%s region row %0d beat %0d", what, row, beat);
+  endfunction
+
+  // A choice holds each lane's place in its reads, the tile times 128 plus the step in the tile
+  function automatic int port_place(input logic [127:0] choice, input int lane);
+    return int'(choice[32 * lane +: 32]);
+  endfunction
+
+  function automatic bit port_lane_done(input logic [127:0] choice, input int lane);
+    return port_place(choice, lane) >= port_frame.tiles * port_frame.rows * 128;
+  endfunction
+
+  function automatic longint port_lane_next(input logic [127:0] choice, input int lane);
+    int steps;
+    return port_tile_read(lane, port_place(choice, lane) / 128, port_place(choice, lane) % 128, steps);
+  endfunction
+
+  function automatic string port_lane_what(input logic [127:0] choice, input int lane);
+    return $sformatf("0x%0h (lane %0d %s)", port_lane_next(choice, lane), lane,
+                     port_tile_what(lane, port_place(choice, lane) / 128, port_place(choice, lane) % 128));
+  endfunction
+
+  function automatic logic [127:0] port_advance(input logic [127:0] choice, input int lane);
+    int     place;
+    int     steps;
+    longint address;
+    place = port_place(choice, lane);
+    address = port_tile_read(lane, place / 128, place % 128, steps);
+    place = (place % 128 + 1 == steps) ? (place / 128 + 1) * 128 : place + 1;
+    choice[32 * lane +: 32] = 32'(place);
+    return choice;
+  endfunction
+
+  function automatic void port_keep(input logic [127:0] choice);
+    foreach (port_next_q[i]) begin
+      if (port_next_q[i] == choice) begin
+        return;
+      end
+    end
+    if (port_next_q.size() < PORT_CHOICES) begin
+      port_next_q.push_back(choice);
+    end
+  endfunction
+
+  function automatic string port_next_reads(input logic [127:0] choice);
+    string text;
+    text = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      text = {text, lane == 0 ? "" : ", "};
+      if (port_lane_done(choice, lane)) begin
+        text = {text, $sformatf("lane %0d done", lane)};
+      end else begin
+        text = {text, port_lane_what(choice, lane)};
+      end
+    end
+    return text;
+  endfunction
+
+  // Lane, lane-row and beat of a vector read
+  function automatic bit port_vector_beat(input longint address, output int lane, output int row, output int beat);
+    longint offset;
+    offset = address - port_frame.vec_base;
+    lane = 0;
+    row = 0;
+    beat = 0;
+    if (port_frame.first || offset < 0 || offset >= longint'(port_frame.rows) * 2048 || offset % 64 != 0) begin
+      return 0;
+    end
+    lane = int'((offset / 512) % 4);
+    row = int'(offset / 2048);
+    beat = int'((offset % 512) / 64);
+    return 1;
+  endfunction
+
+  function automatic int port_vector_beats();
+    return (port_frame.tiles + 7) / 8;
+  endfunction
+
+  function automatic string port_vector_name(input int lane, input int index);
+    int beats;
+    int offset;
+    beats = port_vector_beats();
+    offset = (((index / beats) * 4 + lane) * 8 + index % beats) * 64;
+    return $sformatf("0x%0h (lane %0d lane-row %0d beat %0d)", port_frame.vec_base + longint'(offset), lane,
+                     index / beats, index % beats);
+  endfunction
+
+  function automatic string port_vector_due();
+    string text;
+    text = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!port_frame.first && port_vector_next[lane] < port_frame.rows * port_vector_beats()) begin
+        text = {text, text == "" ? "" : ", ", port_vector_name(lane, port_vector_next[lane])};
+      end
+    end
+    return text == "" ? "none, every lane-row read" : text;
+  endfunction
+
+  // Start a frame at its first read
+  function automatic void port_start();
+    port_frame = port_armed_q.pop_front();
+    port_active = 1;
+    port_responses = 0;
+    port_tile_reads = 0;
+    port_vector_reads = 0;
+    port_written.delete();
+    port_choice_q.delete();
+    port_choice_q.push_back('0);
+    for (int i = 0; i < 4; i++) begin
+      port_vector_next[i] = 0;
+      port_violations[i] = 0;
+    end
+  endfunction
+
+  // Check a read request
+  function automatic void port_read(input longint address);
+    int           lane;
+    int           row;
+    int           beat;
+    int           index;
+    bit           vector;
+    if (!port_active) begin
+      if (port_armed_q.size() == 0) begin
+        port_violation(PART_TILE, $sformatf("read at 0x%0h with no frame started", address));
+        return;
+      end
+      port_start();
+    end
+    if (port_choice_q.size() == 0 && !port_vector_beat(address, lane, row, beat)) begin
+      return;
+    end
+    vector = port_vector_beat(address, lane, row, beat);
+    index = row * port_vector_beats() + beat;
+    if (vector && beat < port_vector_beats() && index == port_vector_next[lane]) begin
+      port_vector_next[lane]++;
+      port_vector_reads++;
+      return;
+    end
+
+    // Region rows of neighbouring tiles share beats, so a read can be the next read of more than one
+    // lane. Each lane that it fits is kept as a choice until later reads rule it out.
+    port_next_q.delete();
+    foreach (port_choice_q[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!port_lane_done(port_choice_q[i], k) && port_lane_next(port_choice_q[i], k) == address) begin
+          port_keep(port_advance(port_choice_q[i], k));
+        end
+      end
+    end
+    if (port_next_q.size() > 0) begin
+      port_choice_q = port_next_q;
+      port_tile_reads++;
+      return;
+    end
+
+    // Vector reads out of order
+    if (vector) begin
+      if (beat >= port_vector_beats()) begin
+        port_violation(PART_VECTOR,
+                       $sformatf("vector read at 0x%0h is beat %0d of lane %0d lane-row %0d, which has %0d", address,
+                                 beat, lane, row, port_vector_beats()));
+      end else if (index < port_vector_next[lane]) begin
+        port_violation(PART_VECTOR,
+                       $sformatf("vector read at 0x%0h repeats lane %0d lane-row %0d beat %0d; expected %s", address,
+                                 lane, row, beat, port_vector_due()));
+      end else begin
+        port_violation(PART_VECTOR,
+                       $sformatf("vector read at 0x%0h is lane %0d lane-row %0d beat %0d; %s never read", address,
+                                 lane, row, beat, port_vector_name(lane, port_vector_next[lane])));
+        port_vector_next[lane] = index + 1;
+      end
+      return;
+    end
+
+    // A tile or region read that fits no lane. Once a lane's reads go astray, its neighbours' region
+    // reads cannot be told from its own, so the rest of the frame's tile reads go unchecked.
+    port_violation(PART_TILE, $sformatf("read at 0x%0h is no lane's next read; expected %s", address,
+                                        port_next_reads(port_choice_q[0])));
+    port_choice_q.delete();
+  endfunction
+
+  // Check a write and its W beat against the record at its address
+  function automatic void port_write(input longint address, input logic [511:0] data, input logic [63:0] strobes);
+    longint       offset;
+    int           column;
+    int           row;
+    int           beat;
+    int           index;
+    string        what;
+    logic [63:0]  want;
+    logic [511:0] mask;
+    logic [511:0] difference;
+    if (!port_active) begin
+      port_violation(PART_WRITE, $sformatf("write at 0x%0h with no frame started", address));
+      return;
+    end
+    what = "";
+    want = '1;
+
+    // Tile row of a tile, or a vector beat of a lane-row
+    offset = address - port_frame.out_base;
+    if (offset >= 0 && offset < port_frame.stride * port_frame.rows * 16 && offset % 64 == 0
+        && offset % port_frame.stride < longint'(port_frame.tiles) * 256) begin
+      column = int'((offset % port_frame.stride) / 64);
+      row = int'(offset / port_frame.stride);
+      what = $sformatf("lane %0d tile %0d,%0d tile row %0d", column / port_frame.tiles, column % port_frame.tiles,
+                       row / 16, row % 16);
+    end
+    offset = address - port_frame.vec_out_base;
+    if (what == "" && offset >= 0 && offset < longint'(port_frame.rows) * 2048 && offset % 64 == 0
+        && (offset % 512) / 64 < longint'(port_vector_beats())) begin
+      beat = int'((offset % 512) / 64);
+      what = $sformatf("vector beat %0d of lane %0d lane-row %0d", beat, (offset / 512) % 4, offset / 2048);
+      for (int t = 0; t < 8; t++) begin
+        want[8 * t +: 8] = (beat * 8 + t < port_frame.tiles) ? 8'hff : 8'h00;
+      end
+    end
+    if (what == "") begin
+      port_violation(PART_WRITE, $sformatf("write at 0x%0h is no record of the frame", address));
+      return;
+    end
+    if (port_written.exists(address)) begin
+      port_violation(PART_WRITE, $sformatf("write at 0x%0h (%s) repeats a record", address, what));
+    end
+    port_written[address] = 1;
+    if (strobes != want) begin
+      port_violation(PART_WRITE, $sformatf("W beat of the write at 0x%0h (%s) has strobes %016h, the record %016h",
+                                           address, what, strobes, want));
+      return;
+    end
+
+    // Compare with the record's data where the case lists it
+    index = window_beat(address);
+    for (int i = 0; i < 64; i++) begin
+      mask[8 * i +: 8] = {8{strobes[i]}};
+    end
+    difference = (data ^ expected[index]) & mask;
+    if (listed[index] && difference != '0) begin
+      for (int word = 0; word < 4; word++) begin
+        if (difference[128 * word +: 128] != '0) begin
+          port_violation(PART_WRITE,
+                         $sformatf("W beat of the write at 0x%0h (%s) is not the record's: word %0d %032h, expected %032h",
+                                   address, what, word, data[128 * word +: 128], expected[index][128 * word +: 128]));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // Check that the frame read and wrote everything, once its last write is answered
+  function automatic void port_finish();
+    bit complete;
+    complete = 0;
+    foreach (port_choice_q[i]) begin
+      bit done;
+      done = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        done = done && port_lane_done(port_choice_q[i], lane);
+      end
+      complete = complete || done;
+    end
+    if (!complete && port_choice_q.size() > 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!port_lane_done(port_choice_q[0], lane)) begin
+          port_violation(PART_TILE, $sformatf("read at %s never made", port_lane_what(port_choice_q[0], lane)));
+        end
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!port_frame.first && port_vector_next[lane] < port_frame.rows * port_vector_beats()) begin
+        port_violation(PART_VECTOR, $sformatf("vector read at %s never made",
+                                              port_vector_name(lane, port_vector_next[lane])));
+      end
+    end
+    if (port_written.num() != port_responses) begin
+      port_violation(PART_WRITE, $sformatf("%0d records written in %0d writes", port_written.num(), port_responses));
+    end
+    for (int part = 0; part < 4; part++) begin
+      if (port_violations[part] > PORT_REPORTS) begin
+        $display("%0t port check: %s: %0d more %s violations not shown", $realtime, port_name(),
+                 port_violations[part] - PORT_REPORTS, part == PART_PAIRING ? "pairing" : part == PART_VECTOR ?
+                 "vector read" : "write");
+      end
+    end
+    $display("%0t port check: %s: %0d tile and region reads, %0d vector reads and %0d writes checked", $realtime,
+             port_name(), port_tile_reads, port_vector_reads, port_written.num());
+    port_active = 0;
+  endfunction
+
+  // Follow the handshakes
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_ar_id_q.delete();
+      port_ar_address_q.delete();
+      port_aw_q.delete();
+      port_w_data_q.delete();
+      port_w_strobe_q.delete();
+    end else begin
+      // Pair each R beat with its read, in order under one ID
+      if (rvalid && rready) begin
+        if (port_ar_id_q.size() == 0) begin
+          port_violation(PART_PAIRING, "R beat with no read outstanding");
+        end else begin
+          logic [2:0] id;
+          longint     address;
+          id = port_ar_id_q.pop_front();
+          address = port_ar_address_q.pop_front();
+          if (rid != id || !rlast) begin
+            port_violation(PART_PAIRING, $sformatf("R beat under ID %0d, RLAST %0d, for the read of 0x%0h under ID %0d",
+                                                   rid, rlast, address, id));
+          end
+        end
+      end
+      if (arvalid && arready) begin
+        port_read(longint'(araddr));
+        port_ar_id_q.push_back(arid);
+        port_ar_address_q.push_back(longint'(araddr));
+        if (port_ar_id_q.size() > PORT_TRACKER_DEPTH) begin
+          port_violation(PART_PAIRING,
+                         $sformatf("%0d reads outstanding at 0x%0h, more than the %0d that the tracker holds",
+                                   port_ar_id_q.size(), araddr, PORT_TRACKER_DEPTH));
+        end
+      end
+
+      // Pair each write with its W beat
+      if (awvalid && awready) begin
+        port_aw_q.push_back(longint'(awaddr));
+      end
+      if (wvalid && wready) begin
+        port_w_data_q.push_back(wdata);
+        port_w_strobe_q.push_back(wstrb);
+      end
+      while (port_aw_q.size() > 0 && port_w_data_q.size() > 0) begin
+        port_write(port_aw_q.pop_front(), port_w_data_q.pop_front(), port_w_strobe_q.pop_front());
+      end
+
+      // End the frame at its last response
+      if (bvalid && bready && port_active) begin
+        port_responses++;
+        if (port_responses == 64 * port_frame.tiles * port_frame.rows + 4 * port_frame.rows * port_vector_beats()) begin
+          port_finish();
+        end
+      end
+    end
+  end
+
+  // A core reset stops the frame and drops a held start
+  always @(negedge rst_n) begin
+    port_active = 0;
+    port_armed_q.delete();
+  end
+
 endmodule
