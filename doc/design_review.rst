@@ -5,6 +5,7 @@ The plan was reviewed before design work against the requirements, by working co
 A second set of cases came from a later reading of the plan.
 The error cause register of release 1.1 was reviewed the same way by one reviewer, who was given the requirements, the plan with the new register and the released RTL and documents.
 Its fifth row came from simulating the reset races of the patched RTL.
+The fix of the vector request gap in release 1.2 was reviewed by one reviewer, who was given the requirements and the plan with the fix, and worked it through every gap value, the resets, the ECO's start database and the budgets.
 Each row gives the failing case, its severity, the fix that the specification now holds, and the test or run that covers it.
 
 First review
@@ -138,3 +139,35 @@ Release 1.1 review
      - serious
      - A re-arm count holds the acknowledge that the launch logic sees high for 15 ``clk`` cycles after either reset ends, so the register side has taken the cut request before the next launch.
      - ``make cause-race``: 47,040 error launches swept against one- and two-cycle AHB resets and core resets over the clock phases, with and without further errors after the reset, on ``hdr_cfg_cdc`` and ``hdr_regs``; without the count it fails with the wrong causes in 1,797 launches and a reload 696 ps before the sample
+
+Release 1.2 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1. The plan did not show which next-state bits the fix changes, so an ECO on one cone could fail equivalence. Had release 1.1 loaded anything but 1 at a start at gap 0, the fix would change bits 2:1 too, and an ECO of bit 0's cone alone would differ from the patched RTL at the first start of every frame.
+     - serious
+     - The plan quotes release 1.1's start expression (gap 0 loads 1, gap ``k`` loads ``k - 1``), so that only a start at gap 1 moves, from 3'b000 to 3'b001. The differing bits are listed by equivalence before the script is written, and the new term lies inside the synchronous reset.
+     - ``make vec-diff``: bit 0 of ``u_vectors.request_gap`` alone, with the gap at 1 in the counterexample (``runs/eco_vector_request.rst``); ``equiv`` of release 1.2's sign-off; ``make xcheck``: a core reset in a start cycle loads gap 0 with no request and no unknown
+   * - 2. The rule named fields that the read tracker does not hold and that a netlist run cannot see. A tracker entry holds the lane and the kind of a read, not its row or beat, and a check built on ``request_row`` can't elaborate on a netlist. Release 1.2's bench on release 1.0 also fails on the error cause checks, so a failure there proves nothing about the vector address.
+     - serious
+     - The rule is stated at the AXI port (each R beat pairs with its AR, each lane-row's vector beats once and in order, each tile's reads at its own addresses, each write in one record), and ``make bench-findings`` runs each release with its own bench and expects the port check's message at the stale read.
+     - the port check in every run of the top bench, seen failing on release 1.1's RTL at the stale read; ``make bench-findings RELEASE=1.0`` and ``RELEASE=1.1``
+   * - 3. The audit of the other request generators was promised inside an ECO of fixed size. A lag found in the fetch or the write-back would need a register stage or a next-state address, flops and cones that a 20-cell ECO without flops has no step for, and the vector unit's own beat advance was left off the list.
+     - serious
+     - The audit comes before the ECO script, with each generator's result recorded. A fault found there becomes its own ECO item, with its own run, size, scan and clock steps and review. The beat advance is on the list: a grant loads 7, which leaves six cycles for the address.
+     - the audit in ``runs/eco_vector_request.rst`` (Other request generators): no other generator has the pattern; assertion ``request_address_loaded`` in ``hdr_vectors``, active in every top run of release 1.2
+   * - 4. The ECO started from a database that release 1.1 does not sign off. Release 1.1 signs off its filled final database, so a start before fill is a database that no sign-off saw, and the frozen table would compare against another layout.
+     - serious
+     - The ECO starts from release 1.1's final, filled database, takes out fill by name only where the gates go, fills those gaps again, and names the removed fill in its record.
+     - the ``frozen`` check of release 1.2's sign-off against release 1.1's routed top, with ports, pins, pin order, outline and placement kept, and its goals
+   * - 5. The cost of the fix was argued from a frame time that the plan does not derive. The plan's own tile schedule at a SAD width of 32 gives 568 cycles a slot and 9,201,600 cycles a frame, over the limit, while the measured frame takes 8,823,870 cycles.
+     - minor
+     - The plan cites the measured frame time with its run, and argues the cost from the vector prefetch, which runs a tile row ahead, so that the extra cycle of a start reaches the frame time only at frame start. The specification's schedule governs.
+     - ``tests/run_framerate.sh`` on release 1.2's RTL in the clean run

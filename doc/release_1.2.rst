@@ -1,0 +1,57 @@
+Release 1.2
+===========
+
+Release 1.2 of Singaraja-HDR mends a data fault of the vector reads, made as a functional ECO on the routed top of release 1.1.
+In releases 1.0 and 1.1 a lane-row of vector reads that started in the last cycle of the request gap went out with the previous lane-row's last beat address in place of its own beat 0, so that lane's tiles were predicted from another lane-row's vectors and their merged words were wrong (:doc:`spec`, Vectors).
+A start now waits at least one cycle, so the address has loaded before the request goes out.
+The lane does not change, and neither does any register or port.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+   * - a start of a lane-row loads a request gap of 1 where the gap is 0 or 1; an assertion holds ``vec_req_valid`` low in the cycle after a request field loads
+     - ``eco/vector_request_rtl.patch``, :doc:`spec` (Vectors)
+   * - the rule at the AXI port: each R beat pairs with its AR, each lane-row's vector beats are read once and in order, each tile's rows at its own addresses, and each write belongs to one record, in whatever cycle a request starts
+     - :doc:`spec` (Vectors), :doc:`interface` (Top ports)
+   * - the top bench checks that rule at the ports in every run, and a run of release 1.2's bench starts a lane-row in the last cycle of the gap on purpose
+     - ``tb/``, ``eco/vector_request_bench.patch``
+   * - the list of differing next-state bits of release 1.1's netlist against the twice-patched RTL, which names bit 0 of the gap alone
+     - ``make vec-diff``, ``runs/eco_vector_request.rst``
+   * - the ECO on release 1.1's final database: three gates in front of the gap's bit 0, in fill taken out by name, with every start cell locked
+     - ``flow/hdr_top/eco_vector_request.tcl``, ``runs/eco_vector_request.rst``
+   * - the ECO's sign-off configuration, with the top's locked limits, a frozen table against release 1.1's top and its own goals
+     - ``signoff/hdr_top_eco_vectors.toml``
+   * - a four-state check of ``hdr_vectors`` with a start in the last cycle of the gap and a core reset in a start cycle
+     - ``make xcheck``, ``tests/hdr_vectors_xcheck_tb.sv``
+
+Nothing of releases 1.0 and 1.1 changes: their RTL, scripts, patches and sign-off configurations stay, and ``make`` still builds both, release 1.1 as the ECO's start.
+``make signoff`` builds releases 1.0, 1.1 and 1.2 in turn, signs off the lane and release 1.2's top, and runs the project's checks on release 1.2.
+``make eco-signoff LANE_VIEWS=final`` and ``make top-signoff LANE_VIEWS=final`` still sign off releases 1.1 and 1.0.
+``make handoff`` writes release 1.2's views.
+
+The fault in earlier releases
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - stale vector read
+     - ``make bench-findings``
+   * - 1.0
+     - present
+     - fails at the port check's message for the stale read
+   * - 1.1
+     - present
+     - fails at the port check's message for the stale read
+   * - 1.2
+     - mended
+     - passes
+
+With release 1.0 or 1.1, a frame's merged words and vectors are wrong whenever a lane-row starts in the last cycle of the gap, which depends on the memory's read timing, and software has no means to avoid it.
+Take release 1.2's views in place of theirs.
