@@ -67,6 +67,9 @@ module hdr_top_tb_axi_memory #(
   int error_enable = 0;
   int error_read_number = -1;
   int error_write_number = -1;
+  int pace_lane = -1;
+  int pace_read = 0;
+  int vector_latency = -1;
 
   // Contents
   logic [511:0] mem [BEATS];
@@ -146,6 +149,9 @@ module hdr_top_tb_axi_memory #(
     void'($value$plusargs("wstall=%d", write_stall));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error=%d", error_enable));
+    void'($value$plusargs("pace_lane=%d", pace_lane));
+    void'($value$plusargs("pace_read=%d", pace_read));
+    void'($value$plusargs("vector_latency=%d", vector_latency));
     if (latency < 1) begin
       latency = 1;
     end
@@ -236,6 +242,7 @@ module hdr_top_tb_axi_memory #(
     int vector_beats;
     width_beats = tiles * 4;
     vector_beats = (tiles + 7) / 8;
+    pace_frame(raw_base, vec_in_base, stride, tiles, rows, first_frame);
     foreach (kind[i]) begin
       kind[i] = KIND_NONE;
       upper[i] = '0;
@@ -408,11 +415,17 @@ module hdr_top_tb_axi_memory #(
       end
     end
     written[beat] = 1;
+    note_progress(address);
   endtask
 
   function automatic bit stall(input int stream);
+    bit random_stall;
     random_state[stream] = xorshift(random_state[stream]);
-    return (random_state[stream] % 100) < 32'(backpressure);
+    random_stall = (random_state[stream] % 100) < 32'(backpressure);
+    if (stream == STREAM_R && pace_hold()) begin
+      return 1;
+    end
+    return random_stall;
   endfunction
 
   // Refuse W for write_stall cycles out of every 4 x write_stall, long enough for a lane's result queue to fill
@@ -463,6 +476,111 @@ module hdr_top_tb_axi_memory #(
       return 1;
     end
     return 0;
+  endfunction
+
+  // Lane pacing and vector latency. A beat's lane and kind follow from its address and the frame's
+  // regions only. Every read shares ARID 0, so a held beat also holds the beats behind it and the
+  // holds slow the channel for every lane. The fetch then serves the lanes beat by beat, and a lane
+  // whose tiles take more beats falls behind (at T = 1, lanes 1 and 2, whose regions the frame edge
+  // does not align to a beat).
+  longint pace_raw_base = -1;
+  longint pace_vec_base = -1;
+  longint pace_stride = 1;
+  int     pace_tiles = 0;
+  int     pace_rows = 0;
+  int     pace_head = -1;
+  int     pace_left = 0;
+  int     vector_seen = 0;
+  int     tiles_done [4];
+  int     lanes_apart [4][4];
+
+  function automatic void pace_frame(input longint raw_base, input longint vec_in_base, input longint stride,
+                                     input int tiles, input int rows, input bit first_frame);
+    pace_raw_base = raw_base;
+    pace_vec_base = first_frame ? -1 : vec_in_base;
+    pace_stride = stride;
+    pace_tiles = tiles;
+    pace_rows = rows;
+    foreach (tiles_done[i]) begin
+      tiles_done[i] = 0;
+    end
+  endfunction
+
+  function automatic longint beat_address(input int beat);
+    return longint'(upper[beat]) * WINDOW_BYTES + longint'(beat) * 64;
+  endfunction
+
+  // Lane of a raw-row read, -1 for any other read
+  function automatic int raw_lane(input longint address);
+    longint offset;
+    offset = address - pace_raw_base;
+    if (pace_tiles == 0 || offset < 0 || offset >= pace_stride * pace_rows * 16
+        || offset % pace_stride >= longint'(pace_tiles) * 256) begin
+      return -1;
+    end
+    return int'((offset % pace_stride) / 64) / pace_tiles;
+  endfunction
+
+  function automatic bit is_vector(input longint address);
+    return pace_vec_base >= 0 && address >= pace_vec_base && address < pace_vec_base + longint'(pace_rows) * 2048;
+  endfunction
+
+  // Hold R for pace_read cycles in front of each raw-row beat of the paced lane
+  function automatic bit pace_hold();
+    int beat;
+    if (pace_lane < 0 || pace_read == 0 || read_beat_q.size() == 0) begin
+      return 0;
+    end
+    if (reads - read_beat_q.size() != pace_head) begin
+      pace_head = reads - read_beat_q.size();
+      beat = read_beat_q[0];
+      pace_left = raw_lane(beat_address(beat)) == pace_lane ? pace_read : 0;
+    end
+    if (pace_left > 0) begin
+      pace_left--;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Answer vector reads vector_latency cycles after they are taken, still in order behind earlier
+  // reads. The due cycle is changed between clock edges, after the channel process has queued the read.
+  always @(negedge clk) begin
+    if (vector_latency >= 0) begin
+      while (vector_seen < reads) begin
+        int position;
+        position = read_beat_q.size() - (reads - vector_seen);
+        if (position >= 0 && is_vector(beat_address(read_beat_q[position]))) begin
+          read_due_q[position] = read_due_q[position] - longint'(latency) + longint'(vector_latency);
+        end
+        vector_seen++;
+      end
+    end
+  end
+
+  // Count finished tiles by their last row, and report how far the lanes drift apart
+  function automatic void note_progress(input longint address);
+    longint offset;
+    int     f;
+    int     lane;
+    f = frame_count - 1;
+    if (pace_lane < 0 || f < 0) begin
+      return;
+    end
+    offset = address - frame_out_base[f];
+    if (offset < 0 || offset >= frame_stride[f] * frame_rows[f] * 16
+        || offset % frame_stride[f] >= longint'(frame_tiles[f]) * 256 || (offset / frame_stride[f]) % 16 != 15) begin
+      return;
+    end
+    lane = int'((offset % frame_stride[f]) / 64) / frame_tiles[f];
+    tiles_done[lane]++;
+    for (int other = 0; other < 4; other++) begin
+      if (other != lane && tiles_done[lane] - tiles_done[other] > lanes_apart[other][lane]) begin
+        lanes_apart[other][lane] = tiles_done[lane] - tiles_done[other];
+        $display("%0t axi memory: frame %0d, lane %0d is %0d tile%s behind lane %0d", $realtime, f + 1, other,
+                 lanes_apart[other][lane], lanes_apart[other][lane] == 1 ? "" : "s", lane);
+      end
+    end
   endfunction
 
   // With W stalls, also hold every B response for 4 x write_stall cycles out of every 32 x write_stall, long enough

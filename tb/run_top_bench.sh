@@ -19,7 +19,7 @@ default_runs='+case=top_workload +latency=100
 +case=top_first +reset=start
 +case=top_workload +backpressure=25 +latency=300 +seed=4
 +case=top_first +latency=1 +backpressure=50 +seed=6
-+case=top_bright +wstall=100'
++case=top_bright +wstall=100 +pace_lane=1 +pace_read=25'
 runs=${TOP_BENCH_RUNS:-$default_runs}
 
 # Build the bench
