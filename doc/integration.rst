@@ -125,11 +125,11 @@ The static drop limit of 2% of the supply is shared between the levels, because 
      - clean sign-off run (``runs/clean_run.rst``)
    * - ``hdr_top``
      - 1.4%
-     - 1.07% ``VDD``, 0.84% ``VSS``
-     - clean sign-off run of release 1.2 (``runs/clean_run.rst``)
+     - open: sign-off reads 3.24% ``VDD`` and 2.13% ``VSS``; 0.67% and 0.68% with the lanes' current along their straps
+     - clean sign-off run, ``make top-ir-spread`` (``runs/top_ir.rst``)
 
-With the lane's own drop the worst point stays within 2% on both rails.
-``make top-ir-spread`` solves the same grid with each lane's current drawn along its straps in short pieces, as a second view of the top's share (``runs/top_ir.rst``).
+The top's figure is open because sign-off draws each lane's whole current at the middle of its supply pins, one row across the lane.
+The stand-in figure with the lanes' current drawn along their straps comes from ``make top-ir-spread``, and with the lane's own drop it is 0.87% on ``VDD`` and 0.88% on ``VSS`` against 2%.
 
 Clocks
 ------
@@ -272,5 +272,6 @@ Known limits
 
 * Reads: the fetch tracks at most 128 outstanding reads, which carry the 8K120 rate up to about 150 cycles of read latency. At 200 cycles a lane falls to 720 to 800 pixels a kcycle (``runs/frame_rate.rst``, Read latency). Full 8K frames at 100 cycles took 8,823,870 cycles from one start to the next, 3.7% inside the 9,166,667 of 8K120.
 * Memories: the kit's memories have typical views only, which every corner uses with a 10% derate. Timing into and out of them, their power and the static drop are estimates.
+* Static drop: the top's sign-off item is open, as given under Supplies, and stands in ``signoff/pending``.
 * Timing views: their setup and hold constraints are pessimistic by 4.9 to 36.3 ps, which costs you margin at the block's ports (``runs/liberty_readback.rst``).
 * Vector reads: in releases 1.0 and 1.1 a read of the previous frame's vectors can go out with the address of the lane-row before it, when a lane-row's request starts in the last cycle of the gap after the one before, so that a tile is predicted from another lane's vector and its merged words and vector record differ from the specification's. Release 1.2 mends it (``doc/release_1.2.rst``); take its views in place of the earlier releases'. ``make bench-findings RELEASE=1.0`` and ``RELEASE=1.1`` show the fault.
