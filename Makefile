@@ -274,13 +274,13 @@ CHECK_RTL = $(CHECK_RTL_$(CHECK_TOP))
 CHECK_SOURCES_vectors = vec-src
 CHECK_SOURCES_eco = eco-src
 
+# Release 1.2 adds a start in the last cycle of the vector request gap, and
+# a core reset in a start cycle, on hdr_vectors alone
+XCHECK_MORE_vectors = xcheck-vectors
+
 .PHONY: xcheck
 xcheck: $(CHECK_SOURCES_$(CHECK_TOP)) $(XCHECK_MORE_$(CHECK_TOP))
 	$(call four_state,hdr_top_xcheck_tb,$(CHECK_RTL) $(SIM_MODELS) tests/hdr_top_xcheck_tb.sv,$(BUILD)/xcheck/xcheck.log)
-
-# Release 1.2: a start in the last cycle of the vector request gap, and a
-# core reset in a start cycle, on hdr_vectors alone
-XCHECK_MORE_vectors = xcheck-vectors
 
 .PHONY: xcheck-vectors
 xcheck-vectors: vec-src
