@@ -483,6 +483,14 @@ SPREAD_FRAMES = (
 TALL_FRAME = dict(tiles=1, rows=33, stride=0x140, first_frame=0, exposure=0, gain=0x0180,
                   upper=(0x00001, 0x00002, 0x00004, 0x00008, 0x00010))
 
+# Four tiles a row, lane 1's regions never 64-byte aligned and lane 3's always, so that lane 1
+# reads three beats a region row against lane 3's two and falls a tile behind it. Columns give
+# each lane's range of block 0's vx.
+SKEW_FRAME = dict(tiles=4, rows=3, stride=0x4C0, first_frame=0, exposure=0, gain=0x0300,
+                  recursion_weight=0x60, motion_penalty=4,
+                  columns={1: (-128, 12), 3: (12, 128)},
+                  upper=(0x00020, 0x00040, 0x00080, 0x00100, 0x00200))
+
 # Bits of these settings are each given a pixel in every lane whose output depends on them.
 # The output of such a pixel must move by at least PLANTED_DIFFERENCE, which survives packing
 # at the largest exponent.
@@ -518,6 +526,7 @@ def spread_frames(session, entries, seed):
     for entry in entries:
         entry = dict(entry)
         upper = entry.pop("upper")
+        columns = entry.pop("columns", {})
         settings = model.Settings(**entry)
         width, height = model.frame_size(settings.tiles, settings.rows)
         row_bytes = 2 * width
@@ -542,6 +551,7 @@ def spread_frames(session, entries, seed):
             model.write_memory(session.memory, settings.vec_in_base,
                                rng.integers(0, 256, vector_bytes, dtype=np.uint8))
             session.mark(session.loaded, settings.vec_in_base, vector_bytes)
+            set_vector_columns(session, settings, columns, rng)
 
         # Preset the outputs, so that a missed write shows
         for row in range(height):
@@ -560,6 +570,14 @@ def spread_frames(session, entries, seed):
             plant_saturation(session, settings, raw)
         frames.append(settings)
     return frames
+
+
+def set_vector_columns(session, settings, columns, rng):
+    # Draw block 0's vx of every tile of a lane from that lane's range
+    for lane, (low, high) in columns.items():
+        for tx, ty in model.tile_order(settings.tiles, settings.rows):
+            address = model.vector_entry_address(settings.vec_in_base, lane, tx, ty, 0)
+            model.write_memory(session.memory, address, [int(rng.integers(low, high)) & 0xFF])
 
 
 def aligned_references(memory, settings):
@@ -1074,8 +1092,8 @@ def bright_case(written):
     second, second_raw = recursion_frame(session, settings, scene)
     session.prepare(settings, raw, True)
     session.prepare(second, second_raw, False)
-    tall = spread_frames(session, (TALL_FRAME,), 802)
-    frames = [settings, second] + tall
+    later = spread_frames(session, (TALL_FRAME, SKEW_FRAME), 802)
+    frames = [settings, second] + later
     initial = session.memory.copy()
     traces = [session.run(frame) for frame in frames]
     write_top_case("top_bright", session, initial, frames, written)
