@@ -34,6 +34,61 @@ Nothing of releases 1.0 and 1.1 changes: their RTL, scripts, patches and sign-of
 ``make eco-signoff LANE_VIEWS=final`` and ``make top-signoff LANE_VIEWS=final`` still sign off releases 1.1 and 1.0.
 ``make handoff`` writes release 1.2's views.
 
+Verdicts
+--------
+
+Figures come from the clean sign-off run of commit ``e4c153a`` (``runs/clean_run.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level or check
+     - verdict
+   * - ``hdr_lane``
+     - SIGNOFF PASS, 28 checks passed and none open
+   * - release 1.2's top, ``signoff/hdr_top_eco_vectors.toml``
+     - SIGNOFF OPEN, 29 checks passed with ``frozen``, ``equiv``, ``rtl``, ``mutants`` and ``goals``, the static drop open as a fault of the sign-off command
+   * - differing next-state bits before and after the ECO (``make vec-diff``, ``make vec-diff-after``)
+     - PASS: bit 0 of ``u_vectors.request_gap`` alone before, none after
+   * - scan shift, flat timing, flat clock tree, four-state check, reset race of the causes, withdrawn macro, hand-off views and Liberty read-back
+     - PASS
+   * - full 8K frame rate
+     - PASS, 8,823,870 cycles start to start on release 1.2's RTL, as on release 1.1
+
+The top is therefore not signed off.
+
+ECO
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - result
+   * - cells added
+     - at most 20
+     - 3: ``AND4x1``, ``INVx1`` and ``AO21x1`` in front of the gap's bit 0
+   * - start cells moved, removed or resized
+     - none
+     - none
+   * - fill cells taken out
+     -
+     - 3, named in the ECO's record, and 6 put back in the gaps
+   * - registers, clock pins and scan chains
+     - unchanged
+     - 7,565 registers and 7,575 clock pins, 84 chains of at most 470 flops, as on release 1.1
+   * - setup at SS and hold at FF, sign-off
+     - no negative slack
+     - +36.8 ps and +13.4 ps, as on release 1.1
+
+Open item
+---------
+
+``hdr_top_eco_vectors:ir`` stands in ``signoff/pending`` as a 'tool:' row, with the rows of releases 1.0 and 1.1.
+Sign-off draws each lane's whole current at the middle of each of its supply pins and reads 3.24% on VDD and 2.13% on VSS against the top's 1.4%, as on the earlier releases.
+``make top-ir-spread`` draws it along the lanes' straps on the same layout and reads 0.67% on VDD and 0.68% on VSS, and 0.87% and 0.88% with the lane's own drop, against 2%.
+
 The fault in earlier releases
 -----------------------------
 
@@ -55,3 +110,10 @@ The fault in earlier releases
 
 With release 1.0 or 1.1, a frame's merged words and vectors are wrong whenever a lane-row starts in the last cycle of the gap, which depends on the memory's read timing, and software has no means to avoid it.
 Take release 1.2's views in place of theirs.
+
+Known limits
+------------
+
+* The limits of release 1.1 stand (``doc/release_1.1.rst``), but for the stale vector read, which this release mends.
+* Release 1.2's bench meets a start at gap 1 in two runs, each once, at one phase of a vector read latency of 26 cycles found by a scan. A change that moved the design's timing by a cycle would need the latency chosen again.
+* No run has a lane waiting on an odd half of its vectors that is still filling, so a fault there would go unseen (``runs/mutant_review.rst``).

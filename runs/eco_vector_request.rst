@@ -5,7 +5,7 @@ Release 1.2 mends the stale vector read address of releases 1.0 and 1.1 by a fun
 A lane-row that started in the last cycle of the request gap loaded a gap of 0, so its first request went out while ``vec_req_addr`` still held the previous lane-row's last beat (``runs/mutant_review.rst``, Findings).
 ``eco/vector_request_rtl.patch`` makes a start load a gap of 1 where the gap is 0 or 1, and adds the assertion ``request_address_loaded``, which holds ``vec_req_valid`` low in the cycle after a request field loads.
 The start database is release 1.1's final, filled and signed-off top (``build/hdr_top_eco/results/6_final.odb``), which the unchanged scripts of releases 1.0 and 1.1 still build.
-The figures below come from a development run of commit ``d927a5c`` on the build of that commit (``make vec-diff vec-final vec-signoff``), and the clean run of the release gave the same (``runs/clean_run.rst``).
+The figures below come from the clean sign-off run of commit ``e4c153a`` (``runs/clean_run.rst``), and a development run of ``d927a5c`` gave the same.
 
 Differing next-state bits
 -------------------------
@@ -59,7 +59,9 @@ Each cell takes the run of fill nearest bit 0's register that is wide enough, in
 Three fill cells were taken out by name (``FILLER_26_3294``, ``FILLER_28_3288``, ``FILLER_29_3294``, listed in ``reports/eco_removed_fill.txt`` of the build), and six fill cells close the gaps that the new cells left.
 Every start cell was locked through routing, and the script fails if a start cell moved, changed its master or went.
 No flop was added, so the scan chains, the clock tree and the grid are those of release 1.1: the sign-off's ``clocks`` check counts 7,575 clock pins and 7,565 registers, as on release 1.1, and ``make top-scan`` shifts through all 84 chains.
-The nine nets that the cells touch lost their wires and were routed again incrementally, with no router violation.
+The nine nets that the cells touch, six of which had wires, were routed again incrementally, with no router violation.
+
+The picture comes from ``make vec-image`` on the development build of ``d927a5c``, whose layout the clean run gave again cell for cell.
 
 .. image:: ../doc/images/hdr_top_eco_vectors.png
    :width: 900
@@ -179,9 +181,59 @@ No probe fired on the thirteen runs, which held the valids high for 728 cycles (
 Each probe but the descriptor's fired in a second scratch copy with a lag built in on purpose, and the vector probe fired on the stale read itself (``PROBE FIRE vectors_request 17740.0 ns lane 1 row 2 beat 0 addr 2aaaa0b00 expected 2aaaa0b08``, with ``+latency=22``).
 On release 1.2's RTL the same probes, over the thirteen runs and two that meet the gap, never fired.
 
+Benches
+-------
+
+The top bench checks the specification's rule at the AXI ports in every run (``doc/spec.rst``, Vectors), from the ports, the memory model's contents and the settings of each frame alone, so that it holds on netlists too.
+Each R beat pairs in order with an outstanding AR under the same ID; each lane-row's vector beats are read once and in beat order; each lane's tiles are read in fill order at the addresses of the tile's own predictor, taken from the previous frame's vectors in memory; and each write is one record of the frame, written once, with the record's strobes and data.
+Neighbouring lanes can share a region beat, so the check keeps every lane that a read fits until a later read rules the others out, and after a read that fits no lane it stops checking that frame's tile reads.
+Each part was seen to fail on a bad input: the vector part on the stale read below, the tile part on review draw ``hdr_top_default`` mutant 32 (``read at 0x1040 is no lane's next read``), the write part on ``hdr_top_5`` mutant 95 (``write at 0x0 is no record of the frame``), and the pairing on scratch RTL with 129 reads outstanding and with ARID 1.
+
+``make bench-findings`` runs each release on its own bench, and holds releases 1.0 and 1.1 to the port check's report of the stale read:
+
+.. code-block:: text
+
+   bench-findings: release 1.0: FAIL as expected, at the stale vector read:
+       17456.0 ns ERROR port check: frame 5: vector read at 0xaaaa82c000 repeats lane 0 lane-row 2 beat 0; expected 0xaaaa82c800 (lane 0 lane-row 3 beat 0), 0xaaaa82c200 (lane 1 lane-row 2 beat 0), ...
+       18022.3 ns ERROR port check: frame 5: vector read at 0xaaaa82ca00 is lane 1 lane-row 3 beat 0; 0xaaaa82c200 (lane 1 lane-row 2 beat 0) never read
+   bench-findings: release 1.1: FAIL as expected, at the stale vector read:
+       17564.2 ns ERROR port check: frame 5: vector read at 0xaaaa82c000 repeats lane 0 lane-row 2 beat 0; ...
+       18107.7 ns ERROR port check: frame 5: vector read at 0xaaaa82ca00 is lane 1 lane-row 3 beat 0; 0xaaaa82c200 (lane 1 lane-row 2 beat 0) never read
+   bench-findings: release 1.2: PASS
+
+Release 1.1's bench reads the registers more around each frame, which moves the later frames in time, so its run takes seed 17 where release 1.0's takes seed 5; on release 1.1's bench, seed 5 starts no lane-row at gap 1 and passes.
+The same report of the stale read came from release 1.1's routed netlist, run on the sign-off's own netlist simulation with this bench.
+
+A start at gap 1 needs a lane's half to be freed exactly six cycles after the previous lane-row's last grant.
+Setups lie at least 11 cycles apart, so inside a frame that needs a grant held back, but at the start of a frame after the first with one tile a row, the burst of eight lane-row requests lines the first later start up with the gap by the vector reads' latency, modulo 8.
+``+vector_latency=N`` makes the memory model answer vector reads N cycles after it takes them, still in order, and a scan of N from 16 to 34 met every gap from 0 to 6 at that start, gap 1 at 18, 26 and 34.
+Release 1.2's bench patch gives two of the twelve runs a vector latency of 26, and a probe in a scratch copy of the RTL, not kept, counted the starts at gap 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.0's RTL
+     - release 1.1's RTL
+     - release 1.2's RTL
+   * - ``case=top_multi,causes=vectors,vector_lane=1,vector_latency=26``
+     -
+     - 1 start, fails at the port check (17 beats wrong)
+     - 1 start, passes
+   * - ``case=top_bright,wstall=100,pace_lane=1,pace_read=25,vector_latency=26``
+     - 1 start, fails
+     - 1 start, fails at the port check (15 beats wrong)
+     - 1 start, passes
+
+Both hits are lane 1's lane-row 2.
+On release 1.1's RTL the first of these runs prints ``13027.3 ns ERROR port check: frame 5: vector read at 0xaaaa82c000 repeats lane 0 lane-row 2 beat 0`` and ends with 17 beats wrong, and the second ``10237.6 ns ERROR port check: frame 3: vector read at 0x2097000 repeats lane 0 lane-row 2 beat 0`` and ends with 15.
+The assertion ``request_address_loaded`` was seen to fire on release 1.1's RTL in the stale-read run, at 17,740 ns, in a scratch copy that carried the assertion without the fix.
+The four-state check of ``hdr_vectors`` (``make xcheck``) fails on release 1.1's RTL with four expectations missed at the start at gap 1, and passes on release 1.2's.
+
 Not run
 -------
 
 * The probes of the audit ran on RTL only. The descriptor probe was not given a bad input, and the predictor read of the vector memories was checked by reading the RTL.
-* No gate-level run of the stale-read case: sign-off's ``gatesim`` runs the twelve bench runs on the routed netlist, the run that meets the gap among them.
+* Sign-off's ``gatesim`` runs the twelve bench runs on release 1.2's synthesized and routed netlists, the two that meet the gap among them; the stale read was run on release 1.1's routed netlist once, outside sign-off.
+* Each run meets the gap at one start only, at one phase of the vector latency. A change that moved the design's timing by a cycle would need the latency chosen again from the scan.
 * The ECO was not repeated at another thread count.
