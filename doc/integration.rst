@@ -41,7 +41,7 @@ It also fails unless each LEF has both supply pins and an obstruction on every r
 Each timing view is written in a session that holds one corner only, from the layout constraints without port drivers and with that corner's signed-off extraction.
 The top's view reads the lanes' view and the memories' view of the same corner.
 The views leave on-chip variation, clock uncertainty and port delays to you, and include each level's clock tree from its clock pin.
-``make liberty-readback`` holds every view to full timing of its routed netlist (``runs/liberty_readback.rst``): the clock-to-output delays agree within 0.4 ps where the view could err unsafely, and the setup and hold constraints are pessimistic by 4.9 to 36.3 ps in release 1.1 (``runs/clean_run.rst``).
+``make liberty-readback`` holds every view to full timing of its routed netlist (``runs/liberty_readback.rst``): the clock-to-output delays agree within 0.4 ps where the view could err unsafely, and the setup and hold constraints are pessimistic by 4.9 to 36.3 ps in release 1.2 (``runs/clean_run.rst``).
 
 The kit's extraction rules have a single corner, so the three SPEF files of a level are identical.
 The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which counts each port budget from the register clock pin nearest the mean clock arrival.

@@ -1,6 +1,103 @@
 Clean sign-off runs
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 was built and signed off by ``make signoff`` on a fresh clone of commit ``e4c153a`` with an empty build folder, on 15 cores and 48 GB, at the same thread counts.
+It builds the lane, release 1.0's routed top, release 1.1's ECO on it and release 1.2's ECO on that, then signs off the lane and release 1.2's top and runs the project's checks on release 1.2's top and RTL.
+The run ended with no failure in 49 minutes, from 00:52 to 01:41 on 2026-12-22; for its first eleven minutes an earlier clean run of ``0131f79``, stopped then, shared the cores.
+Releases 1.1 and 1.0 were then signed off on the same build with ``make eco-signoff`` and ``make top-signoff`` (``LANE_VIEWS=final SIGNOFF_RECORD=--record``).
+``runs/signoff.csv`` is the ``--record`` output of these runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS hdr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_eco_vectors (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   OPEN  ir           0 of 2 items passed, 456 s
+           fail drop/VDD: 3.2361 % (at most 1.4), 22.7 mV at u_lane0 (60.93, 137.43) [open: tool: ...]
+           fail drop/VSS: 2.1301 % (at most 1.4), 14.9 mV at u_lane0 (60.57, 137.427) [open: tool: ...]
+   SIGNOFF OPEN hdr_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN hdr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Releases 1.1 and 1.0 end as before, open on their 'tool:' rows alone, on the new benches: release 1.1's top catches 30 of 30 and 17 of 20 mutants of its seed-2 draw, and release 1.0's 30 of 30 and 18 of 20 of its default draw, with line and branch coverage of 99.9% and 99.4%.
+Their recorded figures did not move, so ``runs/signoff.csv`` gained only the rows of ``hdr_top_eco_vectors``.
+A first try of these two sign-offs, beside a dry run of the continuous integration, stopped when the disk filled up with the folders of earlier runs, and was run again from the start once those were removed.
+
+The 'tool:' rows of the top's drop were tried again with the installed sign-off command.
+A development run had passed ``ir`` at 1.07% on VDD and 0.84% on VSS, but that run's lane GDS had no lane sign-off of its own, so the check drew no lane current (the top's power read 46.3 mW against 266.3 mW); in this run, with the lanes' power, it reads as before, and the rows stay.
+
+.. list-table:: Main figures of release 1.2, against release 1.1's clean run
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``93428c2``)
+     - release 1.2 (``e4c153a``)
+   * - setup at SS and hold at FF, sign-off of the top
+     - +36.8 ps, +13.4 ps
+     - +36.8 ps, +13.4 ps
+   * - synthesized and placed cells of the top
+     - 20,819, 32,490
+     - 20,851, 32,493
+   * - ECO: cells added, start cells moved, removed or resized, nets routed again
+     - 211, 0, 0, 0, 356
+     - 3, 0, 0, 0, 9
+   * - router violations, DRC violations
+     - 0, 0
+     - 0, 0
+   * - line and branch coverage of the top
+     - 99.9%, 99.4%
+     - 99.9%, 99.4%
+   * - mutants caught, all and control
+     - 30 of 30, 17 of 20, drawn with seed 2
+     - 26 of 30, 15 of 20, the default draw from ``hdr_vectors`` and the top's glue
+   * - bench throughput, top
+     - 3,693 pixels a kcycle
+     - 3,693 pixels a kcycle
+   * - top power in the workload
+     - 266.3 mW
+     - 266.3 mW
+
+.. list-table:: The project's own checks in the run
+   :header-rows: 1
+
+   * - check
+     - result
+   * - differing next-state bits (``make vec-diff``, ``make vec-diff-after``)
+     - PASS: 17,852 points compared, bit 0 of ``u_vectors.request_gap`` and the 20 scan outputs of the top's own chains before the ECO, the scan outputs alone after it
+   * - scan shift (``make lane-scan``, ``make top-scan``)
+     - PASS: 16 lane chains and 84 top chains, 37,583 flops, all shift through
+   * - flat timing (``make flat-timing``)
+     - PASS: setup +20.2 ps at SS, hold +12.8 ps at FF, in both modes
+   * - flat clock tree (``make clock-tree-flat``)
+     - PASS: insertion delay 346.2 to 391.6 ps and skew 45.4 ps at SS (limits 590 and 100 ps)
+   * - top's drop stand-in (``make top-ir-spread``)
+     - PASS: 0.667% + 0.202% = 0.869% on VDD and 0.681% + 0.194% = 0.875% on VSS, against 2%
+   * - hand-off views and Liberty read-back (``make handoff``, ``make liberty-readback``)
+     - PASS: release 1.2's top and the lane; clock-to-output arcs within 0.4 ps of the routed timing on the unsafe side, setup and hold constraints 4.9 to 36.3 ps pessimistic
+   * - four-state checks (``make xcheck``): the top after each reset, and ``hdr_vectors`` with a start at gap 1 and a core reset in a start cycle
+     - PASS, PASS
+   * - reset race of the causes (``make cause-race``), withdrawn macro (``make check-memories``)
+     - PASS (worst margin 7,507 ps), PASS (92 netlists)
+   * - frame rate (``tests/run_framerate.sh``, release 1.2's RTL)
+     - PASS: 8,823,870 cycles start to start, 3.7% inside 8K120, as on release 1.1
+
+.. list-table:: Wall time of the steps
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - lane to GDS, lane sign-off, lane checks
+     - 1.8, 10.6, 0.6
+   * - release 1.0's top to GDS, release 1.1's ECO to GDS, release 1.2's ECO to GDS with both comparisons
+     - 1.4, 0.5, 0.6
+   * - release 1.2's top sign-off
+     - 16.2
+   * - top checks, flat checks, hand-off and read-back, source checks
+     - 9.2, 7.2, 0.7, 0.6
+   * - frame rate, beside the others
+     - 10.6
+
 Benches of the mutant review
 ----------------------------
 

@@ -37,3 +37,7 @@ eco_dev_top,eco route,0.0346,,0.0051,,0,,
 eco_dev_top,sign-off,0.0368,0.000,0.0134,,0,,32490
 clean_run3_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
 clean_run3_top_eco,sign-off,0.0368,0.000,0.0134,,0,,32490
+vec_dev_top,eco route,0.0346,,0.0051,,0,,
+vec_dev_top,sign-off,0.0368,0.000,0.0134,,0,,32493
+clean_run18_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
+clean_run18_top_vectors,sign-off,0.0368,0.000,0.0134,,0,,32493

@@ -43,3 +43,18 @@ hdr_top_eco,setup_slack_ns,0.036771
 hdr_top_eco,synth_cells,20819
 hdr_top_eco,timed_endpoints,34625
 hdr_top_eco,wire_length_um,458815
+hdr_top_eco_vectors,bench_frame_cycles,66533
+hdr_top_eco_vectors,bench_pixels_per_kcycle,3693
+hdr_top_eco_vectors,cell_area_um2,5008.65
+hdr_top_eco_vectors,core_area_um2,27149.6
+hdr_top_eco_vectors,die_area_um2,108005
+hdr_top_eco_vectors,excepted_endpoints,1517
+hdr_top_eco_vectors,exceptions,15
+hdr_top_eco_vectors,hold_slack_ns,0.013378
+hdr_top_eco_vectors,max_delays_ns,13.068
+hdr_top_eco_vectors,period_ns,0.909
+hdr_top_eco_vectors,power_mw,266.271
+hdr_top_eco_vectors,setup_slack_ns,0.036771
+hdr_top_eco_vectors,synth_cells,20851
+hdr_top_eco_vectors,timed_endpoints,34625
+hdr_top_eco_vectors,wire_length_um,458832
