@@ -19,6 +19,14 @@ WITHDRAWN_MACROS = fakeram_256x128
 -include $(MEMORY_LIST)
 include flow/common/platform.mk
 
+# Speed grade: empty for the 1.1 GHz part, or 1250 for release 2.0 at
+# 1.25 GHz, whose own sources, settings and build folders then take the
+# place of those below (flow/grade_1250.mk)
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 # Top that the project's own checks take: release 1.2's top after its ECO
 # ("vectors"), release 1.1's ("eco"), or release 1.0's routed top ("start")
 ECO = $(BUILD)/hdr_top_eco
@@ -69,6 +77,12 @@ LANE_RESULTS = $(LANE)/results
 LANE_FLOORPLAN_SCRIPTS = flow/hdr_lane/macros.tcl flow/hdr_lane/pins.tcl flow/hdr_lane/pdn.tcl \
   flow/common/tapcell.tcl flow/common/scan_swap.tcl
 LANE_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/port_ties.tcl flow/hdr_lane/post_place.tcl
+LANE_LAYOUT_SDC = flow/hdr_lane/hdr_lane_layout.sdc
+LANE_SHIFT_SDC = flow/hdr_lane/hdr_lane_shift.sdc
+LANE_FLOORPLAN_TARGETS = flow/hdr_lane/floorplan_targets.tcl
+LANE_CHECK_CONFIG = $(LANE_CONFIG)
+LANE_SIGNOFF_NAME = hdr_lane
+LANE_IMAGE = hdr_lane
 
 # Synthesis
 $(LANE)/synth/hdr_lane.v: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(MEMORY_LIST)
@@ -130,20 +144,20 @@ lane-equiv: $(LANE_RESULTS)/3_place.v
 	$(call equivalence,hdr_lane,$(LANE)/equivalence/run,$(LANE_RTL),$(LANE)/equivalence/3_place_no_scan_out.v,$(LANE)/synth/stages)
 
 # Picture of the placed lane, cut to 16 colours to stay small
-doc/images/hdr_lane_placed.png: $(LANE_RESULTS)/3_place.odb flow/common/image.tcl
+doc/images/$(LANE_IMAGE)_placed.png: $(LANE_RESULTS)/3_place.odb flow/common/image.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LANE_RESULTS)/3_place.def IMAGE=$(LANE)/reports/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(LANE)/logs/image.log 2>&1
 	convert $(LANE)/reports/placed.png -colors 16 $@
 
 .PHONY: lane-image
-lane-image: doc/images/hdr_lane_placed.png
+lane-image: doc/images/$(LANE_IMAGE)_placed.png
 
 # Checks of the placed lane
 .PHONY: lane-check
 lane-check: $(LANE_RESULTS)/3_place.odb
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	  CHECK_ARGS="$(LANE_RESULTS)/3_place.def flow/hdr_lane/floorplan_targets.tcl $(LANE_CONFIG)" \
+	  CHECK_ARGS="$(LANE_RESULTS)/3_place.def $(LANE_FLOORPLAN_TARGETS) $(LANE_CHECK_CONFIG)" \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 	tclsh scripts/check_vt_mix.tcl $(LANE_RESULTS)/3_place.def
 
@@ -156,7 +170,7 @@ lane-early: $(LANE_RESULTS)/3_place.odb
 # Clock tree, with the macro clock pins hung on the register tree after it
 LANE_FINAL = $(LANE)/final
 LANE_TREE_SCRIPTS = flow/hdr_lane/backend.mk flow/hdr_lane/post_cts.tcl flow/hdr_lane/parasitics.tcl \
-  flow/hdr_lane/hdr_lane_layout.sdc flow/common/macro_clock_detach.tcl flow/common/macro_clock_attach.tcl
+  $(LANE_LAYOUT_SDC) flow/common/macro_clock_detach.tcl flow/common/macro_clock_attach.tcl
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_TREE_SCRIPTS)
 	$(call layout,$(LANE_CONFIG),$(LANE),$(ROUTE_THREADS),do-cts)
@@ -218,9 +232,9 @@ LANE_VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 LANE_VIEW_LIBS_typical = $(TYP_LIB_FILES)
 LANE_VIEW_LIBS_fast = $(FAST_LIB_FILES)
 LANE_VIEW_SETTINGS = LAYOUT_DB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_FINAL)/hdr_lane.spef \
-  VIEW_SDC=flow/hdr_lane/hdr_lane_layout.sdc LANE_FUNC_SDC=$(LANE_SDC)
+  VIEW_SDC=$(LANE_LAYOUT_SDC) LANE_FUNC_SDC=$(LANE_SDC)
 
-$(LANE_FINAL)/hdr_lane_%.lib: $(LANE_FINAL)/hdr_lane.gds flow/common/write_abstract.tcl $(LANE_SDC) flow/hdr_lane/hdr_lane_layout.sdc
+$(LANE_FINAL)/hdr_lane_%.lib: $(LANE_FINAL)/hdr_lane.gds flow/common/write_abstract.tcl $(LANE_SDC) $(LANE_LAYOUT_SDC)
 	$(call layout_run,flow/common/write_abstract.tcl,$(LANE)/logs/abstract_$*.log,$(LANE_VIEW_SETTINGS) VIEW_LIBS="$(LANE_VIEW_LIBS_$*)" VIEW_LIB=$@ VIEW_LIBRARY=hdr_lane_$*)
 
 $(LANE_FINAL)/hdr_lane.lef: $(LANE_FINAL)/hdr_lane.gds flow/common/write_abstract.tcl
@@ -231,7 +245,7 @@ lane-final: $(LANE)/reports/6_final_summary.txt $(LANE_FINAL)/hdr_lane.gds $(LAN
   $(foreach corner,slow typical fast,$(LANE_FINAL)/hdr_lane_$(corner).lib)
 
 # Picture of the routed lane
-doc/images/hdr_lane_routed.png: $(LANE_RESULTS)/6_final.odb flow/common/image.tcl
+doc/images/$(LANE_IMAGE)_routed.png: $(LANE_RESULTS)/6_final.odb flow/common/image.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LANE_RESULTS)/6_final.def IMAGE=$(LANE)/reports/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(LANE)/logs/image_routed.log 2>&1
@@ -297,6 +311,10 @@ TOP_SYNTH_RTL = $(filter-out rtl/lane/%,$(TOP_RTL))
 TOP_FLOORPLAN_SCRIPTS = flow/hdr_top/macros.tcl flow/hdr_top/pins.tcl flow/hdr_top/pdn.tcl \
   flow/hdr_top/parasitics.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl
 TOP_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/port_ties.tcl flow/hdr_top/post_place.tcl
+TOP_LAYOUT_SDC = flow/hdr_top/hdr_top_layout.sdc
+TOP_SHIFT_SDC = flow/hdr_top/hdr_top_shift.sdc
+TOP_POWER = signoff/hdr_top.power.toml
+TOP_IMAGE = hdr_top
 TOP_THREADS ?= 4
 
 # Lane views that the top reads
@@ -316,11 +334,11 @@ export LANE_VIEW_DIR = $(CURDIR)/$(TOP_LANE_VIEWS)
 TOP_VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 TOP_VIEW_LIBS_typical = $(TYP_LIB_FILES)
 TOP_VIEW_LIBS_fast = $(FAST_LIB_FILES)
-TOP_VIEW_SETTINGS = LAYOUT_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=flow/hdr_lane/hdr_lane_layout.sdc \
+TOP_VIEW_SETTINGS = LAYOUT_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=$(LANE_LAYOUT_SDC) \
   LANE_FUNC_SDC=$(LANE_SDC) PLATFORM_DIR=$(ASAP7_DIR) VIEW_PARASITICS=flow/hdr_lane/parasitics.tcl
 
 $(TOP_LANE_VIEWS_placed)/hdr_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/hdr_top/lane_views.tcl \
-  $(LANE_SDC) flow/hdr_lane/hdr_lane_layout.sdc flow/hdr_lane/parasitics.tcl
+  $(LANE_SDC) $(LANE_LAYOUT_SDC) flow/hdr_lane/parasitics.tcl
 	mkdir -p $(dir $@) $(TOP)/logs
 	$(call layout_run,flow/hdr_top/lane_views.tcl,$(TOP)/logs/lane_view_$*.log,$(TOP_VIEW_SETTINGS) VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" VIEW_LIB=$@ VIEW_LIBRARY=hdr_lane_$*)
 
@@ -366,7 +384,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 # Supply feed points for sign-off, from the floorplan's mesh
 .PHONY: top-power-sources
 top-power-sources: $(TOP_RESULTS)/2_floorplan.odb flow/hdr_top/power_sources.tcl
-	$(call layout_run,flow/hdr_top/power_sources.tcl,$(TOP)/logs/power_sources.log,LAYOUT_DB=$< POWER_SOURCES=signoff/hdr_top.power.toml)
+	$(call layout_run,flow/hdr_top/power_sources.tcl,$(TOP)/logs/power_sources.log,LAYOUT_DB=$< POWER_SOURCES=$(TOP_POWER))
 	grep "power_sources:" $(TOP)/logs/power_sources.log
 
 # Scan stitching, timing-driven global placement, legal places, setup repair
@@ -390,14 +408,14 @@ $(TOP)/reports/place_congestion.txt: $(TOP_RESULTS)/3_place.odb flow/common/repo
 top-place: $(TOP)/reports/place_timing.txt $(TOP)/reports/check_layout.log $(TOP)/reports/place_congestion.txt
 
 # Picture of the placed top
-doc/images/hdr_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/hdr_top/image.tcl
+doc/images/$(TOP_IMAGE)_placed.png: $(TOP_RESULTS)/3_place.odb flow/hdr_top/image.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_LEFS="$(LAYOUT_LEFS) $(TOP_LANE_LEF)" LAYOUT_DEF=$(TOP_RESULTS)/3_place.def IMAGE=$(TOP)/reports/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/hdr_top/image.tcl > $(TOP)/logs/image.log 2>&1
 	convert $(TOP)/reports/placed.png -colors 16 $@
 
 .PHONY: top-image
-top-image: doc/images/hdr_top_placed.png
+top-image: doc/images/$(TOP_IMAGE)_placed.png
 
 # Early sign-off of the placed top, on the lane views in use
 TOP_SIGNOFF ?= signoff/hdr_top.toml
@@ -428,7 +446,7 @@ top-scan: $(LANE_FINAL)/hdr_lane.gds tests/scan_shift.py
 # Clock tree of the top, on the routed lane's views
 # The lanes' clock pins are brought in early by the lanes' own insertion
 # delay, and the memories' clock pins hang on the register tree after it.
-TOP_TREE_SCRIPTS = flow/hdr_top/backend.mk flow/hdr_top/post_cts.tcl flow/hdr_top/hdr_top_layout.sdc \
+TOP_TREE_SCRIPTS = flow/hdr_top/backend.mk flow/hdr_top/post_cts.tcl $(TOP_LAYOUT_SDC) \
   flow/hdr_top/memory_clock_detach.tcl flow/hdr_top/memory_clock_attach.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_TREE_SCRIPTS)
@@ -487,14 +505,14 @@ $(TOP_FINAL)/hdr_top.gds: $(TOP_RESULTS)/6_final.odb
 top-final: $(TOP)/reports/6_final_summary.txt $(TOP_FINAL)/hdr_top.gds
 
 # Picture of the routed top
-doc/images/hdr_top_routed.png: $(TOP_FINAL)/hdr_top.gds flow/hdr_top/image_routed.tcl
+doc/images/$(TOP_IMAGE)_routed.png: $(TOP_FINAL)/hdr_top.gds flow/hdr_top/image_routed.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_LEFS="$(LAYOUT_LEFS) $(TOP_LANE_LEF)" LAYOUT_DEF=$(TOP_FINAL)/hdr_top.def IMAGE=$(TOP)/reports/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/hdr_top/image_routed.tcl > $(TOP)/logs/image_routed.log 2>&1
 	convert $(TOP)/reports/routed.png -colors 16 $@
 
 .PHONY: top-image-routed
-top-image-routed: doc/images/hdr_top_routed.png
+top-image-routed: doc/images/$(TOP_IMAGE)_routed.png
 
 # Overview picture of the routed top for the README: the units' cells in
 # colour, the memories and the lane links, and each half of the spine
@@ -817,11 +835,12 @@ bench-findings: $(BENCH_FINDINGS_COPY_$(RELEASE))
 # ---------------------------------------------------------------------------
 # Checks over both levels
 
+CHECK_MEMORY_DIRS = $(BUILD)/hdr_lane/synth $(BUILD)/hdr_lane/results $(BUILD)/hdr_top/synth $(BUILD)/hdr_top/results \
+  $(ECO)/synth $(ECO)/results
+
 .PHONY: check-memories
 check-memories:
-	tclsh scripts/check_withdrawn_macro.tcl -macro $(WITHDRAWN_MACROS) \
-	  $(wildcard $(BUILD)/hdr_lane/synth $(BUILD)/hdr_lane/results $(BUILD)/hdr_top/synth $(BUILD)/hdr_top/results \
-	    $(ECO)/synth $(ECO)/results)
+	tclsh scripts/check_withdrawn_macro.tcl -macro $(WITHDRAWN_MACROS) $(wildcard $(CHECK_MEMORY_DIRS))
 
 # Size account: each level synthesized with its modules kept apart, beside
 # its own synthesis and its final layout
@@ -873,8 +892,8 @@ ci:
 
 FLAT_BUILD ?= $(BUILD)/flat_timing
 FLAT_FROM ?= signoff
-FLAT_LANE_NETLIST_signoff = $(BUILD)/signoff/hdr_lane/layout/final.v
-FLAT_LANE_SPEF_signoff = $(BUILD)/signoff/hdr_lane/parasitics/CORNER.spef
+FLAT_LANE_NETLIST_signoff = $(BUILD)/signoff/$(LANE_SIGNOFF_NAME)/layout/final.v
+FLAT_LANE_SPEF_signoff = $(BUILD)/signoff/$(LANE_SIGNOFF_NAME)/parasitics/CORNER.spef
 FLAT_TOP_NETLIST_signoff = $(BUILD)/signoff/$(CHECK_TOP_NAME)/layout/final.v
 FLAT_TOP_SPEF_signoff = $(BUILD)/signoff/$(CHECK_TOP_NAME)/parasitics/CORNER.spef
 FLAT_LANE_NETLIST_flow = $(LANE_FINAL)/hdr_lane.v
@@ -885,8 +904,8 @@ FLAT_LANE_NETLIST ?= $(FLAT_LANE_NETLIST_$(FLAT_FROM))
 FLAT_LANE_SPEF ?= $(FLAT_LANE_SPEF_$(FLAT_FROM))
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_NETLIST_$(FLAT_FROM))
 FLAT_TOP_SPEF ?= $(FLAT_TOP_SPEF_$(FLAT_FROM))
-FLAT_SDC_func ?= flow/hdr_top/hdr_top_func.sdc
-FLAT_SDC_shift ?= flow/hdr_top/hdr_top_shift.sdc
+FLAT_SDC_func ?= $(TOP_SDC)
+FLAT_SDC_shift ?= $(TOP_SHIFT_SDC)
 FLAT_SCRIPTS = scripts/flat_design.tcl
 CLOCK_INSERTION_LIMIT_PS ?= 590
 CLOCK_SKEW_LIMIT_PS ?= 100
@@ -969,8 +988,8 @@ IR_PIECES = whole 5.4 2.7 1.35
 IR_FINEST = $(lastword $(IR_PIECES))
 IR_COARSER = $(foreach piece,$(filter-out $(IR_FINEST),$(IR_PIECES)),$(IR_BUILD)/$(piece)/report.txt)
 IR_SIGNOFF = build/signoff
-IR_INPUTS = $(CHECK_TOP_FINAL)/hdr_top.def scripts/top_ir_spread.tcl signoff/hdr_top.power.toml \
-  $(IR_SIGNOFF)/$(CHECK_TOP_NAME)/power/instances.tsv $(IR_SIGNOFF)/hdr_lane/report.json
+IR_INPUTS = $(CHECK_TOP_FINAL)/hdr_top.def scripts/top_ir_spread.tcl $(TOP_POWER) \
+  $(IR_SIGNOFF)/$(CHECK_TOP_NAME)/power/instances.tsv $(IR_SIGNOFF)/$(LANE_SIGNOFF_NAME)/report.json
 
 $(IR_BUILD)/%/hdr_lane.lef: $(LANE_FINAL)/hdr_lane.lef scripts/split_supply_pins.py
 	mkdir -p $(@D)
@@ -986,14 +1005,14 @@ $(IR_BUILD)/limits.choice: FORCE
 
 # The run of the shortest pieces reads the others' reports and the lane's own drop
 $(IR_BUILD)/$(IR_FINEST)/report.txt: $(IR_COARSER) $(IR_BUILD)/limits.choice \
-  $(IR_SIGNOFF)/hdr_lane/ir/VDD.voltage.csv $(IR_SIGNOFF)/hdr_lane/ir/VSS.voltage.csv
+  $(IR_SIGNOFF)/$(LANE_SIGNOFF_NAME)/ir/VDD.voltage.csv $(IR_SIGNOFF)/$(LANE_SIGNOFF_NAME)/ir/VSS.voltage.csv
 
 $(IR_BUILD)/%/report.txt: $(IR_BUILD)/%/hdr_lane.lef $(IR_INPUTS)
 	IR_LEFS="$(LAYOUT_LEFS)" IR_LANE_LEF=$< IR_PIECE=$* IR_DEF=$(CHECK_TOP_FINAL)/hdr_top.def \
 	  IR_INSTANCES=$(IR_SIGNOFF)/$(CHECK_TOP_NAME)/power/instances.tsv \
-	  IR_LANE_MW=$$(python3 -c 'import json; print(json.load(open("$(IR_SIGNOFF)/hdr_lane/report.json"))["figures"]["power_mw"])') \
-	  IR_SOURCES=signoff/hdr_top.power.toml IR_VOLTS=0.7 IR_RC=$(ASAP7_DIR)/setRC.tcl IR_OUT=$(@D) \
-	  IR_COARSER="$(if $(filter $*,$(IR_FINEST)),$(IR_COARSER))" IR_LANE_IR=$(IR_SIGNOFF)/hdr_lane/ir \
+	  IR_LANE_MW=$$(python3 -c 'import json; print(json.load(open("$(IR_SIGNOFF)/$(LANE_SIGNOFF_NAME)/report.json"))["figures"]["power_mw"])') \
+	  IR_SOURCES=$(TOP_POWER) IR_VOLTS=0.7 IR_RC=$(ASAP7_DIR)/setRC.tcl IR_OUT=$(@D) \
+	  IR_COARSER="$(if $(filter $*,$(IR_FINEST)),$(IR_COARSER))" IR_LANE_IR=$(IR_SIGNOFF)/$(LANE_SIGNOFF_NAME)/ir \
 	  IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_TOTAL_LIMIT_PCT=$(IR_TOTAL_LIMIT_PCT) IR_SETTLED_PCT=$(IR_SETTLED_PCT) \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/top_ir_spread.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 	grep "^top_ir_spread:" $@.log > $@
@@ -1070,10 +1089,10 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .def .lef .v .pg.v _func.s
 # verdict or a layout file changed, so the views follow the sign-off.
 $(HANDOFF_WORK)/hdr_lane.signoff: FORCE
 	mkdir -p $(dir $@)
-	python3 scripts/handoff_check.py signed-off hdr_lane --report $(HANDOFF_SIGNOFF)/hdr_lane/report.json \
-	  --input $(LANE_FINAL)/hdr_lane.def $(LANE_FINAL)/hdr_lane.gds flow/hdr_lane/hdr_lane_func.sdc flow/hdr_lane/hdr_lane_shift.sdc \
+	python3 scripts/handoff_check.py signed-off hdr_lane --report $(HANDOFF_SIGNOFF)/$(LANE_SIGNOFF_NAME)/report.json \
+	  --input $(LANE_FINAL)/hdr_lane.def $(LANE_FINAL)/hdr_lane.gds $(LANE_SDC) $(LANE_SHIFT_SDC) \
 	  --same $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/hdr_lane.def \
-	  --needs $(addprefix $(HANDOFF_SIGNOFF)/hdr_lane/,layout/final.v layout/final.pg.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
+	  --needs $(addprefix $(HANDOFF_SIGNOFF)/$(LANE_SIGNOFF_NAME)/,layout/final.v layout/final.pg.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
 	  --output $@
 
 # The top's record also holds the lane's abstract inside the top to the lane's hand-off
@@ -1081,7 +1100,7 @@ $(HANDOFF_WORK)/hdr_top.signoff: $(HANDOFF)/hdr_lane/hdr_lane.lef FORCE
 	mkdir -p $(dir $@)
 	python3 scripts/handoff_check.py signed-off hdr_top --report $(HANDOFF_SIGNOFF)/$(CHECK_TOP_NAME)/report.json \
 	  --input $(CHECK_TOP_FINAL)/hdr_top.def $(CHECK_TOP_FINAL)/hdr_top.gds $(LANE_FINAL)/hdr_lane.gds $(LANE_FINAL)/hdr_lane.lef \
-	    flow/hdr_top/hdr_top_func.sdc flow/hdr_top/hdr_top_shift.sdc \
+	    $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	  --same $(CHECK_TOP_DIR)/results/6_final.def $(CHECK_TOP_FINAL)/hdr_top.def \
 	  --same $(HANDOFF)/hdr_lane/hdr_lane.lef $(LANE_FINAL)/hdr_lane.lef \
 	  --needs $(addprefix $(HANDOFF_SIGNOFF)/$(CHECK_TOP_NAME)/,layout/final.v layout/final.pg.v \
@@ -1089,7 +1108,7 @@ $(HANDOFF_WORK)/hdr_top.signoff: $(HANDOFF)/hdr_lane/hdr_lane.lef FORCE
 	  --output $@
 
 # Copies and abstract of one level
-# $(call handoff_level,LEVEL,FINAL_FOLDER,RESULTS_FOLDER,SIGNOFF_NAME)
+# $(call handoff_level,LEVEL,FINAL_FOLDER,RESULTS_FOLDER,SIGNOFF_NAME,FUNC_SDC,SHIFT_SDC)
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).def: $(HANDOFF)/$(1)/$(1).%: $(HANDOFF_WORK)/$(1).signoff
 	mkdir -p $$(dir $$@)
@@ -1107,7 +1126,11 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).signoff
 	mkdir -p $$(dir $$@)
 	cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/$$(HANDOFF_KIT_$$*).spef $$@
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: flow/$(1)/$(1)_%.sdc $(HANDOFF_WORK)/$(1).signoff
+$(HANDOFF)/$(1)/$(1)_func.sdc: $(5) $(HANDOFF_WORK)/$(1).signoff
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_shift.sdc: $(6) $(HANDOFF_WORK)/$(1).signoff
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 
@@ -1116,16 +1139,16 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1).signoff flow/common/write_abstrac
 	$$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/$(1)_lef.log,LAYOUT_DB=$(3)/6_final.odb VIEW_LEF=$$@)
 endef
 
-$(eval $(call handoff_level,hdr_lane,$(LANE_FINAL),$(LANE_RESULTS),hdr_lane))
-$(eval $(call handoff_level,hdr_top,$(CHECK_TOP_FINAL),$(CHECK_TOP_DIR)/results,$(CHECK_TOP_NAME)))
+$(eval $(call handoff_level,hdr_lane,$(LANE_FINAL),$(LANE_RESULTS),$(LANE_SIGNOFF_NAME),$(LANE_SDC),$(LANE_SHIFT_SDC)))
+$(eval $(call handoff_level,hdr_top,$(CHECK_TOP_FINAL),$(CHECK_TOP_DIR)/results,$(CHECK_TOP_NAME),$(TOP_SDC),$(TOP_SHIFT_SDC)))
 
 # Timing views, one corner a session, from the layout constraints without
 # port drivers and the corner's signed-off extraction
 $(HANDOFF)/hdr_lane/hdr_lane_%.lib: $(HANDOFF)/hdr_lane/hdr_lane_%.spef $(HANDOFF_WORK)/hdr_lane.signoff \
-  flow/common/write_abstract.tcl $(LANE_SDC) flow/hdr_lane/hdr_lane_layout.sdc
+  flow/common/write_abstract.tcl $(LANE_SDC) $(LANE_LAYOUT_SDC)
 	mkdir -p $(HANDOFF)/logs
 	$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/hdr_lane_$*.log,LAYOUT_DB=$(LANE_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$< VIEW_SDC=flow/hdr_lane/hdr_lane_layout.sdc LANE_FUNC_SDC=$(LANE_SDC) \
+	  VIEW_SPEF=$< VIEW_SDC=$(LANE_LAYOUT_SDC) LANE_FUNC_SDC=$(LANE_SDC) \
 	  VIEW_LIBS="$(call handoff_libs,$*)" VIEW_LIB=$@ VIEW_LIBRARY=hdr_lane_$*)
 
 # The top's functional constraints set a driver on every input
@@ -1138,10 +1161,10 @@ $(HANDOFF_WORK)/hdr_top_func_views.sdc: $(TOP_SDC)
 # The top's views read the lanes' view and the memories of the same corner
 $(HANDOFF)/hdr_top/hdr_top_%.lib: $(HANDOFF)/hdr_top/hdr_top_%.spef $(HANDOFF)/hdr_lane/hdr_lane_%.lib \
   $(HANDOFF_WORK)/hdr_top.signoff $(HANDOFF_WORK)/hdr_top_func_views.sdc flow/common/write_abstract.tcl \
-  flow/hdr_top/hdr_top_layout.sdc
+  $(TOP_LAYOUT_SDC)
 	mkdir -p $(HANDOFF)/logs
 	$(call layout_run,flow/common/write_abstract.tcl,$(HANDOFF)/logs/hdr_top_$*.log,LAYOUT_DB=$(CHECK_TOP_DIR)/results/6_final.odb \
-	  VIEW_SPEF=$< VIEW_SDC=flow/hdr_top/hdr_top_layout.sdc TOP_FUNC_SDC=$(HANDOFF_WORK)/hdr_top_func_views.sdc \
+	  VIEW_SPEF=$< VIEW_SDC=$(TOP_LAYOUT_SDC) TOP_FUNC_SDC=$(HANDOFF_WORK)/hdr_top_func_views.sdc \
 	  VIEW_LIBS="$(call handoff_libs,$*) $(HANDOFF)/hdr_lane/hdr_lane_$*.lib" VIEW_LIB=$@ VIEW_LIBRARY=hdr_top_$*)
 
 # Abstract, timing views and netlist of each level held to each other:
@@ -1169,8 +1192,8 @@ handoff: $(HANDOFF)/MANIFEST.txt
 READBACK = $(HANDOFF)/readback
 READBACK_TOLERANCE_PS ?= 2
 READBACK_TIMER ?= $(LAYOUT_TIMER)
-READBACK_SDC_hdr_lane = flow/hdr_lane/hdr_lane_layout.sdc
-READBACK_SDC_hdr_top = flow/hdr_top/hdr_top_layout.sdc
+READBACK_SDC_hdr_lane = $(LANE_LAYOUT_SDC)
+READBACK_SDC_hdr_top = $(TOP_LAYOUT_SDC)
 READBACK_LANE_LIB_hdr_top = $(HANDOFF)/hdr_lane/hdr_lane_$(1).lib
 
 # Run one session and keep its figures
@@ -1208,3 +1231,8 @@ liberty-readback: $(HANDOFF)/MANIFEST.txt $(READBACK_REPORTS) scripts/liberty_re
 	python3 scripts/liberty_readback.py --reports $(READBACK) --levels $(HANDOFF_LEVELS) \
 	  --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(HANDOFF_KIT_$(corner))) \
 	  --tolerance $(READBACK_TOLERANCE_PS) --table $(READBACK)/table.txt
+
+# Rules of the speed grade
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE)_rules.mk
+endif

@@ -1,0 +1,32 @@
+# Release 2.0: the grade's own rules, read after those of the 1.1 GHz part
+
+# Grade's source copy: release 1.2's copy, the grade's patch, and design
+# descriptions generated from release 1.2's
+$(GRADE_FILES_MK): $(VEC_DESIGN) $(GRADE_PATCH) designs/hdr_lane.json scripts/grade_design.py flow/grade_1250.mk
+	rm -rf $(GRADE_SRC) && mkdir -p $(dir $(GRADE_SRC))
+	cp -r $(VEC_SRC) $(GRADE_SRC)
+	echo "applying $(GRADE_PATCH)" && patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
+	python3 scripts/grade_design.py --lane designs/hdr_lane.json --top $(VEC_DESIGN) \
+	  --from-prefix $(VEC_SRC) --prefix $(GRADE_SRC) --period $(GRADE_PERIOD_NS) --grade 1250 \
+	  --add $(GRADE_NEW_FILES) --vector-latency $(GRADE_VECTOR_LATENCY) --files-mk $@
+
+.PHONY: grade-src
+grade-src: $(GRADE_FILES_MK)
+
+# Lane outline at 52% of the synthesized cells, their scan flops and the memories
+$(LANE)/outline.mk: $(LANE_RESULTS)/1_synth.odb flow/hdr_lane_1250/outline.tcl
+	$(call layout_run,flow/hdr_lane_1250/outline.tcl,$(LANE)/logs/outline.log,LAYOUT_DB=$< OUTLINE_MK=$@)
+	grep "^outline:" $(LANE)/logs/outline.log
+
+# Layout settings that the floorplan check holds to the targets, as the
+# grade's configuration resolves them through the 1.1 GHz one that it reads
+LANE_CHECKED_SETTINGS = MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+
+$(LANE)/layout_settings.mk: $(LANE_CONFIG) flow/hdr_lane/config.mk
+	mkdir -p $(dir $@)
+	{ echo 'include $(LANE_CONFIG)'; echo 'settings:'; for name in $(LANE_CHECKED_SETTINGS); do \
+	  printf '\t@echo "export %s = $$(%s)"\n' $$name $$name; done; } | \
+	  $(MAKE) --no-print-directory -f - settings BUILD_DIR=$(CURDIR)/$(BUILD) > $@
+	cat $@
+
+lane-check: $(LANE)/layout_settings.mk
