@@ -11,7 +11,7 @@ GRADE_PATCH = eco/grade_1250_rtl.patch
 GRADE_FILES_MK = $(BUILD)/grade_1250/files.mk
 
 # RTL files that the patch adds, as LEVEL:FILE:FILE_BEFORE_IT
-GRADE_NEW_FILES =
+GRADE_NEW_FILES = hdr_top:rtl/top/hdr_read_slice.sv:rtl/top/hdr_fetch.sv
 
 # Vector read latency of the two top runs that start a lane-row at request
 # gap 1, chosen on the grade's RTL at 0.8 ns (make gap-probe)
@@ -48,4 +48,9 @@ CHECK_RTL_grade = $(GRADE_TOP_FILES)
 CHECK_SOURCES_grade = grade-src
 override FLAT_BUILD = $(BUILD)/flat_timing_1250
 override HANDOFF = $(BUILD)/handoff_1250
+XCHECK_MORE_grade = xcheck-vectors-grade
+override XCHECK_DIR = $(BUILD)/xcheck_1250
+override CAUSE_RACE_DIR = $(BUILD)/cause_race_1250
+override CAUSE_RACE_ARGS = +period_ps=800
+override TIMES = $(BUILD)/times_1250
 override CHECK_MEMORY_DIRS = $(LANE)/synth $(LANE)/results $(TOP)/synth $(TOP)/results
