@@ -291,10 +291,11 @@ CHECK_SOURCES_eco = eco-src
 # Release 1.2 adds a start in the last cycle of the vector request gap, and
 # a core reset in a start cycle, on hdr_vectors alone
 XCHECK_MORE_vectors = xcheck-vectors
+XCHECK_DIR = $(BUILD)/xcheck
 
 .PHONY: xcheck
 xcheck: $(CHECK_SOURCES_$(CHECK_TOP)) $(XCHECK_MORE_$(CHECK_TOP))
-	$(call four_state,hdr_top_xcheck_tb,$(CHECK_RTL) $(SIM_MODELS) tests/hdr_top_xcheck_tb.sv,$(BUILD)/xcheck/xcheck.log)
+	$(call four_state,hdr_top_xcheck_tb,$(CHECK_RTL) $(SIM_MODELS) tests/hdr_top_xcheck_tb.sv,$(XCHECK_DIR)/xcheck.log)
 
 .PHONY: xcheck-vectors
 xcheck-vectors: vec-src
@@ -592,11 +593,14 @@ eco-synth: $(ECO)/synth/hdr_top.v
 # Error causes crossing around resets: launches swept against short AHB and
 # core resets over the clock phases, on the patched registers and handshake
 # of the checked top's release
+CAUSE_RACE_DIR = $(BUILD)/cause_race
+CAUSE_RACE_ARGS =
+
 .PHONY: cause-race
 cause-race: $(CHECK_SOURCES_$(CHECK_TOP)) tests/cause_race_tb.sv tests/run_cause_race.sh
-	BUILD_DIR=$(BUILD)/cause_race RTL_DIR=$(CHECK_SRC)/rtl sh tests/run_cause_race.sh > $(BUILD)/cause_race.log 2>&1 || \
-	  (tail -20 $(BUILD)/cause_race.log; false)
-	grep -v "^- " $(BUILD)/cause_race.log | tail -8
+	BUILD_DIR=$(CAUSE_RACE_DIR) RTL_DIR=$(CHECK_SRC)/rtl sh tests/run_cause_race.sh $(CAUSE_RACE_ARGS) > $(CAUSE_RACE_DIR).log 2>&1 || \
+	  (tail -20 $(CAUSE_RACE_DIR).log; false)
+	grep -v "^- " $(CAUSE_RACE_DIR).log | tail -8
 
 # Start: the routed top of release 1.0, with its layout constraints
 ECO_RESULTS = $(ECO)/results
@@ -1029,7 +1033,9 @@ top-ir-spread: $(IR_BUILD)/$(IR_FINEST)/report.txt
 # the project's own checks on that top and across the hierarchy, and the
 # hand-off views; each failure is reported and the rest still runs. Each
 # step's wall time and peak memory go to build/times, and the frame-rate run
-# of the patched RTL goes on beside the layouts on one thread.
+# of the patched RTL goes on beside the layouts on one thread. Release 2.0,
+# the 1.25 GHz grade, follows with both levels and its own checks (make
+# GRADE=1250 signoff-grade, its times in build/times_1250).
 TIMES = $(BUILD)/times
 TOP_SIGNOFF_THREADS ?= 12
 timed = /usr/bin/time -f "%e s, %M kB" -o $(TIMES)/$(1).time
@@ -1053,6 +1059,7 @@ signoff:
 	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
 	$(call timed,handoff) $(MAKE) -k handoff liberty-readback size-account LANE_VIEWS=final || status=1 ; \
 	$(call timed,source-checks) $(MAKE) -k xcheck cause-race check-memories || status=1 ; \
+	$(call timed,grade-1250) $(MAKE) GRADE=1250 signoff-grade || status=1 ; \
 	wait ; \
 	tail -4 $(TIMES)/frame-rate.log ; \
 	test "$$(cat $(TIMES)/frame-rate.status)" = 0 || status=1 ; \

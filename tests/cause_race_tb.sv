@@ -5,13 +5,17 @@
 module cause_race_tb;
 
   localparam int HCLK_PERIOD = 2500;
-  localparam int CLK_HIGH = 455;
-  localparam int CLK_LOW = 454;
-  localparam int CLK_PERIOD = CLK_HIGH + CLK_LOW;
+  localparam int DEFAULT_CLK_PERIOD = 909;
   localparam int DRIVE_DELAY = 100;
 
-  // The crossing's bound on the path from cause_launch into ERROR_CAUSE
-  localparam longint CAUSE_BOUND = 909;
+  // Take the clk period from +period_ps, high phase first
+  int     clk_period = DEFAULT_CLK_PERIOD;
+  int     clk_high;
+  int     clk_low;
+  bit     period_ready = 1'b0;
+
+  // The crossing's bound on the path from cause_launch into ERROR_CAUSE is one clk period
+  longint cause_bound = DEFAULT_CLK_PERIOD;
 
   // Trial timeline, in edges counted from the start of clk
   localparam int RESET_HCLK = 28;
@@ -43,12 +47,13 @@ module cause_race_tb;
   always #(HCLK_PERIOD / 2) hclk = !hclk;
 
   initial begin
+    wait (period_ready);
     forever begin
       wait (!clk_hold);
       clk = 1'b1;
-      #(CLK_HIGH);
+      #(clk_high);
       clk = 1'b0;
-      #(CLK_LOW);
+      #(clk_low);
     end
   end
 
@@ -319,7 +324,7 @@ module cause_race_tb;
           worst_margin = margin;
           worst_place = trial_name();
         end
-        if (margin < CAUSE_BOUND) begin
+        if (margin < cause_bound) begin
           fail(MARGIN_SHORT, $sformatf("cause_launch changed %0d ps before the hclk edge that took it", margin));
         end
       end
@@ -366,12 +371,12 @@ module cause_race_tb;
 
     // Find the first clk edge after the reset under test
     if (core_group(group)) begin
-      reset_delay = phase + (RESET_CLK - 1) * CLK_PERIOD + offset;
+      reset_delay = phase + (RESET_CLK - 1) * clk_period + offset;
     end else begin
       reset_delay = RESET_HCLK * HCLK_PERIOD + offset;
     end
     reset_time = start_time + longint'(reset_delay);
-    first_edge = (reset_time - start_time - longint'(phase)) / longint'(CLK_PERIOD) + 2;
+    first_edge = (reset_time - start_time - longint'(phase)) / longint'(clk_period) + 2;
     release_time = 0;
     read_launch = 0;
     read_launch_time = 0;
@@ -448,6 +453,20 @@ module cause_race_tb;
 
   // Sweep every group over clk phases, reset offsets, error cycles and the start of the write errors
   initial begin
+    // Read the period before clk starts
+    if ($value$plusargs("period_ps=%d", clk_period)) begin
+      if (clk_period < 200 || clk_period > 2500) begin
+        $display("RACE FAIL");
+        $fatal(1, "period_ps=%0d is outside 200 to 2500 ps", clk_period);
+      end
+    end
+    clk_high = (clk_period + 1) / 2;
+    clk_low = clk_period - clk_high;
+    cause_bound = longint'(clk_period);
+    period_ready = 1'b1;
+
+    $display("clk period %0d ps (%0d high, %0d low), hclk period %0d ps", clk_period, clk_high, clk_low,
+             HCLK_PERIOD);
     $display("read error from cycle %0d to %0d around each reset, clk phase in steps of %0d ps", FIRST_CYCLE,
              LAST_CYCLE, PHASE_STEP);
     $display("write errors from cycle 0 to %0d after the release", STREAM_DELAYS - 1);
@@ -467,7 +486,7 @@ module cause_race_tb;
       first_stream = group % 2 == 1 ? 0 : -1;
       last_stream = group % 2 == 1 ? STREAM_DELAYS - 1 : -1;
       for (int offset_index = 0; offset_index < offset_count; offset_index++) begin
-        for (int phase = PHASE_STEP / 2; phase < CLK_PERIOD; phase += PHASE_STEP) begin
+        for (int phase = PHASE_STEP / 2; phase < clk_period; phase += PHASE_STEP) begin
           for (int error_cycle = FIRST_CYCLE; error_cycle <= LAST_CYCLE; error_cycle++) begin
             for (int stream_cycle = first_stream; stream_cycle <= last_stream; stream_cycle++) begin
               run_trial(phase, AHB_OFFSET[offset_index], error_cycle, stream_cycle);
@@ -486,7 +505,7 @@ module cause_race_tb;
     $display("  %6d with INT_STATUS.ERROR set and ERROR_CAUSE zero", check_trials[CAUSE_MISSING]);
     $display("  %6d with causes taken other than those of the request that crossed", check_trials[CAUSE_WRONG]);
     $display("  %6d with cause_launch changed within %0d ps before it was taken", check_trials[MARGIN_SHORT],
-             CAUSE_BOUND);
+             cause_bound);
     $display("  %6d with the synchronizer model out of step", check_trials[MODEL_STEP]);
     $display("worst margin %0d ps: %s", worst_margin, worst_place);
     if (failed_trials == 0 && takes > 0) begin

@@ -8,6 +8,12 @@ build_dir=${BUILD_DIR:-build/cause_race}
 rtl_dir=${RTL_DIR:-build/hdr_top_eco/src/rtl}
 log="$build_dir/run.log"
 
+# Take the clk period from PERIOD_PS, else from a +period_ps argument, else the bench's 909 ps
+period_arg=""
+if [ -n "${PERIOD_PS:-}" ]; then
+  period_arg="+period_ps=$PERIOD_PS"
+fi
+
 # Check for the patched sources
 if [ ! -f "$rtl_dir/top/hdr_cfg_cdc.sv" ]; then
   echo "no $rtl_dir/top/hdr_cfg_cdc.sv, run make eco-src first or set RTL_DIR"
@@ -32,9 +38,9 @@ fi
 # Run the sweep
 # The design's own assertions report through the simulator's error count,
 # which is raised so that a failing design still reaches the summary.
-echo "running"
+echo "running $period_arg $*"
 start=$(date +%s)
-"$build_dir/obj/Vcause_race_tb" +verilator+error+limit+1000000 "$@" 2>&1 | tee "$log"
+"$build_dir/obj/Vcause_race_tb" +verilator+error+limit+1000000 $period_arg "$@" 2>&1 | tee "$log"
 echo "run took $(( $(date +%s) - start )) s, log in $log"
 
 # Pass only on the bench's own verdict
