@@ -30,3 +30,36 @@ $(LANE)/layout_settings.mk: $(LANE_CONFIG) flow/hdr_lane/config.mk
 	cat $@
 
 lane-check: $(LANE)/layout_settings.mk
+
+# Four-state check of the vector requests on the grade's RTL
+.PHONY: xcheck-vectors-grade
+xcheck-vectors-grade: grade-src
+	$(call four_state,hdr_vectors_xcheck_tb,$(CHECK_RTL_grade) $(SIM_MODELS) tests/hdr_vectors_xcheck_tb.sv,$(XCHECK_DIR)/vectors.log)
+
+# Both levels of the grade from its sources to GDS, their sign-off with the
+# figures recorded, the project's own checks on them and across the
+# hierarchy, and the hand-off views; each failure is reported and the rest
+# still runs. make signoff runs this after release 1.2.
+.PHONY: signoff-grade
+signoff-grade:
+	rm -rf $(TIMES) && mkdir -p $(TIMES)
+	status=0 ; \
+	$(MAKE) grade-src || status=1 ; \
+	( $(call timed,frame-rate) $(MAKE) frame-rate > $(TIMES)/frame-rate.log 2>&1 ; \
+	  echo $$? > $(TIMES)/frame-rate.status ) & \
+	$(call timed,lane-flow) $(MAKE) lane-final || status=1 ; \
+	$(call timed,lane-signoff) $(MAKE) lane-signoff SIGNOFF_RECORD=--record || status=1 ; \
+	$(call timed,lane-checks) $(MAKE) -k lane-check lane-scan || status=1 ; \
+	$(call timed,top-flow) $(MAKE) top-final LANE_VIEWS=final || status=1 ; \
+	$(call timed,top-signoff) $(MAKE) top-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record \
+	  SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) || status=1 ; \
+	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
+	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
+	$(call timed,handoff) $(MAKE) -k handoff liberty-readback LANE_VIEWS=final || status=1 ; \
+	$(call timed,source-checks) $(MAKE) -k xcheck cause-race check-memories gap-probe || status=1 ; \
+	wait ; \
+	tail -4 $(TIMES)/frame-rate.log ; \
+	test "$$(cat $(TIMES)/frame-rate.status)" = 0 || status=1 ; \
+	python3 scripts/stage_times.py $(BUILD) --levels hdr_lane_1250 hdr_top_1250 --times $(notdir $(TIMES)) \
+	  | tee $(TIMES)/summary.txt || status=1 ; \
+	exit $$status

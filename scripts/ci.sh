@@ -51,15 +51,26 @@ step vec-sources make vec-src
 step cause-race make cause-race
 step_background vec-signoff signoff run signoff/hdr_top_eco_vectors.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_vectors
 
+# Release 2.0's sources: release 1.2's copy with the grade's patch, and its
+# design descriptions at 0.8 ns, signed off as make GRADE=1250 does
+echo "ci: sources of release 2.0, the 1.25 GHz grade"
+step grade-sources make GRADE=1250 grade-src
+step grade-cause-race make GRADE=1250 cause-race
+step_background grade-lane-signoff signoff run signoff/hdr_lane_1250.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane_1250
+step_background grade-top-signoff signoff run signoff/hdr_top_1250.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_1250
+
 step model python3 -m pytest -q model
 step xcheck make xcheck
 step lane-flow make lane-ci
 step top-flow make top-ci
 step memories make check-memories
+step grade-lane-flow make GRADE=1250 lane-ci
+step grade-top-flow make GRADE=1250 top-ci
+step grade-memories make GRADE=1250 check-memories
 
 # Collect the background steps
 wait
-for name in lane-signoff top-signoff eco-signoff vec-signoff; do
+for name in lane-signoff top-signoff eco-signoff vec-signoff grade-lane-signoff grade-top-signoff; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
   tail -6 "build/ci/$name.log"
   if [ "$status" = 0 ]; then

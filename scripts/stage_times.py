@@ -49,14 +49,17 @@ def level_rows(build, level):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", type=Path)
+    parser.add_argument("--levels", nargs="+", default=["hdr_lane", "hdr_top", "hdr_top_eco", "hdr_top_eco_vectors"],
+                        help="build folders of the levels")
+    parser.add_argument("--times", default="times", help="folder of the run's own steps")
     args = parser.parse_args()
 
     # Gather every level's stages, then the steps of the whole run
     try:
         rows = []
-        for level in ("hdr_lane", "hdr_top", "hdr_top_eco", "hdr_top_eco_vectors"):
+        for level in args.levels:
             rows += level_rows(args.build, level)
-        steps = args.build / "times"
+        steps = args.build / args.times
         for timed in sorted(steps.glob("*.time")) if steps.exists() else []:
             rows.append(("run", timed.stem, *read_time_file(timed)))
     except ValueError as error:
