@@ -6,6 +6,7 @@ A second set of cases came from a later reading of the plan.
 The error cause register of release 1.1 was reviewed the same way by one reviewer, who was given the requirements, the plan with the new register and the released RTL and documents.
 Its fifth row came from simulating the reset races of the patched RTL.
 The fix of the vector request gap in release 1.2 was reviewed by one reviewer, who was given the requirements and the plan with the fix, and worked it through every gap value, the resets, the ECO's start database and the budgets.
+The 1.25 GHz grade of release 2.0 was reviewed by one reviewer, who was given the requirements, the plan with the grade, the released project and the locked limits of release 1.2, and worked the grade through normal operation at 0.8 ns, the resets, the clock ratios and the budgets.
 Each row gives the failing case, its severity, the fix that the specification now holds, and the test or run that covers it.
 
 First review
@@ -171,3 +172,36 @@ Release 1.2 review
      - minor
      - The plan cites the measured frame time with its run, and argues the cost from the vector prefetch, which runs a tile row ahead, so that the extra cycle of a start reaches the frame time only at frame start. The specification's schedule governs.
      - ``tests/run_framerate.sh`` on release 1.2's RTL in the clean run
+
+Release 2.0 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1. A register on ``m_axi_rvalid`` in front of the read tracker would give a beat the previous beat's lane. With beats for lane 0 at cycle t and lane 1 at t+1, a pop taken from the registered valid pops the head at t+1 and tags the beat of t+1 with lane 0, so lane 0's fill advances twice, lane 1's not at all, and an error on that beat sets ``READ_LANE`` bit 0.
+     - serious
+     - A stage inside a valid/ready loop holds a transfer. It is a full register slice (valid, data and response together, held while blocked, counted as a second skid entry), and the tracker pops and names the lane at the slice's output. Its flops are counted in area, scan, clock tree and hold.
+     - the top bench's workload and lane-cause runs, which pass beats of different lanes back to back, with the port check, on release 2.0's RTL and netlists (sign-off of ``hdr_top_1250``); assertions ``read_pop_at_slice``, ``read_beat_tracked``, ``read_occupancy`` and the slice's own in every top run
+   * - 2. The error cause's re-arm count holds too little time at 0.8 ns, and its test runs at 0.909 ns. The count of 15 ``clk`` cycles holds 15.45 ns with the synchronizer at 0.909 ns but 13.6 ns at 0.8 ns, and ``tests/cause_race_tb.sv`` fixed its period at 909 ps.
+     - serious
+     - Every count that bounds ``hclk``-domain time in ``clk`` cycles is sized again in nanoseconds: the re-arm count becomes 18 in five bits (16.0 ns), and the alive count and the start check are shown to hold (Specification, Release 2.0). The cause race takes its period from the run.
+     - ``make GRADE=1250 cause-race`` at 0.8 ns: 41,160 trials pass. On release 1.2's RTL at 0.8 ns the count of 15 also passes, and the largest count that fails at 0.8 ns is 6 (``runs/grade_1250_trial.rst``)
+   * - 3. An AXI budget of 40% of the new period would be kinder than the requirement. The requirement gives 364 ps to the adjacent NoC router, and 40% of 0.8 ns is 320 ps, so a port closed to 320 ps could miss by 44 ps at integration, and 480 ps inside left out the 30 ps of uncertainty.
+     - serious
+     - The grade keeps 364 ps for input and output delay, which leaves 406 ps inside, and every AXI input and output is registered at its pin.
+     - the ``slack`` and ``sdc`` checks of ``hdr_top_1250`` against the grade's locked limits
+   * - 4. A lane outline cap of 19,000 um2 would not hold the area it claimed. From the lane's own derivation, 15% more cell area needs a core of 18,794 um2 and a die of about 19,400 um2.
+     - minor
+     - No outline cap is locked for the grade. The outline comes from the first 0.8 ns synthesis at 52%, and its die area joins the limits as a goal after the trial.
+     - the trial's record of cell area, macro area and outline (``runs/grade_1250_trial.rst``), and the lane's floorplan check
+   * - 5. The locked bench would stop reaching release 1.2's fault case. Only the two runs at a vector latency of 26 start a lane-row at request gap 1, at one phase, and any stage on the read path moves that phase.
+     - serious
+     - The vector latency of those two runs is chosen again on release 2.0's RTL at 0.8 ns. A probe outside the sign-off bench counts the starts at gap 1 and fails when there are none, and ``make bench-findings`` runs on release 2.0.
+     - ``make GRADE=1250 gap-probe`` and ``make bench-findings RELEASE=2.0`` (``runs/grade_1250_trial.rst``)
+

@@ -1011,3 +1011,87 @@ The table keeps the ports, pins, pin order, outline and placement, and excepts t
 The clock tree and the logic may change, each with its reason.
 Equivalence is checked against the patched RTL.
 The results of the ECO are recorded in ``runs/``.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz grade of release 1.2's function, for a camera processor whose ISP, NoC and this block share one core clock of 0.8 ns at the same insertion delay.
+It has the same memories, ports, register map, modes and floorplan structure, and both levels are implemented anew at 0.8 ns.
+Release 1.2 stays the 1.1 GHz part.
+``make GRADE=1250`` builds the grade from a copy of release 1.2's sources with one RTL patch, ``eco/grade_1250_rtl.patch``, applied after release 1.2's, and with design descriptions that ``scripts/grade_design.py`` generates from release 1.2's by changing the period, the file list, the flow entries and the vector read latency of two bench runs.
+Its builds go to ``build/hdr_lane_1250`` and ``build/hdr_top_1250``, and it is signed off by ``signoff/hdr_lane_1250.toml`` and ``signoff/hdr_top_1250.toml``.
+
+.. list-table:: Budgets of the grade
+   :header-rows: 1
+
+   * - item
+     - release 1.2, 1.1 GHz
+     - release 2.0, 1.25 GHz
+   * - core period, SS 0.63 V 100 C
+     - 0.909 ns
+     - 0.8 ns, with the same uncertainty (30 ps setup, 8 ps hold) and derates
+   * - AXI ports
+     - 364 ps input and output
+     - 364 ps, from the mean clock arrival, which leaves 406 ps inside the block after uncertainty
+   * - lane links
+     - 40% of the period, 364 ps
+     - 40% of the period, 320 ps
+   * - AHB-Lite, ``irq``, scan shift
+     - 1.25 ns; 100 MHz, ports 40%
+     - unchanged, since ``hclk`` stays at 400 MHz
+   * - insertion delay, skew, SLVT share, IR drop, cell ceilings
+     - 590 ps, 100 ps, 32%, lane 0.6% and top 1.4%, 52,000 and 28,000 cells
+     - unchanged
+   * - memory power in the drop
+     - 2.5 mW for a 256-word macro, 1.8 mW for a 128-word one
+     - 2.84 mW and 2.05 mW, scaled with the clock
+   * - lane outline
+     - at most 18,000 um2
+     - 52% utilization of the cells, their scan flops and the memories, near 1:1.4
+   * - frame rate, 8K120
+     - at most 9,166,667 cycles, reads returned after 100 cycles
+     - at most 10,416,667 cycles, reads returned after 114 cycles (the same 91 ns)
+   * - throughput
+     - 905 and 3,619 pixels a kcycle
+     - unchanged per cycle
+
+The AXI budget stays at 364 ps because the adjacent NoC router's port paths do not get faster with the clock.
+Every AXI input and output is therefore registered at its pin, so that a port path holds one register and little logic.
+
+Stages and counters
+~~~~~~~~~~~~~~~~~~~
+
+The grade changes the top alone, in three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - latency
+   * - R channel: a full register slice at the pins (``hdr_read_slice``, instance ``u_read_dist.u_slice``) holds ``rvalid``, ``rdata`` and ``rresp`` together and keeps them while they are not taken. ``m_axi_rready`` comes from a flop that counts the slice as a second skid entry, so the channel closes one beat ahead and no beat is lost or taken twice. The read tracker pops and names the beat's lane as the beat leaves the slice, never at the pin.
+     - ``m_axi_rvalid`` reached the tracker's head load, the top's worst port path at 1.1 GHz, and a bare register on ``rvalid`` would give a beat the previous beat's lane (Design review, Release 2.0 review)
+     - one cycle more from the pin to the pin register, the tracker pop and a read error; 516 flops
+   * - AR channel: the two-entry address queue becomes a port register and one entry behind it, with the same capacity. ``m_axi_arready`` only selects what the port register loads.
+     - ``m_axi_arvalid`` and ``m_axi_araddr`` came from a count compare and a pointer mux
+     - none; 2 flops fewer
+   * - error cause re-arm count: 18 cycles in five bits, in place of 15 in four
+     - the count bounds ``hclk``-domain time in ``clk`` cycles; with the synchronizer it holds 16.0 ns at 0.8 ns, against 15.45 ns at 0.909 ns
+     - none in normal operation; the first launch after a reset comes 3 cycles later
+
+The handshake outputs ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_rready`` are each a flop gated by ``bus_enable``, the reset synchronizer's output, and ``m_axi_bready`` is ``bus_enable`` itself.
+The gate stays, because each of these must fall as soon as ``rst_n`` falls (Clocks and resets), which a flop with a synchronous reset can't do.
+The write address and data were already driven from flops, and ``awready``, ``wready``, ``bvalid`` and ``bresp`` already enter flops through one select or gate.
+
+Two other counts stand for ``hclk`` time and hold at 0.8 ns unchanged.
+After a one-cycle core reset, ``alive`` stays low for 17 cycles (13.6 ns): the register side needs more than one ``hclk`` period to see ``core_reset``, and a start request that a reset leaves in flight rises at most 7.5 ns after the reset and must reach the first synchronizer flop before 12.0 ns, a margin of 4.5 ns.
+The start check's four cycles count edges of its own ``clk`` synchronizer, not ``hclk`` time, so its margin of one cycle holds at any period.
+The cause collection now takes 33 flops, one more in the re-arm count.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's RTL, the register map, the interface's order and contents, the memories and their banking, the modes, the scan and clock-gating rules and the floorplan structure are release 1.2's.
+A stage moves some AXI requests or responses later by a cycle, and the interface leaves port timing free where order and contents hold.
+The warped read keeps its four cycles from the address register and the best-SAD compare and update its one cycle, and their assertions stay in every bench run.
+The lane keeps 16 chains, since its flops stay under 7,800.

@@ -63,3 +63,10 @@ signoff-grade:
 	python3 scripts/stage_times.py $(BUILD) --levels hdr_lane_1250 hdr_top_1250 --times $(notdir $(TIMES)) \
 	  | tee $(TIMES)/summary.txt || status=1 ; \
 	exit $$status
+
+# Worst placed path of each class, for the grade's record
+.PHONY: path-classes
+path-classes: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb flow/common/report_path_classes.tcl
+	$(call layout_script,$(LANE_CONFIG),$(LANE),flow/common/report_path_classes.tcl,place_path_classes)
+	$(call layout_script,$(TOP_CONFIG),$(TOP),flow/common/report_path_classes.tcl,place_path_classes)
+	cat $(LANE)/reports/place_path_classes.txt $(TOP)/reports/place_path_classes.txt
