@@ -814,12 +814,13 @@ mutant-review: $(ECO_DESIGN)
 
 # Top runs of the mutant review's findings (runs/mutant_review.rst, Findings),
 # each release on its own bench. RELEASE picks 1.0 (rtl/ with tb/), 1.1 (the
-# copy of make eco-src) or 1.2 (that of make vec-src). Release 1.2 must pass,
-# and 1.0 and 1.1 must fail at the port check's report of the stale vector
-# read; the script names any other failure. Release 1.1's bench accesses the
-# registers more around each frame, which moves the later frames in time, so
-# its run takes seed 17 to start the same lane-row in the last cycle of the
-# gap. Neither make ci nor make signoff runs it.
+# copy of make eco-src), 1.2 (that of make vec-src) or 2.0 (that of make
+# GRADE=1250 grade-src, run at the grade's period). Releases 1.2 and 2.0 must
+# pass, and 1.0 and 1.1 must fail at the port check's report of the stale
+# vector read; the script names any other failure. Release 1.1's bench
+# accesses the registers more around each frame, which moves the later frames
+# in time, so its run takes seed 17 to start the same lane-row in the last
+# cycle of the gap. Neither make ci nor make signoff runs it.
 RELEASE ?= 1.2
 BENCH_FINDINGS_1.0 = +case=top_multi +backpressure=40 +seed=5 +error=1 +wstall=100 +latency=20
 BENCH_FINDINGS_1.1 = +case=top_multi +backpressure=40 +seed=17 +error=1 +wstall=100 +latency=20
@@ -830,9 +831,20 @@ BENCH_FINDINGS_SOURCE_1.2 = $(VEC_SRC)
 BENCH_FINDINGS_COPY_1.1 = $(ECO_DESIGN)
 BENCH_FINDINGS_COPY_1.2 = $(VEC_DESIGN)
 
+# The bench takes the first period that it is given, so release 2.0's comes
+# ahead of the script's own. At 0.8 ns on release 2.0's RTL, seed 5 starts a
+# lane-row at gap 1 and seed 17 does not (make GRADE=1250 gap-probe's probe).
+BENCH_FINDINGS_2.0 = +period_ns=0.8 $(BENCH_FINDINGS_1.0)
+BENCH_FINDINGS_SOURCE_2.0 = $(BUILD)/grade_1250/src
+BENCH_FINDINGS_COPY_2.0 = bench-findings-grade-src
+
+.PHONY: bench-findings-grade-src
+bench-findings-grade-src:
+	$(MAKE) GRADE=1250 grade-src
+
 .PHONY: bench-findings
 bench-findings: $(BENCH_FINDINGS_COPY_$(RELEASE))
-	@test -n "$(BENCH_FINDINGS_$(RELEASE))" || (echo "RELEASE must be 1.0, 1.1 or 1.2"; false)
+	@test -n "$(BENCH_FINDINGS_$(RELEASE))" || (echo "RELEASE must be 1.0, 1.1, 1.2 or 2.0"; false)
 	bash scripts/bench_findings.sh $(RELEASE) $(BENCH_FINDINGS_SOURCE_$(RELEASE)) $(BUILD)/bench_findings/$(RELEASE) \
 	  '$(BENCH_FINDINGS_$(RELEASE))'
 

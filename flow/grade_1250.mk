@@ -14,8 +14,9 @@ GRADE_FILES_MK = $(BUILD)/grade_1250/files.mk
 GRADE_NEW_FILES = hdr_top:rtl/top/hdr_read_slice.sv:rtl/top/hdr_fetch.sv
 
 # Vector read latency of the two top runs that start a lane-row at request
-# gap 1, chosen on the grade's RTL at 0.8 ns (make gap-probe)
-GRADE_VECTOR_LATENCY = 26
+# gap 1, chosen on the grade's RTL at 0.8 ns (make gap-scan, held by make
+# gap-probe)
+GRADE_VECTOR_LATENCY = 25
 
 -include $(GRADE_FILES_MK)
 

@@ -70,3 +70,31 @@ path-classes: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb flow/common
 	$(call layout_script,$(LANE_CONFIG),$(LANE),flow/common/report_path_classes.tcl,place_path_classes)
 	$(call layout_script,$(TOP_CONFIG),$(TOP),flow/common/report_path_classes.tcl,place_path_classes)
 	cat $(LANE)/reports/place_path_classes.txt $(TOP)/reports/place_path_classes.txt
+
+# Starts of a lane-row at request gap 1 in the two top runs that carry a
+# vector latency, counted by a probe bound into the grade's bench at the
+# grade's period. Each run must meet one (gap-probe). The scan counts them
+# for every latency from 16 to 40, to choose GRADE_VECTOR_LATENCY again.
+GAP_RUNS = mapfile -t runs < <(grep -o '"+[^"]*+vector_latency=[0-9][^"]*"' $(GRADE_SRC)/designs/hdr_top.json | tr -d '"')
+GAP_SCAN_FIRST = 16
+GAP_SCAN_LAST = 40
+
+.PHONY: gap-probe
+gap-probe: $(GRADE_FILES_MK) tests/gap_probe.sv tests/run_gap_probe.sh
+	$(GAP_RUNS) && PERIOD_NS=$(GRADE_PERIOD_NS) bash tests/run_gap_probe.sh \
+	  $(GRADE_SRC) $(BUILD)/grade_1250/gap_probe "$${runs[@]}"
+
+.PHONY: gap-scan
+gap-scan: $(GRADE_FILES_MK) tests/gap_probe.sv tests/run_gap_probe.sh
+	$(GAP_RUNS) && PERIOD_NS=$(GRADE_PERIOD_NS) bash tests/run_gap_probe.sh --scan $(GAP_SCAN_FIRST) $(GAP_SCAN_LAST) \
+	  $(GRADE_SRC) $(BUILD)/grade_1250/gap_scan "$${runs[@]}"
+
+# Frame rate at 1.25 GHz: release 1.2's full-frame run on the grade's RTL,
+# with reads returned after the same 91 ns and 120 frames a second at 0.8 ns
+GRADE_FRAME_LATENCY = 114
+GRADE_FRAME_BUDGET = 10416667
+
+.PHONY: frame-rate
+frame-rate: $(GRADE_FILES_MK) tests/hdr_top_framerate_tb.sv tests/run_framerate.sh
+	BUILD_DIR=$(BUILD)/grade_1250/framerate RTL_DIR=$(GRADE_SRC)/rtl bash tests/run_framerate.sh \
+	  +period_ns=$(GRADE_PERIOD_NS) +latency=$(GRADE_FRAME_LATENCY) +budget=$(GRADE_FRAME_BUDGET)

@@ -3,10 +3,10 @@
 #
 #   scripts/bench_findings.sh RELEASE SOURCE_DIR BUILD_DIR 'PLUSARGS'
 #
-# SOURCE_DIR holds the release's rtl/ and tb/. Release 1.2 must pass. Releases
-# 1.0 and 1.1 still issue a vector read with the previous lane-row's address,
-# so they must fail, and the first error says whether it is the port check's
-# report of that read or something else.
+# SOURCE_DIR holds the release's rtl/ and tb/. Releases 1.2 and 2.0 must
+# pass. Releases 1.0 and 1.1 still issue a vector read with the previous
+# lane-row's address, so they must fail, and the first error says whether it
+# is the port check's report of that read or something else.
 
 set -u -o pipefail
 
@@ -31,7 +31,7 @@ fi
 
 # Judge the outcome by the first error, leaving out the lines that report error causes
 first_error=$(grep -E -e ' ERROR[ :]' -e '%Error' "$log" | grep -v ' cause: ' | head -n 1)
-if [ "$release" = 1.2 ]; then
+if [ "$release" = 1.2 ] || [ "$release" = 2.0 ]; then
   if [ "$status" -eq 0 ]; then
     echo "bench-findings: release $release: PASS"
     exit 0

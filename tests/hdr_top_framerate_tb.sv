@@ -47,6 +47,7 @@ module hdr_top_framerate_tb #(
   int      latency = 100;
   int      progress_cycles = 500000;
   int      motion = 1;
+  longint  budget_cycles = FRAME_BUDGET;
   real     period_ns = 0.909;
 
   // Clocks and resets
@@ -233,7 +234,7 @@ module hdr_top_framerate_tb #(
   endfunction
 
   function automatic longint frame_budget();
-    return (FRAME_BUDGET * tiles * rows + longint'(FULL_TILES) * FULL_ROWS / 2) / (longint'(FULL_TILES) * FULL_ROWS);
+    return (budget_cycles * tiles * rows + longint'(FULL_TILES) * FULL_ROWS / 2) / (longint'(FULL_TILES) * FULL_ROWS);
   endfunction
 
   // Cheap 32-bit hash
@@ -592,6 +593,7 @@ module hdr_top_framerate_tb #(
 
   // Print the figures and the verdict
   task automatic report();
+    real    clock_ghz;
     longint worst;
     longint budget;
     longint margin;
@@ -623,12 +625,13 @@ module hdr_top_framerate_tb #(
     end
     budget = frame_budget();
     margin = budget - worst;
+    clock_ghz = real'(budget_cycles) * 120.0 / 1.0e9;
     $display("");
     $display("FIGURE start_to_start_cycles %0d", worst);
     if (tiles == FULL_TILES && rows == FULL_ROWS) begin
-      $display("budget %0d cycles (120 frames/s at 1.1 GHz)", budget);
+      $display("budget %0d cycles (120 frames/s at %g GHz)", budget, clock_ghz);
     end else begin
-      $display("budget %0d cycles (120 frames/s at 1.1 GHz, pro rata for T %0d R %0d)", budget, tiles, rows);
+      $display("budget %0d cycles (120 frames/s at %g GHz, pro rata for T %0d R %0d)", budget, clock_ghz, tiles, rows);
     end
     $display("margin %0d cycles (%0.3f%%)", margin, 100.0 * real'(margin) / real'(budget));
     rate_met = worst > 0 && margin >= 0;
@@ -649,6 +652,7 @@ module hdr_top_framerate_tb #(
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("progress=%d", progress_cycles));
     void'($value$plusargs("motion=%d", motion));
+    void'($value$plusargs("budget=%d", budget_cycles));
     $timeformat(-9, 1, " ns", 0);
     if (frames < 1 || frames >= MAX_FRAMES || restart_hclk < 40) begin
       $display("frames must lie from 1 to %0d and restart_hclk be at least 40", MAX_FRAMES - 1);
