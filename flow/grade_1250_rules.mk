@@ -1,14 +1,18 @@
 # Release 2.0: the grade's own rules, read after those of the 1.1 GHz part
 
 # Grade's source copy: release 1.2's copy, the grade's patch, and design
-# descriptions generated from release 1.2's
+# descriptions generated from release 1.2's. Only files whose content
+# changed are written, so that the levels are built again only then.
 $(GRADE_FILES_MK): $(VEC_DESIGN) $(GRADE_PATCH) designs/hdr_lane.json scripts/grade_design.py flow/grade_1250.mk
-	rm -rf $(GRADE_SRC) && mkdir -p $(dir $(GRADE_SRC))
-	cp -r $(VEC_SRC) $(GRADE_SRC)
-	echo "applying $(GRADE_PATCH)" && patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
+	rm -rf $(GRADE_SRC).new && mkdir -p $(dir $(GRADE_SRC))
+	cp -r $(VEC_SRC) $(GRADE_SRC).new
+	echo "applying $(GRADE_PATCH)" && patch -d $(GRADE_SRC).new -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
 	python3 scripts/grade_design.py --lane designs/hdr_lane.json --top $(VEC_DESIGN) \
-	  --from-prefix $(VEC_SRC) --prefix $(GRADE_SRC) --period $(GRADE_PERIOD_NS) --grade 1250 \
-	  --add $(GRADE_NEW_FILES) --vector-latency $(GRADE_VECTOR_LATENCY) --files-mk $@
+	  --from-prefix $(VEC_SRC) --prefix $(GRADE_SRC) --output $(GRADE_SRC).new --period $(GRADE_PERIOD_NS) --grade 1250 \
+	  --add $(GRADE_NEW_FILES) --vector-latency $(GRADE_VECTOR_LATENCY) --files-mk $@.new
+	rsync -r --checksum --delete $(GRADE_SRC).new/ $(GRADE_SRC)/
+	rm -rf $(GRADE_SRC).new
+	mv $@.new $@
 
 .PHONY: grade-src
 grade-src: $(GRADE_FILES_MK)

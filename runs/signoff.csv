@@ -13,6 +13,20 @@ hdr_lane,setup_slack_ns,0.020236
 hdr_lane,synth_cells,27139
 hdr_lane,timed_endpoints,31600
 hdr_lane,wire_length_um,192022
+hdr_lane_1250,bench_cycles,17694
+hdr_lane_1250,bench_pixels_per_kcycle,953
+hdr_lane_1250,cell_area_um2,5324.86
+hdr_lane_1250,core_area_um2,17633
+hdr_lane_1250,die_area_um2,18219.5
+hdr_lane_1250,excepted_endpoints,0
+hdr_lane_1250,exceptions,2
+hdr_lane_1250,hold_slack_ns,0.011369
+hdr_lane_1250,period_ns,0.8
+hdr_lane_1250,power_mw,62.4554
+hdr_lane_1250,setup_slack_ns,0.018495
+hdr_lane_1250,synth_cells,28071
+hdr_lane_1250,timed_endpoints,31600
+hdr_lane_1250,wire_length_um,194862
 hdr_top,bench_frame_cycles,66533
 hdr_top,bench_pixels_per_kcycle,3693
 hdr_top,cell_area_um2,4982.53
@@ -28,6 +42,21 @@ hdr_top,setup_slack_ns,0.037459
 hdr_top,synth_cells,20780
 hdr_top,timed_endpoints,34497
 hdr_top,wire_length_um,453153
+hdr_top_1250,bench_frame_cycles,66443
+hdr_top_1250,bench_pixels_per_kcycle,3698
+hdr_top_1250,cell_area_um2,5277.9
+hdr_top_1250,core_area_um2,26222.1
+hdr_top_1250,die_area_um2,108570
+hdr_top_1250,excepted_endpoints,1517
+hdr_top_1250,exceptions,15
+hdr_top_1250,hold_slack_ns,0.01152
+hdr_top_1250,max_delays_ns,12.85
+hdr_top_1250,period_ns,0.8
+hdr_top_1250,power_mw,303.96
+hdr_top_1250,setup_slack_ns,0.021183
+hdr_top_1250,synth_cells,21544
+hdr_top_1250,timed_endpoints,36687
+hdr_top_1250,wire_length_um,456095
 hdr_top_eco,bench_frame_cycles,66533
 hdr_top_eco,bench_pixels_per_kcycle,3693
 hdr_top_eco,cell_area_um2,5008.42

@@ -10,7 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--lane", required=True, help="release 1.2's lane description")
 parser.add_argument("--top", required=True, help="release 1.2's top description")
 parser.add_argument("--from-prefix", required=True, help="folder of release 1.2's source copy")
-parser.add_argument("--prefix", required=True, help="folder of the grade's source copy")
+parser.add_argument("--prefix", required=True, help="folder of the grade's source copy, as the descriptions name it")
+parser.add_argument("--output", help="folder to write the descriptions into, if not the prefix")
 parser.add_argument("--period", type=float, required=True, help="core clock period in ns")
 parser.add_argument("--grade", required=True, help="suffix of the grade's flow folders, such as 1250")
 parser.add_argument("--add", nargs="*", default=[], help="RTL files that the grade's patch adds, as LEVEL:PATH:AFTER")
@@ -71,9 +72,10 @@ if lane_changed != 0 or top_changed != 2:
     raise SystemExit(f"grade_design: expected two top runs with a vector latency, found {top_changed} "
                      f"(and {lane_changed} in the lane)")
 
-os.makedirs(new_prefix + "designs", exist_ok=True)
+output = (args.output or args.prefix).rstrip("/") + "/"
+os.makedirs(output + "designs", exist_ok=True)
 for name, design in (("hdr_lane", lane), ("hdr_top", top)):
-    with open(f"{new_prefix}designs/{name}.json", "w") as handle:
+    with open(f"{output}designs/{name}.json", "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
 
