@@ -99,4 +99,4 @@ Known limits
 * One ``INT_STATUS.ERROR`` can carry the causes of several responses, and then ``DECODE`` does not tell whether the read or the write was DECERR.
 * Top mutant 109 (``held_buffer`` of the unpacker stuck at 1) still survives release 1.0's sign-off. It changes an output only when a raw plane write is held back behind a region write, and neither the top's fill order nor any timing of the lane's fill link reaches that: the raw word queue of four words drains a raw row before a region write can meet it, and gaps only widen the distance. Probe runs saw it in none of some 450 top runs and 516 lane runs with latencies, backpressure and link gaps swept (``runs/error_cause_bench.rst``, ``runs/mutant_review.rst``).
 * A vector read can go out with the previous lane-row's address, found by the mutant review after the release (``runs/mutant_review.rst``, Findings). It was seen at 20 cycles of read latency with the write channels held, on a frame of one tile a row, and ``make bench-findings RELEASE=1.1`` shows it; release 1.2 mends it (``doc/release_1.2.rst``).
-* A re-arm count of 11 to 14 in place of 15 passes the top bench, which can't time ``ERROR`` closer than two ``hclk`` periods, and the count after a core reset has no bench case, because no frame runs then. ``make cause-race`` covers both.
+* A re-arm count of 11 to 14 in place of 15 passes the top bench, which can't time ``ERROR`` closer than two ``hclk`` periods, and the count after a core reset has no bench case, because no frame runs then. ``make cause-race`` covers only counts of 5 and less at 0.909 ns (``runs/grade_1250_trial.rst``), so a count from 6 to 14 passes every check, and the margin of 15 rests on the analysis in the specification (Error causes).

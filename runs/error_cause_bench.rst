@@ -86,6 +86,7 @@ With the count shortened to 3, the same trials report:
 
 The bound is 20.2 ns after the release in this run, and the design sets ``ERROR`` at 27.3 ns.
 A count of 11 or 14 sets it at 22.3 to 24.8 ns, inside the bound, so those remain for ``make cause-race`` to catch.
+A later sweep of the count showed that the cause race does not catch them either: at 0.909 ns it fails counts up to 5 and passes 6 and more (``runs/grade_1250_trial.rst``).
 The run now takes 2.6 s instead of 1.6 s, and the twelve runs stay well under 40 s together.
 
 Top mutant 109
@@ -276,5 +277,5 @@ Open items
 * The default mutant draw of the ECO configuration has no mutant in the new logic, so the ECO's sign-off draws with seed 2. The choice of seed is the only reason that its draw reaches the change.
 * The review draws of seeds 1 and 4 leave survivors in release 1.0 logic of ``hdr_writeback``, ``hdr_read_dist`` and ``hdr_top`` that the default draw does not show.
 * ``error_has_cause`` sits in the RTL. It is active in every bench run on RTL but not on mutants or netlists, where only the reads of ``ERROR_CAUSE`` are checked.
-* A re-arm count of 11 to 14 passes the bench, because the AHB side can't time ``ERROR`` more closely than two ``hclk`` periods. ``make cause-race`` covers it.
+* A re-arm count of 11 to 14 passes the bench, because the AHB side can't time ``ERROR`` more closely than two ``hclk`` periods. ``make cause-race`` does not cover it either, since at 0.909 ns it fails counts up to 5 alone (``runs/grade_1250_trial.rst``), so the count's margin rests on the analysis in the specification (Error causes).
 * A core reset leaves no running frame, so no read error can answer in the 15 cycles after it, and the re-arm count after ``rst_n`` is checked only by ``make cause-race``.
