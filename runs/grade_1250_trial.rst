@@ -165,7 +165,16 @@ Frame rate
 ----------
 
 ``make GRADE=1250 frame-rate`` runs the full 8K frame on release 2.0's RTL at 0.8 ns with reads returned after 114 cycles.
-FRAME_RATE_RESULT
+The worst of three frames takes 8,824,203 cycles from one start to the next, 15.3% inside the 10,416,667 of 120 frames a second at 1.25 GHz (release 1.2: 8,823,870 at 100 cycles and 1.1 GHz).
+The slice's cycle and the longer read latency cost 333 cycles a frame, since the vector prefetch runs a tile row ahead.
+
+.. code-block:: text
+
+   frame  START-DONE  START-START  CYCLES     STALLS  START-read  read-response  response-irq  lane px/kcycle
+       1     8796857      8799357    8796833    1840          42        8796800            16             942
+       2     8797137      8799637    8797114  225169          16        8797107            15             942
+       3     8821703      8824203    8821679  331970          16        8821672            16             940
+   FIGURE start_to_start_cycles 8824203
 
 Not run
 -------
