@@ -275,3 +275,73 @@ Known limits
 * Static drop: the top's sign-off item is open, as given under Supplies, and stands in ``signoff/pending``.
 * Timing views: their setup and hold constraints are pessimistic by 4.9 to 36.3 ps, which costs you margin at the block's ports (``runs/liberty_readback.rst``).
 * Vector reads: in releases 1.0 and 1.1 a read of the previous frame's vectors can go out with the address of the lane-row before it, when a lane-row's request starts in the last cycle of the gap after the one before, so that a tile is predicted from another lane's vector and its merged words and vector record differ from the specification's. Release 1.2 mends it (``doc/release_1.2.rst``); take its views in place of the earlier releases'. ``make bench-findings RELEASE=1.0`` and ``RELEASE=1.1`` show the fault.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz grade (:doc:`release_2.0`).
+Everything above holds for it, but for the sizes, the clock, the supply feed points and the latencies given here.
+``make GRADE=1250 handoff`` writes its views into ``build/handoff_1250/hdr_top`` and ``build/handoff_1250/hdr_lane``, from the grade's signed-off layouts in ``build/hdr_top_1250`` and ``build/hdr_lane_1250``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 2.0
+   * - top, lane outline
+     - 495.072 x 218.16 um, lanes 113.67 x 158.22 um
+     - 497.664 x 218.16 um, lanes 114.372 x 159.30 um, 10.04 um apart
+   * - ``clk``
+     - 1.1 GHz
+     - 1.25 GHz (0.8 ns)
+   * - flat insertion of ``clk`` at SS, TT and FF
+     - 346.2 to 391.3 ps at SS
+     - 341.5 to 402.6 ps (skew 61.1 ps), 254.0 to 305.5 ps, 203.2 to 251.6 ps; the spine's registers at a mean of 347.9 ps and the lanes' at 351.9 ps at SS
+   * - AXI4 budgets
+     - 364 ps in and out
+     - 364 ps in and out, from the mean clock arrival, so 406 ps remain inside
+   * - lane links inside the top
+     - 364 ps, 40%
+     - 320 ps, 40%
+   * - ``rst_n`` to the reset synchronizer
+     - at most 909 ps
+     - at most 800 ps
+   * - ``clk`` scan ports in the functional mode
+     - 363.6 ps, 40%
+     - 320 ps, 40%
+   * - AHB-Lite, ``irq``, ``ahb_hresetn``, shift mode
+     - 1.25 ns, 4 ns
+     - unchanged; ``ahb_hresetn`` to ``clk`` is bound to 1.25 ns plus 0.8 ns
+   * - supply feed points
+     - ``signoff/hdr_top.power.toml``
+     - ``signoff/hdr_top_1250.power.toml``: 650 points under 65 bumps for ``VDD`` and 720 under 72 for ``VSS``, on the same 40 um grid over the wider die
+   * - scan
+     - 84 chains
+     - 84 chains, the top's 20 of 390 to 405 flops
+
+The maximum delays between ``clk`` and ``hclk`` that you carry into your own constraints become 0.8 ns, and the one from ``ahb_hresetn`` to ``clk`` 2.05 ns.
+
+Latency at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+Every AXI output of release 2.0 comes from a flop, through the gate of the reset synchronizer for the valids and readies, and every AXI input goes into a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - change against release 1.2
+   * - ``m_axi_rvalid``, ``m_axi_rdata``, ``m_axi_rresp`` to their use
+     - one cycle later: a beat rests in the register slice for a cycle before it reaches the lane, the read tracker and ``INT_STATUS.ERROR``
+   * - ``m_axi_rready``
+     - from a flop that counts the slice as a second skid entry, so it falls one beat ahead of a full skid register and may be high while no read is outstanding
+   * - ``m_axi_arvalid``, ``m_axi_araddr``
+     - from a port register in place of a queue count and pointer mux; requests leave in the same cycle as before
+   * - write address, write data, write response
+     - unchanged
+   * - error causes after a reset
+     - the first error launched after ``rst_n`` or ``ahb_hresetn`` crosses 3 ``clk`` cycles later, 18 cycles after the release
+
+Order and contents at the ports are those of release 1.2, and the full 8K frame takes 8,824,203 cycles at 1.25 GHz with reads returned after 114 cycles, 15.3% inside the 10,416,667 of 8K120 (``runs/grade_1250_trial.rst``).
+The top's static drop item is open for release 2.0 as for release 1.2; the stand-in reads 1.06% on ``VDD`` and 0.95% on ``VSS`` with the lane's own drop, against 2% (``runs/grade_1250.rst``).

@@ -41,3 +41,12 @@ vec_dev_top,eco route,0.0346,,0.0051,,0,,
 vec_dev_top,sign-off,0.0368,0.000,0.0134,,0,,32493
 clean_run18_lane,sign-off,0.020,0.000,0.0128,0,0,9518,31914
 clean_run18_top_vectors,sign-off,0.0368,0.000,0.0134,,0,,32493
+grade_trial_lane_rvt_first,placement,0.0029,0.000,0.0001,,,,28079
+grade_trial_lane_lvt_first,placement,0.0172,0.000,-0.0001,,,,28079
+grade_trial_top_rvt_first,placement,0.0361,0.000,0.0093,,,,20821
+grade_trial_top_lvt_first,placement,0.0316,0.000,0.0078,,,,20876
+grade_1250_lane,placement,0.0212,0.000,0.0013,,,,28071
+grade_1250_top_release_1.2_rtl,placement,0.0286,0.000,-0.0027,,,,21002
+grade_1250_top,placement,0.0483,0.000,0.0107,7,,,21544
+grade_1250_lane,sign-off,0.0185,0.000,0.0114,0,0,9578,32746
+grade_1250_top,sign-off,0.0212,0.000,0.0115,,0,,33640
