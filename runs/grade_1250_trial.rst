@@ -32,6 +32,8 @@ Attempts
      - +48.3 ps
      - met at both levels; the slice took ``m_axi_rvalid`` off the top's worst path
 
+Placed as CI builds it, on the lanes' placed timing views, the top of attempt 3 has +31.0 ps of setup slack and +10.4 ps of hold (CI dry run of commit ``0bdd9c5``); the figures of attempt 3 above are on the routed lane's views.
+
 No path needed a register stage: the ghost test and the SAD sum, named as candidates in the plan, close at 0.8 ns with the synthesizer's own choice of flavours and sizes.
 The RTL patch holds only the stages and count that the design review asks for.
 
@@ -179,6 +181,6 @@ The slice's cycle and the longer read latency cost 333 cycles a frame, since the
 Not run
 -------
 
-* Flat timing at placement: the top was timed with the lanes' placed and routed timing views, not with their netlists.
+* Flat timing at placement: the top was timed with the lanes' placed and routed timing views, not with the lanes' netlists. Flat timing through the hierarchy was run on the routed levels (``runs/grade_1250.rst``).
 * The ghost test over two stages and the SAD high sum, which the plan named as likely stages, were not needed and not built.
 * The bench does not model a metastable synchronizer or a one-cycle core reset, so the re-arm count's hardware margin rests on the analysis above.
