@@ -473,7 +473,7 @@ An edge below is a rising edge of ``ahb_hclk``, and the release of ``ahb_hresetn
    * - ``rst_n`` asserted while a completion or an error is crossing
      - ``DONE`` or ``ERROR`` is set at the fourth edge after the assertion at the latest, or not at all. ``CYCLES`` and ``STALLS`` taken with such a ``DONE`` are undefined, because the core reset clears the counters while they cross. After the fourth edge, the core sets neither bit until a new frame starts.
    * - ``ahb_hresetn`` asserted for one or two ``ahb_hclk`` cycles, while a completion or an error that the core raised just before it saw the reset is crossing
-     - ``DONE`` or ``ERROR`` can be set at the second edge after the release, and in rare timing at the third. ``DONE`` then comes with the ``CYCLES`` and ``STALLS`` of the frame that ended. ``ERROR`` comes with the causes of the request that crossed. The core raises no new error request for 15 ``clk`` cycles after it sees either reset end, so an error response that the running frame meets in those cycles is reported afterwards, with its own causes, by a request of its own. ``irq`` rises only if ``INT_ENABLE`` has been written again since the reset.
+     - ``DONE`` or ``ERROR`` can be set at the second edge after the release, and in rare timing at the third. ``DONE`` then comes with the ``CYCLES`` and ``STALLS`` of the frame that ended. ``ERROR`` comes with the causes of the request that crossed. The core raises no new error request for 15 ``clk`` cycles (18 in release 2.0) after it sees either reset end, so an error response that the running frame meets in those cycles is reported afterwards, with its own causes, by a request of its own. ``irq`` rises only if ``INT_ENABLE`` has been written again since the reset.
    * - ``ahb_hresetn`` asserted for three ``ahb_hclk`` cycles or more
      - No request crosses the reset.
    * - an error response that arrives while ``ahb_hresetn`` is asserted, or within four ``clk`` cycles after its release
