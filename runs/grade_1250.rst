@@ -146,6 +146,34 @@ A scratch run of sign-off's coverage and mutant checks on a copy of the design d
 Survivor 100 is the one that release 1.0's top sign-off left, which changes only timing (``runs/mutant_review.rst``).
 These figures are not the sign-off's, and the rows for coverage and mutants stay open.
 
+Three more scratch draws (seeds 1 to 3) on the same eleven runs kept every module that the grade leaves as it is (the lane, ``hdr_vectors``, ``hdr_writeback``, ``hdr_regs`` and the wrappers), so that the mutants fall in ``hdr_read_slice``, ``hdr_read_dist``, ``hdr_fetch``, ``hdr_cfg_cdc`` and the top's glue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - all mutants
+     - control mutants
+     - survivors
+   * - 1
+     - 27 of 30
+     - 18 of 20
+     - ``hdr_fetch``: setup pick, wait count, round-robin update, and ``ar_pop`` taking ``m_axi_arready`` alone; ``hdr_read_dist``: the reset term of a clock gate's enable
+   * - 2
+     - 28 of 30
+     - 18 of 20
+     - ``hdr_fetch``: round-robin pointer, a bit of the first word's offset, setup pick mask, the reset term of a tracker entry's gate
+   * - 3
+     - 24 of 30
+     - 18 of 20
+     - ``hdr_fetch``: setup state, descriptor room, first word offset, round-robin pointer, a row bank's gate, the raw load; ``hdr_read_dist``: the reset terms of the skid and beat gates
+
+No mutant inside ``hdr_read_slice`` survived.
+``ar_pop`` with ``m_axi_arvalid`` held at 1 differs from the design only while ``bus_enable`` is low, which is inside the core reset, so it reaches no output.
+A reset term in a clock gate's enable only clears a data register whose valid flag the reset already clears, so it reaches no output either.
+The other survivors lie in release 1.0's logic of ``hdr_fetch``, which the earlier review draws met as changes of arbitration order and timing (``runs/mutant_review.rst``); the two on the first word's offset were not analysed one by one.
+The bench is locked for this release, so no test was added for them, and seed 3's 24 of 30 stays below the bar of 26 in this restricted draw.
+
 Sign-off reports
 ----------------
 
@@ -174,4 +202,4 @@ Not run
 -------
 
 * The top's coverage and mutants on the full bench, which the bench's fault stops.
-* No mutant review draws beyond the sign-off's own on the grade.
+* No full mutant review of the grade; three restricted draws were run, as given above, and their survivors on the first word's offset were not analysed.
