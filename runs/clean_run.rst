@@ -1,6 +1,64 @@
 Clean sign-off runs
 ===================
 
+Release 2.0 and release 1.2
+---------------------------
+
+Both parts were built and signed off by one ``make signoff`` on a fresh clone of commit ``0bdd9c5`` with an empty build folder, on 15 cores and 48 GB, at the same thread counts.
+It builds and signs off release 1.2 as before, then release 2.0 with ``make GRADE=1250 signoff-grade``: both levels of the grade from the grade's sources to GDS, their sign-off with the figures recorded, and the project's own checks on them.
+The run ended with no failure in 93 minutes, from 04:42 to 06:15 on 2026-12-22: 48 minutes for release 1.2 and 45 for release 2.0.
+A dry run of the continuous integration on another clone of the same commit shared the cores for the first 13 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS hdr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_eco_vectors (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hdr_lane_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_1250 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release 1.2's verdicts and figures came out as in the run of ``e4c153a`` below, and ``runs/signoff.csv``, rewritten by ``--record``, did not change: the rows of ``hdr_lane_1250`` and ``hdr_top_1250`` came from the development build and were reproduced.
+``hdr_top_1250`` is open on the five rows of ``signoff/pending`` that ``runs/grade_1250.rst`` explains: the locked bench's run that fails at 0.8 ns, its two netlist runs, coverage and mutants, which need every run to pass, and the drop's 'tool:' row.
+
+.. list-table:: Release 2.0's figures in the run
+   :header-rows: 1
+
+   * - figure
+     - ``hdr_lane_1250``
+     - ``hdr_top_1250``
+   * - setup at SS, hold at FF
+     - +18.5 ps, +11.4 ps
+     - +21.2 ps, +11.5 ps
+   * - flat, through the hierarchy, both modes
+     - setup +18.5 ps at SS, hold +11.4 ps at FF
+     - 
+   * - flat clock tree at SS, TT, FF
+     - 341.5 to 402.6 ps (skew 61.1 ps), 254.0 to 305.5 ps, 203.2 to 251.6 ps
+     - 
+   * - static drop
+     - 0.23%
+     - 2.52% VDD and 3.13% VSS by sign-off (open, 'tool:'); 0.83% and 0.73% along the straps, 1.06% and 0.95% in all
+   * - SLVT share of the routed netlist
+     - 5.5%
+     - 11.3%
+   * - synthesized and placed cells
+     - 28,071 and 32,746
+     - 21,544 and 33,640
+   * - scan shift
+     - 16 chains, 7,505 flops
+     - 84 chains, 38,098 flops
+   * - throughput in the sign-off workload
+     - 953 pixels a kcycle
+     - 3,698 pixels a kcycle
+   * - frame rate at 1.25 GHz, reads after 114 cycles
+     - 
+     - 8,824,203 cycles, 15.3% inside 10,416,667
+   * - hand-off read-back of the views
+     - 
+     - setup and hold pessimistic by 5.1 to 35.3 ps at the top's ports and 7.8 to 25.0 ps at the lane's, clock to output within 1.3 ps
+
+The grade's project checks all passed: scan shift of both levels, the lane's floorplan targets, flat timing at SS and FF in both modes, the flat clock tree, the SLVT share, the top's drop stand-in, the four-state reset check, the cause race at 0.8 ns, the withdrawn-macro check over 66 netlists, the gap-1 probe, the hand-off views of both levels and their Liberty read-back.
+Step times are in ``build/times_1250/summary.txt``: the top's sign-off took 16 minutes, the lane's 8, and the frame-rate run 10 on one thread beside them.
+
 Release 1.2
 -----------
 
