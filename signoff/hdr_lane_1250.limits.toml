@@ -31,3 +31,7 @@ macro_mw = { fakeram_256x64 = 2.84, fakeram7_128x64 = 2.05 }
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 905
+
+[[goal]]
+figure = "die_area_um2"
+max = 18220

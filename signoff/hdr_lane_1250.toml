@@ -47,9 +47,3 @@ reason = "bits 127:125 of a merged word and 127:64 of a vector record are zero, 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's reset arrives registered from the top, whose reset synchronizer is the one that test mode bypasses, so nothing in the lane reads the port"
-
-# Outline of the grade: the die that the first synthesis at 0.8 ns gives at
-# 52% utilization (runs/grade_1250_trial.rst)
-[[goal]]
-figure = "die_area_um2"
-max = 18220
