@@ -378,6 +378,21 @@ module hdr_top_tb;
     shadow_write(offset, value);
   endtask
 
+  // Wait until no start is pending before a setting is written again. Settings written while
+  // STATUS.PENDING is set are ignored, so a restart that writes them at once would run on the old ones.
+  localparam int START_WAIT_READS = 400;
+
+  task automatic wait_start_taken(input string what);
+    logic [31:0] status;
+    for (int i = 0; i < START_WAIT_READS; i++) begin
+      ahb_read(STATUS, status);
+      if (!status[0]) begin
+        return;
+      end
+    end
+    report_error($sformatf("%s: STATUS.PENDING still set after %0d reads", what, START_WAIT_READS));
+  endtask
+
   task automatic expect_register(input logic [11:0] offset, input logic [31:0] mask, input logic [31:0] want,
                                  input string what);
     logic [31:0] value;
@@ -793,6 +808,7 @@ module hdr_top_tb;
 
   // Write the list entries before the first START
   task automatic program_settings();
+    wait_start_taken("settings of the case");
     for (int i = 0; i < first_start(); i++) begin
       write_setting(entry_offset(i), entry_value(i));
     end
@@ -963,6 +979,7 @@ module hdr_top_tb;
     logic [31:0] status;
     string what;
     what = $sformatf("start with T %0d R %0d", tiles, rows);
+    wait_start_taken(what);
     write_setting(GEOMETRY, geometry_value(tiles, rows));
     write_setting(CTRL, 32'h3);
     expect_register(INT_STATUS, 32'h3, 32'h2, {what, ", INT_STATUS"});
@@ -984,6 +1001,7 @@ module hdr_top_tb;
     int reads;
     string what;
     what = $sformatf("start with T %0d R %0d", tiles, rows);
+    wait_start_taken(what);
     write_setting(GEOMETRY, geometry_value(tiles, rows));
     mark_start_inputs(tiles);
     arm_port_check(-1, 1'b1);
@@ -1061,6 +1079,7 @@ module hdr_top_tb;
              $size(accepted_tiles));
 
     // Restore the case
+    wait_start_taken("settings after the starts at the limits");
     write_setting(GEOMETRY, geometry);
     write_setting(CTRL, {ctrl[31:1], 1'b0});
     set_regions();
@@ -1497,6 +1516,7 @@ module hdr_top_tb;
       logic [31:0] bad;
       int reads;
       bad = (k == 0) ? {geometry[31:6], 6'd0} : (k == 1) ? {geometry[31:6], 6'd61} : {7'h0, 9'd1, geometry[15:0]};
+      wait_start_taken("refused start after AHB reset pulses");
       write_setting(GEOMETRY, bad);
       reads = ar_total;
       write_setting(CTRL, ctrl);
@@ -1508,6 +1528,7 @@ module hdr_top_tb;
       end
       ahb_write(INT_STATUS, 32'h2);
     end
+    wait_start_taken("settings after refused starts");
     write_setting(GEOMETRY, geometry);
 
     // A proper start works
