@@ -597,10 +597,24 @@ CAUSE_RACE_DIR = $(BUILD)/cause_race
 CAUSE_RACE_ARGS =
 
 .PHONY: cause-race
-cause-race: $(CHECK_SOURCES_$(CHECK_TOP)) tests/cause_race_tb.sv tests/run_cause_race.sh
+cause-race: $(CHECK_SOURCES_$(CHECK_TOP)) tests/cause_race_tb.sv tests/cause_race_sync.sv tests/run_cause_race.sh
 	BUILD_DIR=$(CAUSE_RACE_DIR) RTL_DIR=$(CHECK_SRC)/rtl sh tests/run_cause_race.sh $(CAUSE_RACE_ARGS) > $(CAUSE_RACE_DIR).log 2>&1 || \
 	  (tail -20 $(CAUSE_RACE_DIR).log; false)
 	grep -v "^- " $(CAUSE_RACE_DIR).log | tail -8
+
+# Re-arm counts from zero to the chosen one against the same race: every
+# count that holds launches for less than the need must fail, the chosen one
+# must pass
+CAUSE_RACE_COUNTS_DIR = $(BUILD)/cause_race_counts
+CAUSE_RACE_PERIOD_PS = 909
+
+.PHONY: cause-race-counts
+cause-race-counts: $(CHECK_SOURCES_$(CHECK_TOP)) tests/cause_race_tb.sv tests/cause_race_sync.sv \
+  tests/run_cause_race.sh tests/run_cause_race_counts.sh
+	BUILD_DIR=$(CAUSE_RACE_COUNTS_DIR) RTL_DIR=$(CHECK_SRC)/rtl PERIOD_PS=$(CAUSE_RACE_PERIOD_PS) JOBS=4 \
+	  sh tests/run_cause_race_counts.sh > $(CAUSE_RACE_COUNTS_DIR).log 2>&1 || \
+	  (tail -30 $(CAUSE_RACE_COUNTS_DIR).log; false)
+	grep -v "^count .*: exit" $(CAUSE_RACE_COUNTS_DIR).log
 
 # Start: the routed top of release 1.0, with its layout constraints
 ECO_RESULTS = $(ECO)/results
@@ -1070,7 +1084,7 @@ signoff:
 	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
 	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
 	$(call timed,handoff) $(MAKE) -k handoff liberty-readback size-account LANE_VIEWS=final || status=1 ; \
-	$(call timed,source-checks) $(MAKE) -k xcheck cause-race check-memories || status=1 ; \
+	$(call timed,source-checks) $(MAKE) -k xcheck cause-race cause-race-counts check-memories || status=1 ; \
 	$(call timed,grade-1250) $(MAKE) GRADE=1250 signoff-grade || status=1 ; \
 	wait ; \
 	tail -4 $(TIMES)/frame-rate.log ; \

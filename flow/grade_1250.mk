@@ -53,5 +53,7 @@ XCHECK_MORE_grade = xcheck-vectors-grade
 override XCHECK_DIR = $(BUILD)/xcheck_1250
 override CAUSE_RACE_DIR = $(BUILD)/cause_race_1250
 override CAUSE_RACE_ARGS = +period_ps=800
+override CAUSE_RACE_COUNTS_DIR = $(BUILD)/cause_race_counts_1250
+override CAUSE_RACE_PERIOD_PS = 800
 override TIMES = $(BUILD)/times_1250
 override CHECK_MEMORY_DIRS = $(LANE)/synth $(LANE)/results $(TOP)/synth $(TOP)/results

@@ -60,7 +60,7 @@ signoff-grade:
 	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
 	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
 	$(call timed,handoff) $(MAKE) -k handoff liberty-readback LANE_VIEWS=final || status=1 ; \
-	$(call timed,source-checks) $(MAKE) -k xcheck cause-race check-memories gap-probe || status=1 ; \
+	$(call timed,source-checks) $(MAKE) -k xcheck cause-race cause-race-counts check-memories gap-probe || status=1 ; \
 	wait ; \
 	tail -4 $(TIMES)/frame-rate.log ; \
 	test "$$(cat $(TIMES)/frame-rate.status)" = 0 || status=1 ; \

@@ -49,6 +49,7 @@ step_background eco-signoff signoff run signoff/hdr_top_eco.toml --only lock,des
 echo "ci: patched sources of release 1.2"
 step vec-sources make vec-src
 step cause-race make cause-race
+step cause-race-counts make cause-race-counts
 step_background vec-signoff signoff run signoff/hdr_top_eco_vectors.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_vectors
 
 # Release 2.0's sources: release 1.2's copy with the grade's patch, and its
@@ -56,6 +57,7 @@ step_background vec-signoff signoff run signoff/hdr_top_eco_vectors.toml --only 
 echo "ci: sources of release 2.0, the 1.25 GHz grade"
 step grade-sources make GRADE=1250 grade-src
 step grade-cause-race make GRADE=1250 cause-race
+step grade-cause-race-counts make GRADE=1250 cause-race-counts
 step_background grade-lane-signoff signoff run signoff/hdr_lane_1250.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane_1250
 step_background grade-top-signoff signoff run signoff/hdr_top_1250.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_1250
 

@@ -1,4 +1,8 @@
 // Error cause crossing around resets
+//
+// Every two-flop synchronizer is tests/cause_race_sync.sv, which catches a change close to a
+// clock edge one edge early or late at random, as hardware can. Core resets of one clk cycle
+// are among the groups.
 
 `timescale 1ps/1ps
 
@@ -23,8 +27,9 @@ module cause_race_tb;
   localparam int WATCH_CLK = 40;
   localparam int SETTLE_HCLK = 40;
 
-  // Sweep of the error against the reset
-  localparam int GROUPS = 8;
+  // Sweep of the error against the reset: AHB resets of one and two hclk cycles, core resets of
+  // one, two and four clk cycles, each without and with a stream of write errors
+  localparam int GROUPS = 10;
   localparam int FIRST_CYCLE = -14;
   localparam int LAST_CYCLE = 6;
   localparam int PHASE_STEP = 23;
@@ -181,14 +186,15 @@ module cause_race_tb;
   int     dropped = 0;
 
   function automatic bit core_group(input int index);
-    return index >= GROUPS / 2;
+    return index >= 4;
   endfunction
 
   function automatic int pulse_cycles(input int index);
     case (index / 2)
       0: return 1;
       1: return 2;
-      2: return 2;
+      2: return 1;
+      3: return 2;
       default: return 4;
     endcase
   endfunction
@@ -249,19 +255,14 @@ module cause_race_tb;
     end
   end
 
-  // Follow each launch through the request synchronizer to the cycle that sets ERROR
-  bit stage1_valid = 1'b0;
-  bit stage2_valid = 1'b0;
-  int stage1_launch = 0;
-  int stage2_launch = 0;
+  // Follow each launch through the request synchronizer to the cycle that sets ERROR. The
+  // synchronizer (tests/cause_race_sync.sv) carries each value's launch number beside it.
   int error_source = 0;
 
+  assign u_cdc.u_error_request_sync.source_tag = launches;
+
   always @(posedge hclk) begin
-    stage1_valid <= u_cdc.error_request;
-    stage2_valid <= stage1_valid;
-    stage1_launch <= launches;
-    stage2_launch <= stage1_launch;
-    error_source <= stage2_launch;
+    error_source <= u_cdc.u_error_request_sync.stage2_tag;
   end
 
   // Note the clk edge of the last change of the launch register
@@ -292,8 +293,8 @@ module cause_race_tb;
       request = error_source;
       cause_before = u_regs.error_cause;
       edge_time = $time;
-      if (stage2_valid != u_cdc.error_request_sync) begin
-        fail(MODEL_STEP, "synchronizer model out of step with the design");
+      if (u_cdc.error_request_sync && u_cdc.u_error_request_sync.stage2_tag == 0) begin
+        fail(MODEL_STEP, "request synchronizer holds a request with no launch");
       end
       #1;
 
@@ -443,6 +444,17 @@ module cause_race_tb;
     end
   endtask
 
+  // Report one synchronizer's resolutions; each kind must have occurred
+  bit jitter_ok;
+
+  task automatic report_jitter(input string name, input int early, input int as_rtl, input int late);
+    $display("  %s %0d, %0d, %0d", padded(name, 22), early, as_rtl, late);
+    if (early == 0 || as_rtl == 0 || late == 0) begin
+      $display("  FAIL %s did not resolve changes in all three ways", name);
+      jitter_ok = 1'b0;
+    end
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(WATCHDOG);
@@ -470,12 +482,15 @@ module cause_race_tb;
     $display("read error from cycle %0d to %0d around each reset, clk phase in steps of %0d ps", FIRST_CYCLE,
              LAST_CYCLE, PHASE_STEP);
     $display("write errors from cycle 0 to %0d after the release", STREAM_DELAYS - 1);
+    $display("synchronizers catch a change within %0d ps of a clock edge early or late at random",
+             u_cdc.u_error_request_sync.aperture);
     $display("%s  trials  crossed    cut  dropped  failed  worst margin", padded("group", 40));
     for (group = 0; group < GROUPS; group++) begin
       int group_trials;
       int offset_count;
       int first_stream;
       int last_stream;
+      int phase_limit;
       group_trials = trials;
       group_failed = 0;
       group_margin = 64'h7fff_ffff;
@@ -485,8 +500,11 @@ module cause_race_tb;
       offset_count = core_group(group) ? 1 : AHB_OFFSETS;
       first_stream = group % 2 == 1 ? 0 : -1;
       last_stream = group % 2 == 1 ? STREAM_DELAYS - 1 : -1;
+      // Sweep the clk phase over one hclk period for a core reset, which falls at a clk edge, so
+      // that the reset meets every hclk edge
+      phase_limit = core_group(group) ? HCLK_PERIOD : clk_period;
       for (int offset_index = 0; offset_index < offset_count; offset_index++) begin
-        for (int phase = PHASE_STEP / 2; phase < clk_period; phase += PHASE_STEP) begin
+        for (int phase = PHASE_STEP / 2; phase < phase_limit; phase += PHASE_STEP) begin
           for (int error_cycle = FIRST_CYCLE; error_cycle <= LAST_CYCLE; error_cycle++) begin
             for (int stream_cycle = first_stream; stream_cycle <= last_stream; stream_cycle++) begin
               run_trial(phase, AHB_OFFSET[offset_index], error_cycle, stream_cycle);
@@ -506,9 +524,21 @@ module cause_race_tb;
     $display("  %6d with causes taken other than those of the request that crossed", check_trials[CAUSE_WRONG]);
     $display("  %6d with cause_launch changed within %0d ps before it was taken", check_trials[MARGIN_SHORT],
              cause_bound);
-    $display("  %6d with the synchronizer model out of step", check_trials[MODEL_STEP]);
+    $display("  %6d with a request caught that carried no launch", check_trials[MODEL_STEP]);
     $display("worst margin %0d ps: %s", worst_margin, worst_place);
-    if (failed_trials == 0 && takes > 0) begin
+
+    // Show that each synchronizer on the causes' path resolved changes early, as the RTL and late
+    jitter_ok = 1'b1;
+    $display("synchronizer changes resolved early, as the RTL and late:");
+    report_jitter("u_error_request_sync", u_cdc.u_error_request_sync.early_changes,
+                  u_cdc.u_error_request_sync.rtl_changes, u_cdc.u_error_request_sync.late_changes);
+    report_jitter("u_error_ack_sync", u_cdc.u_error_ack_sync.early_changes, u_cdc.u_error_ack_sync.rtl_changes,
+                  u_cdc.u_error_ack_sync.late_changes);
+    report_jitter("u_hresetn_sync", u_cdc.u_hresetn_sync.early_changes, u_cdc.u_hresetn_sync.rtl_changes,
+                  u_cdc.u_hresetn_sync.late_changes);
+    report_jitter("u_alive_sync", u_cdc.u_alive_sync.early_changes, u_cdc.u_alive_sync.rtl_changes,
+                  u_cdc.u_alive_sync.late_changes);
+    if (failed_trials == 0 && takes > 0 && jitter_ok) begin
       $display("RACE PASS");
     end else begin
       $display("RACE FAIL");

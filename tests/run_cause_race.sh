@@ -19,15 +19,29 @@ if [ ! -f "$rtl_dir/top/hdr_cfg_cdc.sv" ]; then
   echo "no $rtl_dir/top/hdr_cfg_cdc.sv, run make eco-src first or set RTL_DIR"
   exit 1
 fi
+cdc="$rtl_dir/top/hdr_cfg_cdc.sv"
+
+# With REARM_COUNT set, run a scratch copy of the crossing whose re-arm count loads that value
+# (tests/run_cause_race_counts.sh sweeps it). The load must be found exactly once.
+mkdir -p "$build_dir"
+if [ -n "${REARM_COUNT:-}" ]; then
+  loads=$(grep -c "rearm_count <= [0-9]*'d[0-9]*;" "$cdc")
+  if [ "$loads" != 1 ]; then
+    echo "found $loads re-arm count loads in $cdc, expected 1"
+    exit 1
+  fi
+  sed -E "s/rearm_count <= ([0-9]+)'d[0-9]+;/rearm_count <= \1'd$REARM_COUNT;/" "$cdc" > "$build_dir/hdr_cfg_cdc.sv"
+  cdc="$build_dir/hdr_cfg_cdc.sv"
+  echo "re-arm count $(grep -o "rearm_count <= [0-9]*'d[0-9]*;" "$cdc") in a scratch copy"
+fi
 
 # Build the bench
 echo "building from $rtl_dir in $build_dir"
-mkdir -p "$build_dir"
 rm -f "$build_dir/obj/Vcause_race_tb"
 verilator --binary --timing --assert -O3 -j 4 -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module cause_race_tb -Mdir "$build_dir/obj" \
-  "$rtl_dir"/common/hdr_sync.sv "$rtl_dir"/common/hdr_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-  "$rtl_dir"/top/hdr_regs.sv "$rtl_dir"/top/hdr_cfg_cdc.sv tests/cause_race_tb.sv \
+  tests/cause_race_sync.sv "$rtl_dir"/common/hdr_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  "$rtl_dir"/top/hdr_regs.sv "$cdc" tests/cause_race_tb.sv \
   > "$build_dir/build.log" 2>&1
 if [ ! -x "$build_dir/obj/Vcause_race_tb" ]; then
   grep -m 20 '%Error' "$build_dir/build.log"
@@ -40,7 +54,9 @@ fi
 # which is raised so that a failing design still reaches the summary.
 echo "running $period_arg $*"
 start=$(date +%s)
-"$build_dir/obj/Vcause_race_tb" +verilator+error+limit+1000000 $period_arg "$@" 2>&1 | tee "$log"
+# The synchronizers' resolutions are drawn from the simulator's seed, fixed so that a run repeats
+"$build_dir/obj/Vcause_race_tb" +verilator+error+limit+1000000 +verilator+seed+${RACE_SEED:-1} $period_arg "$@" 2>&1 \
+  | tee "$log"
 echo "run took $(( $(date +%s) - start )) s, log in $log"
 
 # Pass only on the bench's own verdict
