@@ -388,6 +388,19 @@ A request that a reset cut is taken by the register side at most four ``hclk`` e
 Errors that arrive meanwhile stay in ``error_held`` and ``cause_held`` and are launched when the count reaches zero.
 What a request that crosses a reset does is given in :doc:`interface` (Requests crossing a reset).
 
+The count does not have to outlast the register side's sample.
+A cut request that the register side catches raises ``error_seen`` two ``hclk`` edges after the catch, and that acknowledge holds the launch logic before the sample is taken one ``hclk`` edge later.
+The count only has to hold launches until the acknowledge arrives.
+The tightest case is a one-cycle core reset that clears a request just after an ``hclk`` edge caught it.
+The launch logic then sees the acknowledge at the second ``clk`` edge after the first one that follows two ``hclk`` periods from the clearing edge.
+A count of N lets the next launch come N + 1 cycles after the clearing edge, so it holds when N - 1 cycles last at least two ``hclk`` periods (5.0 ns).
+Counted as N + 2 cycles, the measure used for the synchronizer path, the need is two ``hclk`` periods and three ``clk`` periods: 7.73 ns at 0.909 ns, where the smallest count that holds is 7, and 7.4 ns at 0.8 ns, where it is 8.
+A short AHB reset needs one count less.
+
+``make cause-race`` runs the crossing with core resets of one, two and four cycles and AHB resets of one and two cycles, swept over clock phases and the error's timing.
+Every synchronizer in it catches a change that comes within 100 ps of a clock edge one edge early or one edge late at random, as a metastable first flop or a shift of clock insertion and wire delay can in hardware.
+``make cause-race-counts`` repeats the race for every count from zero to the chosen one and fails if a count under the need passes or the chosen one fails.
+
 The causes take 32 flops: 7 in the collection and 7 in the launch register, 6 flags beside ``read_error`` and ``write_error``, 4 in the re-arm count, and the 8 bits of ``ERROR_CAUSE`` in ``hclk``.
 With some 60 gates they were estimated at fewer than 250 cells, scan and buffering included.
 
@@ -1076,7 +1089,7 @@ The grade changes the top alone, in three places.
      - ``m_axi_arvalid`` and ``m_axi_araddr`` came from a count compare and a pointer mux
      - none; 2 flops fewer
    * - error cause re-arm count: 18 cycles in five bits, in place of 15 in four
-     - the count bounds ``hclk``-domain time in ``clk`` cycles; with the synchronizer it holds 16.0 ns at 0.8 ns, against 15.45 ns at 0.909 ns
+     - the count bounds ``hclk``-domain time in ``clk`` cycles; with the synchronizer it holds 16.0 ns at 0.8 ns, against the 7.4 ns that a cut request's acknowledge needs (Error causes) and the 15.45 ns of release 1.2 at 0.909 ns
      - none in normal operation; the first launch after a reset comes 3 cycles later
 
 The handshake outputs ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_rready`` are each a flop gated by ``bus_enable``, the reset synchronizer's output, and ``m_axi_bready`` is ``bus_enable`` itself.

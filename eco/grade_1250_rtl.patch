@@ -392,9 +392,14 @@ diff --git a/rtl/top/hdr_writeback.sv b/rtl/top/hdr_writeback.sv
      link_valid: assert property (
 
 Error cause re-arm count sized in time (design review, release 2.0 review,
-case 2): 18 cycles with a fifth bit, 16.0 ns with the synchronizer at 0.8 ns,
-no less than the 15.45 ns of 15 cycles at 0.909 ns. The alive count and the
-start check hold at 0.8 ns as they are (specification, section Release 2.0).
+case 2): 18 cycles with a fifth bit, 16.0 ns with the synchronizer at 0.8 ns.
+A request that a reset cut holds further launches by its own acknowledge,
+which reaches the launch logic two hclk periods and three cycles after the
+reset (7.4 ns at 0.8 ns). The race with jittered synchronizers and one-cycle
+core resets (make GRADE=1250 cause-race-counts) fails every count up to 7 at
+0.8 ns and passes 8 and more, so 18 keeps 8.6 ns of margin. The alive count
+and the start check hold at 0.8 ns as they are (specification, section
+Release 2.0).
   hunk 1: the count
 
 diff --git a/rtl/top/hdr_cfg_cdc.sv b/rtl/top/hdr_cfg_cdc.sv
@@ -409,8 +414,8 @@ diff --git a/rtl/top/hdr_cfg_cdc.sv b/rtl/top/hdr_cfg_cdc.sv
    // cut can still cross and set INT_STATUS.ERROR a few hclk edges later, and the register side must
 -  // then find its causes still in the launch register.
 -  logic [3:0]  rearm_count;
-+  // then find its causes still in the launch register. The count is sized in time. With the two
-+  // synchronizer flops it holds 16.0 ns at 0.8 ns, no less than 15 cycles held at 0.909 ns.
++  // then find its causes still in the launch register until the request's own acknowledge holds
++  // the launch, 7.4 ns after the reset at 0.8 ns. The count holds 16.0 ns with its synchronizer.
 +  logic [4:0]  rearm_count;
    logic        error_ack;
  

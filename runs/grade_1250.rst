@@ -128,6 +128,57 @@ Power, share and cells
      - 953 pixels a kcycle, goal 905
      - 3,698 pixels a kcycle, goal 3,619
 
+Cause race and the re-arm count
+-------------------------------
+
+The grade's analysis sized the re-arm count against the register side's sample of a cut request's causes, 8.2 ns after a one-cycle core reset at 0.8 ns, and the race then passed every count above 6 without modelling that case.
+The race now gives every synchronizer on the path (``tests/cause_race_sync.sv``) a random early or late catch of any change within 100 ps of a clock edge, adds core resets of one cycle, and sweeps a core reset's phase over a whole ``hclk`` period.
+``make cause-race-counts`` runs it for each count from zero to the chosen one, on scratch copies of the crossing.
+The runs below are the development build of commit ``9bd5825``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - period and RTL
+     - counts that fail
+     - counts that pass
+     - chosen
+     - need (N + 2 cycles)
+   * - 0.8 ns, release 2.0
+     - 0 to 7 (7.20 ns), 152 of 78,939 trials at 7
+     - 8 to 18
+     - 18, 16.0 ns
+     - 7.4 ns
+   * - 0.909 ns, release 1.2
+     - 0 to 6 (7.27 ns), 310 of 83,349 trials at 6
+     - 7 to 15
+     - 15, 15.45 ns
+     - 7.73 ns
+
+Every failing trial of the largest failing count is a one-cycle core reset with write errors, in which a new launch overwrites ``cause_launch`` before the register side samples the cut request's causes:
+
+.. code-block:: text
+
+   FAIL rst_n 1-cycle pulse, write errors, phase 103 ps, reset 100 ps into its cycle, error cycle -4,
+        write errors from cycle 0, 8198 ps after the reset: ERROR_CAUSE 0x04 after 0x00, but request 210995 carried 0x42
+
+The sample does fall 8.2 ns after the reset, as the analysis gave, but a count of 8 already holds at 0.8 ns with 8.0 ns, and 7 at 0.909 ns with 8.18 ns.
+The cut request's own acknowledge holds the launch logic one ``hclk`` edge before the sample, so the count only has to last until that acknowledge arrives, two ``hclk`` periods and three ``clk`` periods in the N + 2 measure.
+The analysis in the specification (Error causes) is corrected to that need, which the race meets exactly at both periods, and the same check with the old need fails:
+
+.. code-block:: text
+
+   re-arm count 18 in build/grade_1250/src/rtl/top/hdr_cfg_cdc.sv, clk period 800 ps, need 8200 ps
+        8       8.00    PASS  0
+     count 8 holds 8.00 ns, under the need of 8200 ps, and passes
+   cause race counts: FAIL
+
+The count stays at 18 in release 2.0's patch, whose reason now cites this run, and keeps 8.6 ns over the need.
+Release 1.2's 15 keeps 7.7 ns.
+With apertures of 400 ps, where almost every change can be caught either way, both releases still pass the race at their chosen counts (83,349 and 78,939 trials).
+A race with a looser model, in which a synchronizer may also show a change one edge after its first flop caught it, fails on release 1.2 at any count: a one-cycle AHB reset's acknowledge then reaches the launch logic before ``ahb_in_reset``, and ``cause_launch`` loads on a launch that the reset cancels in the same cycle.
+A two-flop synchronizer can't show a change that early, so this is kept as a known weakness of the launch register's load, which is not gated by the reset, and is not a failure of either release.
+
 Benches and mutants of the top
 ------------------------------
 
