@@ -191,7 +191,7 @@ Release 2.0 review
    * - 2. The error cause's re-arm count holds too little time at 0.8 ns, and its test runs at 0.909 ns. The count of 15 ``clk`` cycles holds 15.45 ns with the synchronizer at 0.909 ns but 13.6 ns at 0.8 ns, and ``tests/cause_race_tb.sv`` fixed its period at 909 ps.
      - serious
      - Every count that bounds ``hclk``-domain time in ``clk`` cycles is sized again in nanoseconds: the re-arm count becomes 18 in five bits (16.0 ns), and the alive count and the start check are shown to hold (Specification, Release 2.0). The cause race takes its period from the run.
-     - ``make GRADE=1250 cause-race`` at 0.8 ns: 41,160 trials pass. On release 1.2's RTL at 0.8 ns the count of 15 also passes, and the largest count that fails at 0.8 ns is 6 (``runs/grade_1250_trial.rst``)
+     - ``make GRADE=1250 cause-race`` at 0.8 ns, with every synchronizer catching a change near a clock edge early or late at random and with one-cycle core resets: 78,939 trials pass. ``make GRADE=1250 cause-race-counts`` fails every count up to 7 and passes 8 to 18, against a need of 7.4 ns that corrects the first analysis's 8.2 ns (Specification, Error causes; ``runs/grade_1250.rst``)
    * - 3. An AXI budget of 40% of the new period would be kinder than the requirement. The requirement gives 364 ps to the adjacent NoC router, and 40% of 0.8 ns is 320 ps, so a port closed to 320 ps could miss by 44 ps at integration, and 480 ps inside left out the 30 ps of uncertainty.
      - serious
      - The grade keeps 364 ps for input and output delay, which leaves 406 ps inside, and every AXI input and output is registered at its pin.
