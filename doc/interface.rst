@@ -95,6 +95,10 @@ The reads of a frame are exactly those that :doc:`spec` (Reads, Vectors) defines
 Every AW and its W beat belong to one record.
 This holds in whatever cycle a request starts, and the memory may return reads with any latency and stall either channel.
 
+Each lane's tile reads keep the spacing that :doc:`spec` (Reads) gives, and the AR channel shows it.
+A read arrives in the first cycle in which ``m_axi_arvalid`` is high with its address.
+When a lane's read with ``n`` useful words arrives after a cycle in which ``m_axi_arvalid`` was low, that lane's next tile read arrives ``n + 1`` or more cycles later, with the descriptor counted as one word of a tile's first beat.
+
 Lane ports
 ----------
 

@@ -764,6 +764,8 @@ module hdr_top_tb_axi_memory #(
   localparam int PART_VECTOR = 1;
   localparam int PART_TILE = 2;
   localparam int PART_WRITE = 3;
+  localparam int PART_SPACING = 4;
+  localparam int PORT_PARTS = 5;
 
   typedef struct packed {
     int     number;
@@ -784,8 +786,9 @@ module hdr_top_tb_axi_memory #(
   int           port_responses = 0;
   int           port_tile_reads = 0;
   int           port_vector_reads = 0;
+  int           port_spaced_reads = 0;
   int           port_vector_next [4];
-  int           port_violations [4] = '{0, 0, 0, 0};
+  int           port_violations [PORT_PARTS] = '{0, 0, 0, 0, 0};
   bit           port_written [longint];
   logic [127:0] port_choice_q [$];
   logic [127:0] port_next_q [$];
@@ -794,6 +797,19 @@ module hdr_top_tb_axi_memory #(
   longint       port_aw_q [$];
   logic [511:0] port_w_data_q [$];
   logic [63:0]  port_w_strobe_q [$];
+
+  // Cycle at which the request on AR arrived, and whether AR was idle in the cycle before
+  longint       port_cycle = 0;
+  longint       port_ar_arrival = 0;
+  bit           port_ar_after_idle = 0;
+  bit           port_ar_was_valid = 0;
+  bit           port_ar_was_taken = 0;
+
+  // Last tile read of each lane that arrived at an idle AR, with its useful words
+  bit           port_spaced [4] = '{0, 0, 0, 0};
+  longint       port_spaced_arrival [4];
+  longint       port_spaced_address [4];
+  int           port_spaced_words [4];
 
   // Frames as the bench starts them
   function automatic void port_arm(input int number, input longint raw_base, input longint ref_base,
@@ -843,13 +859,24 @@ module hdr_top_tb_axi_memory #(
     port_violations[part]++;
   endfunction
 
+  function automatic string port_part_name(input int part);
+    case (part)
+      PART_PAIRING: return "pairing";
+      PART_VECTOR: return "vector read";
+      PART_TILE: return "tile read";
+      PART_WRITE: return "write";
+      default: return "spacing";
+    endcase
+  endfunction
+
   function automatic int port_clamp(input int value, input int low, input int high);
     return value < low ? low : (value > high ? high : value);
   endfunction
 
-  // Raw row 0, the first beat of region row 0 and the beats of a region row of a lane's tile
+  // Raw row 0, the first beat of region row 0, the beats of a region row of a lane's tile and the
+  // region's first word in its first beat
   function automatic void port_tile(input int lane, input int tile, output longint raw_row,
-                                    output longint region_row, output int beats);
+                                    output longint region_row, output int beats, output int first_word);
     int     tx;
     int     ty;
     int     tile_x;
@@ -882,6 +909,7 @@ module hdr_top_tb_axi_memory #(
     address = port_frame.ref_base + longint'(oy) * port_frame.stride + 2 * ox;
     region_row = address - address % 64;
     beats = (address % 64 == 0) ? 2 : 3;
+    first_word = int'((address % 64) / 16);
   endfunction
 
   // Row and beat of a step in the fill order, where a beat equal to the region beats is the raw row
@@ -900,9 +928,10 @@ module hdr_top_tb_axi_memory #(
     longint raw_row;
     longint region_row;
     int     beats;
+    int     first_word;
     int     row;
     int     beat;
-    port_tile(lane, tile, raw_row, region_row, beats);
+    port_tile(lane, tile, raw_row, region_row, beats, first_word);
     steps = 32 * beats + 16;
     port_step(step, beats, row, beat);
     if (beat == beats) begin
@@ -915,16 +944,35 @@ module hdr_top_tb_axi_memory #(
     longint raw_row;
     longint region_row;
     int     beats;
+    int     first_word;
     int     row;
     int     beat;
     string  what;
-    port_tile(lane, tile, raw_row, region_row, beats);
+    port_tile(lane, tile, raw_row, region_row, beats, first_word);
     port_step(step, beats, row, beat);
     what = $sformatf("tile %0d,%0d", tile % port_frame.tiles, tile / port_frame.tiles);
     if (beat == beats) begin
       return $sformatf("%s raw row %0d", what, row);
     end
     return $sformatf("%s region row %0d beat %0d", what, row, beat);
+  endfunction
+
+  // Useful words of a lane's tile read at one step, with the descriptor counted in the tile's first beat
+  function automatic int port_tile_words(input int lane, input int tile, input int step);
+    longint raw_row;
+    longint region_row;
+    int     beats;
+    int     first_word;
+    int     row;
+    int     beat;
+    int     words;
+    port_tile(lane, tile, raw_row, region_row, beats, first_word);
+    port_step(step, beats, row, beat);
+    words = 4;
+    if (beat < beats && beats == 3) begin
+      words = beat == 0 ? 4 - first_word : (beat == 2 ? first_word : 4);
+    end
+    return step == 0 ? words + 1 : words;
   endfunction
 
   // A choice holds each lane's place in its reads, the tile times 128 plus the step in the tile
@@ -1029,12 +1077,37 @@ module hdr_top_tb_axi_memory #(
     port_responses = 0;
     port_tile_reads = 0;
     port_vector_reads = 0;
+    port_spaced_reads = 0;
     port_written.delete();
     port_choice_q.delete();
     port_choice_q.push_back('0);
     for (int i = 0; i < 4; i++) begin
       port_vector_next[i] = 0;
-      port_violations[i] = 0;
+      port_spaced[i] = 0;
+    end
+    for (int part = 0; part < PORT_PARTS; part++) begin
+      port_violations[part] = 0;
+    end
+  endfunction
+
+  // Hold a lane's tile read to the spacing after the lane's last read that found AR idle. That read
+  // waited behind no other read, so the lane's next read may arrive no sooner than its useful words
+  // plus one cycle after it.
+  function automatic void port_space(input int lane, input int words, input longint address);
+    longint apart;
+    apart = port_ar_arrival - port_spaced_arrival[lane];
+    port_spaced_reads += port_spaced[lane] ? 1 : 0;
+    if (port_spaced[lane] && apart <= longint'(port_spaced_words[lane])) begin
+      port_violation(PART_SPACING,
+                     $sformatf("read at 0x%0h of lane %0d arrived %0d cycles after the lane's read at 0x%0h, which found AR idle with %0d useful words; expected %0d or more",
+                               address, lane, apart, port_spaced_address[lane], port_spaced_words[lane],
+                               port_spaced_words[lane] + 1));
+    end
+    if (port_ar_after_idle) begin
+      port_spaced[lane] = 1;
+      port_spaced_arrival[lane] = port_ar_arrival;
+      port_spaced_address[lane] = address;
+      port_spaced_words[lane] = words;
     end
   endfunction
 
@@ -1045,6 +1118,9 @@ module hdr_top_tb_axi_memory #(
     int           beat;
     int           index;
     bit           vector;
+    int           read_lane;
+    int           read_words;
+    bit           read_shared;
     if (!port_active) begin
       if (port_armed_q.size() == 0) begin
         port_violation(PART_TILE, $sformatf("read at 0x%0h with no frame started", address));
@@ -1066,16 +1142,31 @@ module hdr_top_tb_axi_memory #(
     // Region rows of neighbouring tiles share beats, so a read can be the next read of more than one
     // lane. Each lane that it fits is kept as a choice until later reads rule it out.
     port_next_q.delete();
+    read_lane = -1;
+    read_words = 4;
+    read_shared = 0;
     foreach (port_choice_q[i]) begin
       for (int k = 0; k < 4; k++) begin
         if (!port_lane_done(port_choice_q[i], k) && port_lane_next(port_choice_q[i], k) == address) begin
+          int place;
+          int words;
           port_keep(port_advance(port_choice_q[i], k));
+
+          // Note the lane and the fewest useful words that the choices give the read
+          place = port_place(port_choice_q[i], k);
+          words = port_tile_words(k, place / 128, place % 128);
+          read_shared = read_shared || (read_lane >= 0 && read_lane != k);
+          read_words = read_lane < 0 || words < read_words ? words : read_words;
+          read_lane = k;
         end
       end
     end
     if (port_next_q.size() > 0) begin
       port_choice_q = port_next_q;
       port_tile_reads++;
+      if (!read_shared) begin
+        port_space(read_lane, read_words, address);
+      end
       return;
     end
 
@@ -1201,27 +1292,38 @@ module hdr_top_tb_axi_memory #(
     if (port_written.num() != port_responses) begin
       port_violation(PART_WRITE, $sformatf("%0d records written in %0d writes", port_written.num(), port_responses));
     end
-    for (int part = 0; part < 4; part++) begin
+    for (int part = 0; part < PORT_PARTS; part++) begin
       if (port_violations[part] > PORT_REPORTS) begin
         $display("%0t port check: %s: %0d more %s violations not shown", $realtime, port_name(),
-                 port_violations[part] - PORT_REPORTS, part == PART_PAIRING ? "pairing" : part == PART_VECTOR ?
-                 "vector read" : "write");
+                 port_violations[part] - PORT_REPORTS, port_part_name(part));
       end
     end
-    $display("%0t port check: %s: %0d tile and region reads, %0d vector reads and %0d writes checked", $realtime,
-             port_name(), port_tile_reads, port_vector_reads, port_written.num());
+    $display("%0t port check: %s: %0d tile and region reads, %0d vector reads and %0d writes checked, %0d tile reads held to their lane's spacing",
+             $realtime, port_name(), port_tile_reads, port_vector_reads, port_written.num(), port_spaced_reads);
     port_active = 0;
   endfunction
 
   // Follow the handshakes
   always @(posedge clk) begin
+    port_cycle++;
     if (!rst_n) begin
       port_ar_id_q.delete();
       port_ar_address_q.delete();
       port_aw_q.delete();
       port_w_data_q.delete();
       port_w_strobe_q.delete();
+      port_ar_was_valid = 0;
+      port_ar_was_taken = 0;
+      port_spaced = '{0, 0, 0, 0};
     end else begin
+      // Note when the request on AR arrived
+      if (arvalid && (!port_ar_was_valid || port_ar_was_taken)) begin
+        port_ar_arrival = port_cycle;
+        port_ar_after_idle = !port_ar_was_valid;
+      end
+      port_ar_was_valid = arvalid;
+      port_ar_was_taken = arvalid && arready;
+
       // Pair each R beat with its read, in order under one ID
       if (rvalid && rready) begin
         if (port_ar_id_q.size() == 0) begin
