@@ -39,6 +39,15 @@ What changed
    * - the cause race and the frame-rate run at the grade's period
      - the project's own checks at 0.8 ns
      - ``make GRADE=1250 cause-race``, ``make GRADE=1250 frame-rate``
+   * - the top bench waits for ``STATUS.PENDING`` to read 0 before it writes a setting after a ``CTRL.START``
+     - the interface ignores a settings write while a start is pending, and a restart in ``causes_meet`` wrote ``GEOMETRY`` too soon at 0.8 ns
+     - ``tb/hdr_top_tb.sv`` and the bench patches in ``eco/`` (``runs/bench_restart.rst``)
+   * - the port check holds each lane's tile reads to their spacing at the AR port
+     - two survivors of the grade's restricted mutant draws changed only that spacing
+     - ``tb/hdr_top_tb_axi_memory.sv``, :doc:`interface` (Top ports), ``runs/mutant_review.rst``
+   * - every synchronizer of the cause race catches a change near a clock edge one edge early or late at random, core resets of one cycle join it, and the re-arm count is swept from zero to the chosen one
+     - tests the count's margin against the hardware's cases, and corrects the need that the specification gives
+     - ``tests/cause_race_sync.sv``, ``make cause-race-counts``, :doc:`spec` (Error causes)
 
 Nothing of release 1.2 changes: its RTL, patches, scripts, configurations and make targets build and sign off as before, and ``make signoff`` runs release 1.2 first and then the grade.
 The lane's RTL is release 1.2's.
@@ -55,7 +64,7 @@ How it is built
 Verdicts
 --------
 
-Figures come from the clean sign-off run of commit ``0bdd9c5`` (``runs/clean_run.rst``).
+Figures come from the clean sign-off run of commit ``9303bec`` (``runs/clean_run.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -63,28 +72,58 @@ Figures come from the clean sign-off run of commit ``0bdd9c5`` (``runs/clean_run
    * - level or check
      - verdict
    * - ``hdr_lane_1250``
-     - SIGNOFF PASS, 28 checks passed and none open; setup +18.5 ps at SS, hold +11.4 ps at FF
+     - SIGNOFF PASS, 28 checks passed and none open, the locked outline goal among them; setup +18.5 ps at SS, hold +11.4 ps at FF
    * - ``hdr_top_1250``
-     - SIGNOFF OPEN, 24 checks passed, setup +21.2 ps at SS and hold +11.5 ps at FF among them; open: one bench run with its netlist runs, coverage and mutants, and the static drop
-   * - scan shift, flat timing, flat clock tree, SLVT share, floorplan targets, four-state check, cause race at 0.8 ns, withdrawn macro, gap-1 probe, hand-off views and Liberty read-back
+     - SIGNOFF OPEN on the static drop's 'tool:' row alone, 28 checks passed: setup +21.2 ps at SS, hold +11.5 ps at FF, 16 of 16 bench runs, 24 of 24 gate-level runs, 99.9% of lines and 99.4% of branches, 30 of 30 and 19 of 20 mutants
+   * - scan shift, flat timing, flat clock tree, SLVT share, floorplan targets, four-state check, cause race and re-arm counts at 0.8 ns, withdrawn macro, gap-1 probe, hand-off views and Liberty read-back
      - PASS
    * - full 8K frame rate at 1.25 GHz, reads after 114 cycles
      - PASS, 8,824,203 cycles start to start against 10,416,667
 
-The lane is signed off and the top is not.
+The lane is signed off, and the top is signed off but for the drop, which the sign-off command draws wrongly.
+
+Bench and cause race
+--------------------
+
+The locked bench of the first sign-off wrote ``GEOMETRY`` while a restart's start was still pending and then expected the next start to be refused, which the interface does not do, so one run failed at 0.8 ns with its gate-level runs, and coverage and mutants could not be judged.
+The bench now waits for ``STATUS.PENDING`` to read 0 before it writes a setting after a ``CTRL.START`` (``runs/bench_restart.rst``), and every run passes on releases 1.0 to 2.0.
+
+The cause race now moves each synchronizer's catch of a change near a clock edge by one edge at random and includes one-cycle core resets.
+A count of N holds launches for N + 2 cycles, and a cut request's acknowledge holds them after two ``hclk`` periods and three ``clk`` periods, so the need is 7.4 ns at 0.8 ns and 7.73 ns at 0.909 ns (:doc:`spec`, Error causes).
+The first analysis gave 8.2 ns, the register side's sample, and the race showed it too high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - period and RTL
+     - largest failing count
+     - smallest passing count
+     - chosen count
+   * - 0.8 ns, release 2.0
+     - 7 (7.2 ns)
+     - 8 (8.0 ns)
+     - 18 (16.0 ns)
+   * - 0.909 ns, release 1.2
+     - 6 (7.27 ns)
+     - 7 (8.18 ns)
+     - 15 (15.45 ns)
+
+The count of 18 stays, with 8.6 ns over the need (``runs/grade_1250.rst``).
+
+Two survivors of the grade's restricted mutant draws, on the first word's offset in ``hdr_fetch``, changed only when a lane's next read reaches the AR port.
+The port check now holds each lane's tile reads to that spacing and catches both (``runs/mutant_review.rst``).
 
 Open items
 ----------
 
-Five rows of ``signoff/pending`` hold ``hdr_top_1250`` open.
+One row of ``signoff/pending`` holds ``hdr_top_1250`` open.
 
-* The locked top bench fails its run ``case=top_first,latency=1,backpressure=50,seed=6,causes=meet`` at 0.8 ns. The slice's cycle moves the read errors against ``hclk``, the bench's clears that meet a cause then take more trials, and its refused starts begin in a new frame, where it writes ``GEOMETRY`` while that frame's start is pending and then expects the next start to be refused. The specification ignores such a write, and release 1.2's RTL fails the same way at 0.78 ns. The bench is locked for this release, so the run stays open with its synthesized and routed netlist runs (``runs/grade_1250_trial.rst``).
-* Coverage and mutants need every bench run to pass, so sign-off can't judge them. Over the other eleven runs the same checks read 99.9% of lines, 99.4% of branches and 30 of 30 and 19 of 20 mutants, in a scratch run that is not a sign-off figure (``runs/grade_1250.rst``).
-* The static drop is open as a fault of the sign-off command, which draws each lane's whole current at the middle of its supply pins: 2.52% on VDD and 3.13% on VSS. ``make GRADE=1250 top-ir-spread`` draws it along the straps and reads 0.83% and 0.73%, and 1.06% and 0.95% with the lane's own drop, against 2%.
+* The static drop is open as a fault of the sign-off command, which draws each lane's whole current at the middle of its supply pins: 2.52% on VDD and 3.13% on VSS, unchanged when run again. ``make GRADE=1250 top-ir-spread`` draws it along the straps and reads 0.83% and 0.73%, and 1.06% and 0.95% with the lane's own drop, against 2%.
 
 Known limits
 ------------
 
 * The limits of release 1.2 stand (``doc/release_1.2.rst``).
 * The gap-1 start of release 1.2's fault is met in two runs, each once, at one phase of a vector read latency of 25 cycles; the next is at 33 (``runs/grade_1250_trial.rst``).
-* The cause race does not catch a re-arm count from 7 to 17 at 0.8 ns, and the bench models neither a metastable synchronizer nor a one-cycle core reset, so the count's margin in hardware rests on the analysis in :doc:`spec` (Release 2.0).
+* The cause race moves a synchronizer's catch by an edge only for a change within 100 ps of a clock edge. A model that lets a synchronizer show a change one edge after its first flop caught it fails at any count, because ``cause_launch`` then loads on a launch that a one-cycle AHB reset cancels in the same cycle, which a two-flop synchronizer can't reach (``runs/grade_1250.rst``).
+* Seed 3 of the grade's restricted mutant draws catches 25 of 30, below the bar of 26 that applies to a full draw, and its other survivors in release 1.0's logic of ``hdr_fetch`` were not analysed one by one (``runs/mutant_review.rst``).

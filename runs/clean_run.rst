@@ -1,6 +1,50 @@
 Clean sign-off runs
 ===================
 
+Release 2.0 closed
+------------------
+
+Both parts were built and signed off again by one ``make signoff`` on a fresh clone of commit ``9303bec`` with an empty build folder, on 15 cores and 48 GB, at the same thread counts.
+That commit holds the top bench's restart mend, the port check's read spacing, and the cause race with jittered synchronizers and its sweep of the re-arm count.
+The run ended with no failure in 113 minutes, from 16:52 to 18:46 on 2026-12-22: a dry run of the continuous integration on another clone of the same commit shared the cores for its first 22 minutes, and passed 21 of 21 steps.
+
+.. code-block:: text
+
+   SIGNOFF PASS hdr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_eco_vectors (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hdr_lane_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_1250 (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+``hdr_top_1250`` is open on the drop's 'tool:' row alone.
+Its bench passes 16 of 16 runs and its gate-level check 24 of 24, and coverage and mutants are judged now: 99.9% of lines, 99.4% of branches, 30 of 30 mutants and 19 of 20 in control logic, where survivor 100 changes only timing.
+The drop was run again with the installed command and reads as before, 2.52% on VDD and 3.13% on VSS, and ``make GRADE=1250 top-ir-spread`` reads 1.06% and 0.95% in all, against 2%.
+Every other figure of both parts came out as in the run of ``0bdd9c5`` below, and ``runs/signoff.csv``, rewritten by ``--record``, did not change.
+
+.. list-table:: The new checks in the run
+   :header-rows: 1
+
+   * - check
+     - release 1.2, 0.909 ns
+     - release 2.0, 0.8 ns
+   * - cause race (``make cause-race``)
+     - PASS, 83,349 trials, worst margin 7,401 ps
+     - PASS, 78,939 trials, worst margin 7,402 ps
+   * - re-arm counts (``make cause-race-counts``)
+     - PASS, counts 0 to 6 fail, 7 to 15 pass, need 7.73 ns
+     - PASS, counts 0 to 7 fail, 8 to 18 pass, need 7.4 ns
+
+The other project checks of both parts passed as before: scan shift, flat timing and clock tree, the drop stand-ins, the four-state checks, the withdrawn-macro check over 92 and 66 netlists, the gap-1 probe, the hand-off views with their Liberty read-back, and the frame rate (8,823,870 and 8,824,203 cycles start to start).
+
+Releases 1.1 and 1.0 were then signed off on the same build on the new benches, with the commands of ``make eco-signoff`` and ``make top-signoff`` (``LANE_VIEWS=final``, ``--record``), side by side at 7 threads each, from 18:46 to 19:18:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hdr_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN hdr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both end as before, open on their 'tool:' rows alone: release 1.1's top catches 30 of 30 and 17 of 20 mutants of its seed-2 draw and release 1.0's 30 of 30 and 18 of 20 of its default draw, with 16 of 16 bench runs and 24 of 24 gate-level runs each.
+Their recorded figures did not move, so ``runs/signoff.csv`` did not change.
+
 Release 2.0 and release 1.2
 ---------------------------
 
