@@ -137,6 +137,7 @@ Clocks
 ``clk`` runs at 1.1 GHz and is shared with the ISP and the NoC router at this port.
 The block's own clock tree takes at most 590 ps from the ``clk`` pin to any register or macro clock pin, with at most 100 ps of skew, so you can balance the neighbours to that latency.
 ``ahb_hclk`` runs at 400 MHz and is asynchronous to ``clk``.
+Keep both clocks at these frequencies, because the counts and crossings between them are sized and checked for them (:doc:`spec`, Clocks and resets).
 Every crossing between them goes through a two-flop synchronizer or is qualified by one, so the two clocks need no phase relation.
 
 .. list-table:: Insertion delay of ``clk`` at SS
@@ -224,8 +225,8 @@ It reaches each lane through one register stage in the top and one in the lane.
 
 The two resets may be used alone:
 
-* ``rst_n`` alone stops the engine at once and abandons the outstanding AXI transfers. The registers keep their values, ``STATUS.CORE_RESET`` reads 1 until 16 ``clk`` cycles after the release, and a pending start is dropped without a ``DONE``.
-* ``ahb_hresetn`` alone returns every register to its reset value and lowers ``irq``. A running frame finishes on its copied settings and writes its results, but raises no ``DONE``.
+* ``rst_n`` alone stops the engine at once and abandons the outstanding AXI transfers. The registers keep their values, ``STATUS.CORE_RESET`` reads 1 until two ``ahb_hclk`` edges after the 20th ``clk`` edge that follows the release, and a pending start is dropped without a ``DONE``.
+* ``ahb_hresetn`` alone returns every register but ``STATUS`` to its reset value and lowers ``irq``. A running frame finishes on its copied settings and writes its results, but raises no ``DONE``.
 
 :doc:`interface` gives the full outcome of each.
 
@@ -333,7 +334,7 @@ Every AXI output of release 2.0 comes from a flop, through the gate of the reset
    * - path
      - change against release 1.2
    * - ``m_axi_rvalid``, ``m_axi_rdata``, ``m_axi_rresp`` to their use
-     - one cycle later: a beat rests in the register slice for a cycle before it reaches the lane, the read tracker and ``INT_STATUS.ERROR``
+     - one cycle later, and longer while the skid register ahead of the slice is full, because a beat reaches the lane, the read tracker and ``INT_STATUS.ERROR`` only when it can leave the slice
    * - ``m_axi_rready``
      - from a flop that counts the slice as a second skid entry, so it falls one beat ahead of a full skid register and may be high while no read is outstanding
    * - ``m_axi_arvalid``, ``m_axi_araddr``

@@ -247,6 +247,7 @@ The registers sit on the AHB-Lite port in the ``hclk`` domain.
 Every access completes with zero wait states and an OKAY response, whatever its size, so ``ahb_hreadyout`` stays high and ``ahb_hresp`` stays low.
 Every access is taken as a 32-bit access to the word at ``haddr[11:2]``.
 A read of an unlisted address returns zero, and a write to one is ignored.
+Bits outside a register's fields read 0, and writes to them are ignored.
 A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``, and ``CTRL.FIRST_FRAME`` and ``CTRL.EXPOSURE``) is ignored while ``STATUS.PENDING`` is set.
 
 .. list-table::
@@ -281,7 +282,7 @@ A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``, and ``CTRL.F
      - [1:0]
      - RW
      - 0
-     - ``irq = |(INT_STATUS & INT_ENABLE)``
+     - ``irq = |(INT_STATUS & INT_ENABLE)``. ``irq`` is a register that follows ``INT_STATUS`` at the ``ahb_hclk`` edge that changes it, and a write of ``INT_ENABLE`` one edge later.
    * - 0x010
      - ``GEOMETRY``
      - [5:0] ``T``, [24:16] ``R``
@@ -323,7 +324,7 @@ A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``, and ``CTRL.F
      - [19:6]
      - RW
      - 15,360
-     - line stride in bytes, a multiple of 64
+     - line stride in bytes, a multiple of 64 and at least 2 x W bytes (256 x T)
    * - 0x040
      - ``GAIN``
      - [15:0]
@@ -371,7 +372,7 @@ A write to a settings register (``GEOMETRY`` to ``MOTION_PENALTY``, and ``CTRL.F
      - [31:0]
      - RO
      - 0
-     - ``clk`` cycles of the last completed frame, start to done
+     - ``clk`` cycles of the last completed frame, from the edge at which it starts, four cycles after the core takes the start, to the second edge after the handshake of its last B response
    * - 0x060
      - ``STALLS``
      - [31:0]
@@ -389,7 +390,9 @@ Frame start and done
 ~~~~~~~~~~~~~~~~~~~~
 
 Writing 1 to ``CTRL.START`` sets ``STATUS.PENDING`` unless it is already set or ``STATUS.CORE_RESET`` is set, in which case the write is ignored.
-A start with ``T`` outside 1 to 60 or ``R`` outside 2 to 270 is refused: ``INT_STATUS.ERROR`` and ``ERROR_CAUSE.REFUSED`` are set and nothing starts.
+A ``CTRL`` write that sets ``START`` also writes ``FIRST_FRAME`` and ``EXPOSURE``, and the frame that it starts uses them.
+A start with ``T`` outside 1 to 60 or ``R`` outside 2 to 270 is refused at the write, whether or not a frame runs.
+``INT_STATUS.ERROR`` and ``ERROR_CAUSE.REFUSED`` are then set at the ``ahb_hclk`` edge that ends the write's data phase, ``STATUS.PENDING`` stays clear and nothing starts.
 The core takes a pending start only when it is idle, so a start written while a frame runs is held until that frame ends.
 The core then copies every setting, checks for four ``clk`` cycles that no AHB reset overlapped the copy, starts the frame and clears ``STATUS.PENDING``.
 Settings may be written again from then on, and the running frame keeps its copy.
@@ -429,10 +432,6 @@ In release 1.0 the offset 0x064 is unlisted and reads zero.
      - ``READ_LANE``
      - bit ``L``: a read for lane ``L`` (raw tile row, reference region row or vector entry) returned a response other than OKAY
      - The address at fault lies in lane ``L``'s window, which is the part of the raw and reference frames that its tiles and regions cover (:doc:`spec`, Predictor and reference region) and its rows of the vector buffer at ``VEC_IN_BASE`` (:doc:`spec`, Vectors).
-   * - [31:8]
-     -
-     - never
-     - They read 0.
 
 A B response names no lane.
 One ``INT_STATUS.ERROR`` can carry several causes, because the core gathers the error responses that arrive while an earlier one is still being reported and reports them together.
@@ -453,9 +452,9 @@ Resets of one domain
    * - event
      - outcome
    * - ``rst_n`` alone
-     - The engine stops at once and outstanding AXI transfers are abandoned: from the assertion of ``rst_n`` on, no AXI handshake completes, and every AXI valid and ready is low until ``rst_n`` is released. The NoC bridge on this port shares the clock and is reset with ``rst_n``. The registers keep their values, ``ERROR_CAUSE`` among them, ``STATUS.CORE_RESET`` reads 1 until 16 ``clk`` cycles after the release, a pending start is dropped (``STATUS.PENDING`` clears) and no ``DONE`` is raised for the stopped frame. A completion or error that was crossing when ``rst_n`` was asserted is handled as given below.
+     - The engine stops at once and outstanding AXI transfers are abandoned: from the assertion of ``rst_n`` on, no AXI handshake completes, and every AXI valid and ready is low until ``rst_n`` is released. The NoC bridge on this port shares the clock and is reset with ``rst_n``. The registers keep their values, ``ERROR_CAUSE`` among them. ``STATUS.CORE_RESET`` reads 1 until two ``ahb_hclk`` edges after the 20th ``clk`` edge that follows the release, and a ``START`` written meanwhile is ignored. A pending start is dropped (``STATUS.PENDING`` clears) and no ``DONE`` is raised for the stopped frame. A completion or error that was crossing when ``rst_n`` was asserted is handled as given below.
    * - ``ahb_hresetn`` alone
-     - Every register returns to its reset value, ``ERROR_CAUSE`` to 0, and ``irq`` falls. A running frame finishes on its copied settings and writes its results, but raises no ``DONE`` and does not update ``CYCLES``. Its error responses set ``INT_STATUS.ERROR`` and ``ERROR_CAUSE`` as usual, apart from those around the reset that are given below. A start being copied when the reset arrives is discarded. The next start is held until that frame ends.
+     - Every register but ``STATUS`` returns to its reset value, ``ERROR_CAUSE`` to 0, and ``irq`` falls. ``STATUS`` keeps showing the core. A pending start, whether held behind a running frame or being copied, is dropped. A running frame finishes on its copied settings and writes its results, but raises no ``DONE`` and does not update ``CYCLES``. Its error responses set ``INT_STATUS.ERROR`` and ``ERROR_CAUSE`` as usual, apart from those around the reset that are given below. The next start is held until that frame ends.
    * - an access in the first ``hclk`` cycle after ``ahb_hresetn`` is released
      - It is taken as in any other cycle.
    * - a lane's ``rst_n``

@@ -51,7 +51,8 @@ What changed
 
 Nothing of release 1.2 changes: its RTL, patches, scripts, configurations and make targets build and sign off as before, and ``make signoff`` runs release 1.2 first and then the grade.
 The lane's RTL is release 1.2's.
-A read response reaches the read logic one cycle later, and the interface's order and contents are unchanged.
+A read response reaches the read logic one cycle later, and longer while the skid register ahead of the register slice is full, because it rests in the slice until it can move on.
+The interface's order and contents are unchanged.
 
 How it is built
 ---------------

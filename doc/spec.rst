@@ -130,7 +130,7 @@ Its block starts at region sample ``cx = (16*b + vx - rox) / 2`` and ``cy = (vy 
 
 Candidates are visited with ``dy`` outermost, both in ascending order.
 The best starts at ``V = 0xFFFF`` with the predictor as its vector.
-A candidate replaces the best only when its ``V`` is strictly smaller, so an equal value never replaces the best and a flat tile keeps the predictor.
+A candidate replaces the best only when its ``V`` is strictly smaller, so of equal values the first visited stays.
 The compare and update take one cycle.
 
 The zero-motion vector ``(0, 0)`` is always a candidate, because ``px`` lies from -8 to 16 and ``py`` from -6 to 8.
@@ -269,7 +269,7 @@ Data is never returned to a lane that cannot take it.
 ``in_ready`` stays high during a fill, except while the fill runs into a buffer that block 1 still reads or the output link stalls.
 
 The first group of a tile issues ``8 + d`` cycles after the last group of the tile before, because the merge hands over only once that tile's vector record has left: ``d`` covers the four-cycle read, the eight-pixel shift, the nine blend stages, the exponent delay of the packer, the record and the hand-over in the controller.
-A tile therefore takes ``512 + d`` cycles, and ``d`` is about 30, which gives 940 to 950 pixels per 1,000 cycles against the 905 that 8K120 needs.
+A tile therefore takes ``512 + d`` cycles, and ``d`` is about 25 in the lane alone and 29 to 33 in the top, which gives 939 to 953 pixels per 1,000 cycles against the 905 that 8K120 needs.
 The merge sets this rate only while the next tiles arrive in time.
 Tile ``k + 2`` is requested when block 1 of tile ``k`` starts, and its block 0 must be searched before its merge starts, ``768 + 2d`` cycles later.
 With the request latency ``Lr``, the time ``W`` in which the first 192 words arrive (190 to 240 cycles) and the search of block 0 after them (about 280 cycles), this needs ``Lr + W + 280 <= 768 + 2d``, which holds up to about 300 cycles of latency.
@@ -314,11 +314,11 @@ Idle cycles count toward the wait, so a single remaining lane is never held up b
 At frame start, lane ``L``'s first read waits ``L x 128`` cycles, which staggers the lanes by a quarter slot.
 
 The tracker records the lane of each outstanding read and whether it is a vector read.
-Its 128 entries bound the read rate at the read latency: a lane tile takes 101 to 112 reads, so four lanes at the rate of 8K120 need about 0.8 reads a cycle, which 128 reads in flight sustain up to about 150 cycles of latency.
+Its 128 entries bound the read rate at the read latency: a lane tile takes 80 or 112 reads, so four lanes at the rate of 8K120 need about 0.8 reads a cycle, which 128 reads in flight sustain up to about 150 cycles of latency.
 At 200 cycles a lane runs at 720 to 800 pixels a kcycle.
 The kind and the useful words of a beat follow from the fill order, so ``hdr_read_dist`` regenerates them with a sequencer for each lane instead of storing them, which saves about 1,100 cells.
 Correctness does not rest on the spacing: an R beat waits in the pin register, with ``m_axi_rready`` low, while its lane's beat register still holds words.
-With the spacing, ``STALLS`` counts 2 to 6% of the cycles of a full frame at 100 cycles' read latency.
+The share of cycles that ``STALLS`` counts depends on the predictors, and was 0.07% to 6.05% in the full 8K frames of ``runs/frame_rate.rst`` at 100 cycles' read latency.
 A skid register behind the pin register lets ``m_axi_rready`` come from flops alone, so it closes one cycle after a beat is held, and the four lanes' ``in_ready`` never reach the port through logic.
 The descriptor of a tile is queued for its lane, in a queue two deep, when the tile is set up ahead of its first read, and is sent ahead of that read's words.
 
@@ -423,6 +423,7 @@ Clocks and resets
      - 2.5 ns
      - registers; asynchronous to ``clk``
 
+``clk`` runs at 1.1 GHz (1.25 GHz in release 2.0) and ``ahb_hclk`` at 400 MHz, the frequencies for which the counts and crossings between them are sized and checked.
 In the ``shift`` mode both clocks run at 100 MHz.
 
 Every register resets synchronously, because the kit's scan flops have no asynchronous reset.
@@ -518,7 +519,7 @@ M3 straps under the M5 straps were tried first and broke the M4 maximum-width ru
 
 The top's outline follows from the lane's: four lanes in a row on the north with three 10 um channels and 5 um margins, over a spine about 50 um high, which gives about 495 x 218 um (the plan's 456 x 202 um rested on the smaller lane).
 About 1,300 nets cross the middle of the spine, and 50 um is about the least height that carries them below 80% of the routing.
-The spine is 54 um high and holds each lane's vector macro (8.36 x 42 um) under the inner part of that lane, the staging pair 120 um apart on either side of the AXI data pins with ``hdr_read_dist`` and ``hdr_writeback`` between them, and ``hdr_regs`` towards the west end.
+The spine is 54 um high and holds each lane's vector macro (8.36 x 42 um) under that lane, nearest the middle of the die for lanes 0 and 3 and farthest from it for lanes 1 and 2, the staging pair 120 um apart on either side of the AXI data pins with ``hdr_read_dist`` and ``hdr_writeback`` between them, and ``hdr_regs`` towards the west end.
 Every spine macro stands upright with its pins facing the middle of the die, because on its side each M4 pin lies inside the macro's M4 blockage and the router finds no access to it.
 The AXI pins stand on the south edge with ``clk`` at its middle, and the AHB-Lite port, ``irq``, ``rst_n``, ``scan_en`` and ``test_mode`` on the west edge.
 The top routes signals on M1 to M7, and M8 and M9 form the power mesh, which drops to the lanes' M5 supply pins through M6 and M7.
@@ -1084,7 +1085,7 @@ The grade changes the top alone, in three places.
      - latency
    * - R channel: a full register slice at the pins (``hdr_read_slice``, instance ``u_read_dist.u_slice``) holds ``rvalid``, ``rdata`` and ``rresp`` together and keeps them while they are not taken. ``m_axi_rready`` comes from a flop that counts the slice as a second skid entry, so the channel closes one beat ahead and no beat is lost or taken twice. The read tracker pops and names the beat's lane as the beat leaves the slice, never at the pin.
      - ``m_axi_rvalid`` reached the tracker's head load, the top's worst port path at 1.1 GHz, and a bare register on ``rvalid`` would give a beat the previous beat's lane (Design review, Release 2.0 review)
-     - one cycle more from the pin to the pin register, the tracker pop and a read error; 516 flops
+     - one cycle more from the pin to the pin register, the tracker pop and a read error, and longer while the skid register ahead of the slice is full, because a beat rests in the slice until it can move on; 516 flops
    * - AR channel: the two-entry address queue becomes a port register and one entry behind it, with the same capacity. ``m_axi_arready`` only selects what the port register loads.
      - ``m_axi_arvalid`` and ``m_axi_araddr`` came from a count compare and a pointer mux
      - none; 2 flops fewer
