@@ -66,9 +66,9 @@ proc facing_middle {x width middle} {
   expr {$x + $width / 2 < $middle ? "MY" : "R0"}
 }
 
-# Vector memories on the spine's south edge, each under the part of its lane nearest the middle,
-# since the vector logic and the rest of the spine's registers gather there. Under the outer
-# quarters, the outer two stood 90 and 180 um from the nearest clock leaf of the spine.
+# Vector memories on the spine's south edge, at 0.8 of the lane's width for lanes 0 and 2 and 0.2
+# for lanes 1 and 3. Lanes 0 and 3 have theirs under the part nearest the middle, which keeps them
+# nearer the spine's clock leaves, and lanes 1 and 2 under the part farthest from it.
 set vectors [instances_of fakeram7_256x32]
 if {[llength $vectors] != 4} {
   error "expected four fakeram7_256x32 instances, found [llength $vectors]"
