@@ -163,8 +163,12 @@ lane-check: $(LANE_RESULTS)/3_place.odb
 
 LANE_SIGNOFF ?= signoff/hdr_lane.toml
 
+# The lane's sign-off reads the lane RTL of release 1.2's source copy, whose
+# read-bound check is mended, while its layout is built from rtl/ as before
+LANE_SIGNOFF_DESIGN ?= $(BUILD)/hdr_top_eco_vectors/src/designs/hdr_lane.json
+
 .PHONY: lane-early
-lane-early: $(LANE_RESULTS)/3_place.odb
+lane-early: $(LANE_RESULTS)/3_place.odb $(LANE_SIGNOFF_DESIGN)
 	signoff run $(LANE_SIGNOFF) --early $(LANE_RESULTS)/3_place.def
 
 # Clock tree, with the macro clock pins hung on the register tree after it
@@ -253,7 +257,7 @@ doc/images/$(LANE_IMAGE)_routed.png: $(LANE_RESULTS)/6_final.odb flow/common/ima
 
 # Full sign-off of the routed lane
 .PHONY: lane-signoff
-lane-signoff: lane-final
+lane-signoff: lane-final $(LANE_SIGNOFF_DESIGN)
 	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 # Scan shift through every chain of the routed lane
@@ -687,19 +691,25 @@ eco-image: doc/images/hdr_top_eco.png
 VEC = $(BUILD)/hdr_top_eco_vectors
 VEC_FINAL = $(VEC)/final
 VEC_SRC = $(VEC)/src
-VEC_PATCHES = $(ECO_PATCHES) $(wildcard eco/vector_request_bench.patch) eco/vector_request_rtl.patch
+VEC_PATCHES = $(ECO_PATCHES) $(wildcard eco/vector_request_bench.patch) eco/vector_request_rtl.patch \
+  eco/read_bound_rtl.patch eco/read_bound_bench.patch
 VEC_DESIGN = $(VEC_SRC)/designs/hdr_top.json
 VEC_RTL = $(addprefix $(VEC_SRC)/,$(TOP_RTL))
 VEC_SYNTH_RTL = $(filter-out $(VEC_SRC)/rtl/lane/%,$(VEC_RTL))
 
-# Twice-patched copy of the sources
-$(VEC_DESIGN): $(VEC_PATCHES) $(TOP_RTL) designs/hdr_top.json $(wildcard tb/*.sv tb/models/*.sv) scripts/eco_design.py
+# Twice-patched copy of the sources, with the lane's description for the
+# lane's sign-off
+$(VEC_DESIGN): $(VEC_PATCHES) $(TOP_RTL) designs/hdr_top.json designs/hdr_lane.json $(wildcard tb/*.sv tb/models/*.sv) \
+  scripts/eco_design.py
 	rm -rf $(VEC_SRC) && mkdir -p $(VEC_SRC)
 	cp -r rtl tb designs $(VEC_SRC)/
 	for patch in $(VEC_PATCHES); do \
 	  echo "applying $$patch" && patch -d $(VEC_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	python3 scripts/eco_design.py $@ --prefix $(VEC_SRC)
+	python3 scripts/eco_design.py $(VEC_SRC)/designs/hdr_lane.json --prefix $(VEC_SRC)
+
+$(VEC_SRC)/designs/hdr_lane.json: $(VEC_DESIGN) ;
 
 .PHONY: vec-src
 vec-src: $(VEC_DESIGN)
@@ -821,7 +831,7 @@ REVIEW_JOBS ?= 3
 REVIEW_THREADS ?= 4
 
 .PHONY: mutant-review
-mutant-review: $(ECO_DESIGN)
+mutant-review: $(ECO_DESIGN) $(LANE_SIGNOFF_DESIGN)
 	mkdir -p $(REVIEW_DRAWS)
 	REVIEW_JOBS=$(REVIEW_JOBS) REVIEW_THREADS=$(REVIEW_THREADS) bash scripts/mutant_review.sh $(REVIEW_DRAWS) \
 	  | tee $(BUILD)/review/mutant_review.log

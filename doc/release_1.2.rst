@@ -4,7 +4,7 @@ Release 1.2
 Release 1.2 of Singaraja-HDR mends a data fault of the vector reads, made as a functional ECO on the routed top of release 1.1.
 In releases 1.0 and 1.1 a lane-row of vector reads that started in the last cycle of the request gap went out with the previous lane-row's last beat address in place of its own beat 0, so that lane's tiles were predicted from another lane-row's vectors and their merged words were wrong (:doc:`spec`, Vectors).
 A start now waits at least one cycle, so the address has loaded before the request goes out.
-The lane does not change, and neither does any register or port.
+The lane's netlist and layout do not change, and neither does any register or port.
 
 What changed
 ------------
@@ -28,6 +28,10 @@ What changed
      - ``signoff/hdr_top_eco_vectors.toml``
    * - a four-state check of ``hdr_vectors`` with a start in the last cycle of the gap and a core reset in a start cycle
      - ``make xcheck``, ``tests/hdr_vectors_xcheck_tb.sv``
+   * - the warped-read assertion checks only issues whose four cycles hold no lane reset, so it holds across a core reset of any length, and the lane's sign-off reads the lane RTL of this release's copy
+     - ``eco/read_bound_rtl.patch``, ``signoff/hdr_lane.toml``, ``runs/read_bound_reset.rst``
+   * - the top bench's core reset run pulses ``rst_n`` over one and two ``clk`` edges at 16 phases while the lanes merge, then runs a whole frame
+     - ``eco/read_bound_bench.patch``
 
 Nothing of releases 1.0 and 1.1 changes: their RTL, scripts, patches and sign-off configurations stay, and ``make`` still builds both, release 1.1 as the ECO's start.
 ``make signoff`` builds releases 1.0, 1.1 and 1.2 in turn, signs off the lane and release 1.2's top, and runs the project's checks on release 1.2.

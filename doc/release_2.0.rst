@@ -48,6 +48,9 @@ What changed
    * - every synchronizer of the cause race catches a change near a clock edge one edge early or late at random, core resets of one cycle join it, and the re-arm count is swept from zero to the chosen one
      - tests the count's margin against the hardware's cases, and corrects the need that the specification gives
      - ``tests/cause_race_sync.sv``, ``make cause-race-counts``, :doc:`spec` (Error causes)
+   * - the warped-read assertion checks only issues whose four cycles hold no lane reset, and the core reset run pulses ``rst_n`` over one and two ``clk`` edges while the lanes merge
+     - a core reset of one or two edges tripped the assertion, whose look-back reached an issue from before the reset
+     - release 1.2's ``eco/read_bound_rtl.patch`` and ``eco/read_bound_bench.patch``, which the grade's copy carries (``runs/read_bound_reset.rst``)
 
 Nothing of release 1.2 changes: its RTL, patches, scripts, configurations and make targets build and sign off as before, and ``make signoff`` runs release 1.2 first and then the grade.
 The lane's RTL is release 1.2's.

@@ -27,6 +27,7 @@ override LANE_SDC = flow/hdr_lane_1250/hdr_lane_func.sdc
 override LANE_RTL = $(GRADE_LANE_FILES)
 override LANE_SIGNOFF = signoff/hdr_lane_1250.toml
 override LANE_SIGNOFF_NAME = hdr_lane_1250
+override LANE_SIGNOFF_DESIGN = $(GRADE_FILES_MK)
 override LANE_IMAGE = hdr_lane_1250
 override LANE_CHECK_CONFIG = $(LANE)/layout_settings.mk
 override TOP = $(BUILD)/hdr_top_1250

@@ -33,8 +33,13 @@ step_background() {
   ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
 }
 
-echo "ci: sign-off of sources at both levels, in the background"
+# Release 1.2's sources: release 1.1's patches and its own applied to a
+# copy, whose lane RTL the lane's sign-off reads
+echo "ci: patched sources of release 1.2"
 rm -f build/ci/*.status
+step vec-sources make vec-src
+
+echo "ci: sign-off of sources at both levels, in the background"
 step_background lane-signoff signoff run signoff/hdr_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane
 step_background top-signoff signoff run signoff/hdr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
 
@@ -44,10 +49,7 @@ step eco-sources make eco-src
 # Draw the mutants as make eco-signoff does
 step_background eco-signoff signoff run signoff/hdr_top_eco.toml --only lock,design,bench,coverage,mutants --seed 2 -j 4 --out build/signoff/ci_eco
 
-# Release 1.2's sources: release 1.1's copy with its own patches, signed
-# off on the default draw as make vec-signoff does
-echo "ci: patched sources of release 1.2"
-step vec-sources make vec-src
+# Release 1.2's checks of the sources, and its sign-off on the default draw
 step cause-race make cause-race
 step cause-race-counts make cause-race-counts
 step_background vec-signoff signoff run signoff/hdr_top_eco_vectors.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_vectors
