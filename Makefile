@@ -319,6 +319,8 @@ TOP_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/port_ties.tcl flow/h
 TOP_LAYOUT_SDC = flow/hdr_top/hdr_top_layout.sdc
 TOP_SHIFT_SDC = flow/hdr_top/hdr_top_shift.sdc
 TOP_POWER = signoff/hdr_top.power.toml
+TOP_FLOORPLAN_TARGETS = flow/hdr_top/floorplan_targets.tcl
+TOP_CHECK_CONFIG = $(TOP_CONFIG)
 TOP_IMAGE = hdr_top
 TOP_THREADS ?= 4
 
@@ -421,6 +423,13 @@ doc/images/$(TOP_IMAGE)_placed.png: $(TOP_RESULTS)/3_place.odb flow/hdr_top/imag
 
 .PHONY: top-image
 top-image: doc/images/$(TOP_IMAGE)_placed.png
+
+# Floorplan and scan check of the placed top, on the lane views in use
+.PHONY: top-check
+top-check: $(TOP_RESULTS)/3_place.odb
+	LAYOUT_LEFS="$(LAYOUT_LEFS) $(TOP_LANE_LEF)" \
+	  CHECK_ARGS="$(TOP_RESULTS)/3_place.def $(TOP_FLOORPLAN_TARGETS) $(TOP_CHECK_CONFIG)" \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 # Early sign-off of the placed top, on the lane views in use
 TOP_SIGNOFF ?= signoff/hdr_top.toml
@@ -550,10 +559,11 @@ top-flat: $(CHECK_TOP_DIR)/reports/flat_slow.txt $(CHECK_TOP_DIR)/reports/flat_f
 top-signoff: top-final
 	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS) $(SIGNOFF_RECORD)
 
-# What CI runs for the top: synthesis, placement and the early sign-off of
-# the placed DEF, some three minutes once the lane is placed
+# What CI runs for the top: synthesis, placement, the floorplan check and
+# the early sign-off of the placed DEF, some three minutes once the lane is
+# placed
 .PHONY: top-ci
-top-ci: top-place top-early
+top-ci: top-place top-check top-early
 
 .PHONY: top-clean
 top-clean:
@@ -1091,7 +1101,7 @@ signoff:
 	$(call timed,vec-flow) $(MAKE) vec-diff vec-final vec-diff-after LANE_VIEWS=final || status=1 ; \
 	$(call timed,vec-signoff) $(MAKE) vec-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record \
 	  SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) || status=1 ; \
-	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
+	$(call timed,top-checks) $(MAKE) -k top-check top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
 	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
 	$(call timed,handoff) $(MAKE) -k handoff liberty-readback size-account LANE_VIEWS=final || status=1 ; \
 	$(call timed,source-checks) $(MAKE) -k xcheck cause-race cause-race-counts check-memories || status=1 ; \

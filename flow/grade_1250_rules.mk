@@ -35,6 +35,18 @@ $(LANE)/layout_settings.mk: $(LANE_CONFIG) flow/hdr_lane/config.mk
 
 lane-check: $(LANE)/layout_settings.mk
 
+# The same for the top
+TOP_CHECKED_SETTINGS = MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+
+$(TOP)/layout_settings.mk: $(TOP_CONFIG) flow/hdr_top/config.mk
+	mkdir -p $(dir $@)
+	{ echo 'include $(TOP_CONFIG)'; echo 'settings:'; for name in $(TOP_CHECKED_SETTINGS); do \
+	  printf '\t@echo "export %s = $$(%s)"\n' $$name $$name; done; } | \
+	  $(MAKE) --no-print-directory -f - settings BUILD_DIR=$(CURDIR)/$(BUILD) > $@
+	cat $@
+
+top-check: $(TOP)/layout_settings.mk
+
 # Four-state check of the vector requests on the grade's RTL
 .PHONY: xcheck-vectors-grade
 xcheck-vectors-grade: grade-src
@@ -57,7 +69,7 @@ signoff-grade:
 	$(call timed,top-flow) $(MAKE) top-final LANE_VIEWS=final || status=1 ; \
 	$(call timed,top-signoff) $(MAKE) top-signoff LANE_VIEWS=final SIGNOFF_RECORD=--record \
 	  SIGNOFF_THREADS=$(TOP_SIGNOFF_THREADS) || status=1 ; \
-	$(call timed,top-checks) $(MAKE) -k top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
+	$(call timed,top-checks) $(MAKE) -k top-check top-scan top-flat top-ir-spread LANE_VIEWS=final || status=1 ; \
 	$(call timed,flat-checks) $(MAKE) -k -j 4 flat-timing clock-tree-flat LANE_VIEWS=final || status=1 ; \
 	$(call timed,handoff) $(MAKE) -k handoff liberty-readback LANE_VIEWS=final || status=1 ; \
 	$(call timed,source-checks) $(MAKE) -k xcheck cause-race cause-race-counts check-memories gap-probe || status=1 ; \
