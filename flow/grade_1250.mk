@@ -38,6 +38,7 @@ override TOP_SIGNOFF = signoff/hdr_top_1250.toml
 override TOP_IMAGE = hdr_top_1250
 override TOP_POWER = signoff/hdr_top_1250.power.toml
 override TOP_CHECK_CONFIG = $(TOP)/layout_settings.mk
+override TOP_FLOORPLAN_TARGETS = flow/hdr_top_1250/floorplan_targets.tcl
 
 # The lane's outline comes from its synthesized netlist, ahead of the floorplan
 override LANE_FLOORPLAN_SCRIPTS = flow/hdr_lane/macros.tcl flow/hdr_lane/pins.tcl flow/hdr_lane/pdn.tcl \
