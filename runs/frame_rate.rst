@@ -100,7 +100,7 @@ With the buffer released at the start of block 1's merge and the fetch spacing w
      - 942
 
 The first frame, without vectors, now takes 8,799,040 cycles against 9,869,340.
-``STALLS`` is no longer zero: 2 to 6% of the cycles of a frame see a read beat wait for its lane.
+``STALLS`` is no longer zero: a read beat waits for its lane in 0.07% of the cycles of the first frame and in 6.05% of the third, a share that follows the predictors.
 
 Cause
 -----

@@ -22,7 +22,7 @@ Every register of the spine lies between x = 80 and 320 um, and a copy of the le
 
 Two changes followed.
 A memory more than 20 um from its leaf now gets a BUFx16f beside the leaf, which drives the long wire alone, and the buffer is fed one level of the tree further up for each 60 um of that wire.
-The vector memories now stand under the part of their lane nearest the middle (at 0.8 and 0.2 of the lane's width), so the farthest is 114 um from its leaf.
+The vector memories now stand at 0.8 of their lane's width in lanes 0 and 2 and at 0.2 in lanes 1 and 3, which puts those of lanes 0 and 3 under the part of their lane nearest the middle and those of lanes 1 and 2 under the part farthest from it, so the farthest is 114 um from its leaf.
 
 .. list-table:: Memory clock pins at SS after the tree, estimated wires, mean of early and late
    :header-rows: 1
