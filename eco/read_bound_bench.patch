@@ -1,7 +1,7 @@
 diff -ruN a/tb/hdr_top_tb.sv b/tb/hdr_top_tb.sv
 --- a/tb/hdr_top_tb.sv
 +++ b/tb/hdr_top_tb.sv
-@@ -1356,6 +1356,72 @@
+@@ -1356,6 +1356,93 @@
      run_frame(ctrl, 0, f);
    endtask
  
@@ -9,6 +9,26 @@ diff -ruN a/tb/hdr_top_tb.sv b/tb/hdr_top_tb.sv
 +  // each followed by a new start, then a whole frame. Such a pulse reaches a lane as a reset of three or four
 +  // cycles, so checks that look back over several cycles meet state from before it.
 +  localparam int CORE_PULSES = 16;
++
++  // Read STATUS in the four hclk cycles after a pulse, of which one must show CORE_RESET. The core's
++  // status crosses into hclk through two-flop synchronizers, so the first reads may still show the core
++  // as it was before a pulse this short.
++  task automatic wait_core_reset_shown(input real release_time, input string what);
++    bit shown;
++    shown = 0;
++    for (int k = 0; k < 4; k++) begin
++      u_ahb.set_slot(k, 0, STATUS, 0);
++    end
++    @(posedge ahb_hclk);
++    u_ahb.run_now(4);
++    for (int k = 0; k < 4; k++) begin
++      shown |= u_ahb.slot_rdata[k][2];
++    end
++    if (!shown) begin
++      report_error($sformatf("%s: STATUS.CORE_RESET not set in the %0.1f cycles after the release", what,
++                             (u_ahb.slot_time[3] - release_time) / period_ns));
++    end
++  endtask
 +
 +  task automatic run_core_pulses();
 +    logic [31:0] ctrl;
@@ -62,6 +82,7 @@ diff -ruN a/tb/hdr_top_tb.sv b/tb/hdr_top_tb.sv
 +      release_time = $realtime;
 +      $display("%0t %s, %0.2f periods long, after %0d of %0d writes", $realtime, what,
 +               real'(edges) - start_phase + end_phase, w_total - frame_w_start[f], frame_beats[f]);
++      wait_core_reset_shown(release_time, what);
 +      follow_core_reset_release(release_time, what);
 +      irq_forbidden = 0;
 +    end
@@ -74,7 +95,7 @@ diff -ruN a/tb/hdr_top_tb.sv b/tb/hdr_top_tb.sv
    // AHB reset alone during a frame
    task automatic run_ahb_reset();
      logic [31:0] ctrl;
-@@ -2696,6 +2762,7 @@
+@@ -2696,6 +2783,7 @@
          end
          "core": begin
            run_core_reset();

@@ -69,7 +69,8 @@ Bench
 
 ``eco/read_bound_bench.patch`` adds ``run_core_pulses`` to the top bench and runs it in the core reset run (``+case=top_edges +reset=core +backpressure=20 +seed=3 +causes=core``), after ``run_core_reset`` and before the starts at the limits, because sign-off allows a bench twelve runs at most and the bench has twelve.
 It gives 16 pulses, alternately over one and two rising ``clk`` edges, 1.00 to 1.97 periods long, that start from 0.05 to 0.95 of a period after an edge.
-Each pulse comes after one to five eighths of the frame's writes and then 0 to 540 more cycles, so the pulses fall in different parts of a tile, and is followed by the check of ``STATUS.CORE_RESET`` after a core reset and a new start.
+Each pulse comes after one to five eighths of the frame's writes and then 0 to 540 more cycles, so the pulses fall in different parts of a tile.
+After each pulse, one of the reads of ``STATUS`` in the four ``hclk`` cycles after the release must show ``CORE_RESET``, then the check of ``STATUS`` after a core reset follows as in the other reset runs, and a new start is written.
 A whole frame runs after the last pulse, and the run ends with the comparison of the whole memory.
 
 The run fails on the present RTL and passes with the mend, at each release's period:
@@ -90,6 +91,22 @@ The run fails on the present RTL and passes with the mend, at each release's per
 
 The runs without the mend used copies of each release's sources with the bench patch alone applied.
 The runs with it are the benches of ``signoff run --only lock,design,bench,coverage,mutants`` on ``signoff/hdr_top_eco_vectors.toml`` and ``signoff/hdr_top_1250.toml``, which passed all 16 bench items each.
+
+The first version of the run followed the release at once, as the other reset runs do, and required ``CORE_RESET`` in the first read.
+The core's status crosses into ``hclk`` through two-flop synchronizers, so after a pulse of one or two cycles the first read can still show the frame running, which the interface allows.
+Three mutants of release 1.2's default draw that only move timing (30, 101 and 106, which change the vector request gap) moved a pulse against ``hclk`` so, and were counted as caught on that false report:
+
+.. code-block:: text
+
+   15700.4 ns ERROR: pulse 1 over one edge: STATUS 0x00000002 3.6 cycles after a core reset release
+   15700.4 ns ERROR: pulse 1 over one edge: STATUS.CORE_RESET fell 3.6 cycles after the release
+
+The run now waits for ``CORE_RESET`` in the four reads first, and fails when none shows it, as it did on a copy of release 1.2's RTL whose ``STATUS.CORE_RESET`` was tied to 0:
+
+.. code-block:: text
+
+   15645.4 ns ERROR: pulse 1 over one edge: STATUS.CORE_RESET not set in the 13.3 cycles after the release
+   17490.4 ns ERROR: pulse 2 over two edges: STATUS.CORE_RESET not set in the 11.9 cycles after the release
 
 Limits
 ------
