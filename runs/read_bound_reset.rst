@@ -27,7 +27,9 @@ Mend
 The patch applies to release 1.2's copy of the sources after that release's own patches, and release 2.0's copy is made from release 1.2's, so both releases carry it.
 Releases 1.0 and 1.1 keep their frozen sources and the old check.
 The lane's layout is still built from ``rtl/``, which differs from the mended copy only in this assertion, and the lane's sign-off now reads the lane of release 1.2's copy (``signoff/hdr_lane.toml``), so its equivalence check proves the unchanged netlist equal to the mended RTL.
-The lane's default mutant draw is unchanged by the patch (29 of 30 and 19 of 20, the same two survivors), since assertions carry no mutants.
+Assertions carry no mutants, but the sign-off command draws its mutants from the design as it reads it, so the lane's default draw changed with the design's files.
+In the clean run of ``0ec4700`` (``runs/clean_run.rst``) it catches 28 of 30 and 19 of 20 on the mended copy, with survivors 4, 34 and 105; the same draw on ``rtl/``, run with ``--only design,bench,mutants`` on that build, catches 29 of 30 and 18 of 20, with survivors 4, 101 and 105.
+Survivors 34 and 101 both change the reset write of the raw quad line of ``hdr_unpack``, which is rewritten before an odd row reads it (``runs/mutant_review.rst``); 4 and 105 are the lane's settled survivors (``runs/lane_signoff.rst``).
 
 Other properties
 ----------------

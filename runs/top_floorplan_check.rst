@@ -50,6 +50,8 @@ What is checked
 Results
 -------
 
+The figures are those of the clean run of ``0ec4700`` (``runs/clean_run.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -60,8 +62,8 @@ Results
      - 495.072 x 218.16 um
      - 497.664 x 218.16 um
    * - cells in the spine's rows
-     - 19.2% (4,406 of 22,970 um2)
-     - 21.2% (4,670 of 22,042 um2)
+     - 18.9% (4,345 of 22,970 um2)
+     - 20.7% (4,562 of 22,042 um2)
    * - lanes' south edge, north edge below the die's
      - 58.32 um, 1.62 um
      - 56.16 um, 2.70 um
