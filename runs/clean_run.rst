@@ -1,6 +1,76 @@
 Clean sign-off runs
 ===================
 
+Read-bound mend and the top's floorplan check
+---------------------------------------------
+
+Both parts were built and signed off again by one ``make signoff`` on a fresh clone of commit ``0ec4700`` with an empty build folder, on 15 cores and 48 GB, at the same thread counts.
+That commit holds the mended warped-read assertion and the core reset pulses of the top bench (``runs/read_bound_reset.rst``), the top's floorplan check (``runs/top_floorplan_check.rst``) and the corrected documents.
+The run ended with no failure (exit 0) in 233 minutes, from 07:27 to 11:20 on 2026-12-23, on a machine on which every step took longer than in the earlier runs.
+A dry run of the continuous integration on another clone of the same commit shared the cores for its first 38 minutes and passed 21 of 21 steps, and from 10:42 the sign-offs of releases 1.1 and 1.0 below and a lane mutant draw shared them too.
+
+.. code-block:: text
+
+   SIGNOFF PASS hdr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_eco_vectors (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS hdr_lane_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hdr_top_1250 (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both lanes were signed off on the lane RTL of release 1.2's and release 2.0's source copies, with the mended assertion, and their equivalence checks proved the netlists built from ``rtl/`` and from the grade's copy equal to it.
+Both tops are open on the drop's 'tool:' row alone, which was run again with the installed command (1.6d) and reads as before: 3.24% and 2.13% on release 1.2, 2.52% and 3.13% on release 2.0.
+Every timing, size and coverage figure of both parts came out as in the run of ``9303bec`` below, and ``runs/signoff.csv``, rewritten by ``--record``, did not change.
+
+.. list-table:: Benches and mutants in the run
+   :header-rows: 1
+
+   * - sign-off
+     - bench
+     - gate-level
+     - mutants, all and control
+   * - ``hdr_lane``
+     - 15 of 15
+     - 24 of 24
+     - 28 of 30, 19 of 20 (survivors 4, 34, 105)
+   * - ``hdr_top_eco_vectors``
+     - 16 of 16
+     - 24 of 24
+     - 26 of 30, 15 of 20 (survivors 8, 11, 16, 30, 94, 97, 101, 102, 106)
+   * - ``hdr_lane_1250``
+     - 15 of 15
+     - 24 of 24
+     - 28 of 30, 18 of 20 (survivors 4, 34, 101, 105)
+   * - ``hdr_top_1250``
+     - 16 of 16
+     - 24 of 24
+     - 30 of 30, 19 of 20 (survivor 100)
+
+The lanes' draws are taken from the mended copies, so they differ from the draws on ``rtl/`` of the earlier runs (29 of 30 and 19 of 20); their new survivors 34 and 101 change the reset write of the raw quad line, which is rewritten before it is read (``runs/read_bound_reset.rst``).
+The survivors of release 1.2's top are the nine of its default draw that reach no output or move only timing (``runs/mutant_review.rst``, Release 1.2's sign-off draw), and 100 of release 2.0's top moves only timing.
+
+.. list-table:: The new check in the run
+   :header-rows: 1
+
+   * - check
+     - release 1.2, 0.909 ns
+     - release 2.0, 0.8 ns
+   * - floorplan and scan targets of the placed top (``make top-check``)
+     - PASS, channels 10.31 um, spine 55.24 um (at least 54), 20 chains of at most 390 flops
+     - PASS, channels 10.04 um, spine 53.08 um (at least 53), 20 chains of at most 405 flops
+
+The other project checks of both parts passed as before: the lane's floorplan targets, scan shift, flat timing and clock tree, the drop stand-ins, the four-state checks, the cause race and its re-arm counts, the withdrawn-macro check over 92 and 66 netlists, the gap-1 probe, the hand-off views with their Liberty read-back, and the frame rate (8,823,870 and 8,824,203 cycles start to start).
+
+An earlier clean run, of ``727db12``, gave the same verdicts, but its top bench's first version of the pulse run read ``STATUS`` too soon after a short pulse, so release 1.2's top counted three timing-only mutants as caught on a false report (``runs/read_bound_reset.rst``); ``0ec4700`` mends the bench.
+
+Releases 1.1 and 1.0 were signed off on the build of this run with the commands of ``make eco-signoff`` and ``make top-signoff`` (``LANE_VIEWS=final``, ``--record``), side by side at 5 threads each, from 10:42 to 12:14:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hdr_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN hdr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both end as before, open on their 'tool:' rows alone: release 1.1's top catches 30 of 30 and 17 of 20 mutants of its seed-2 draw and release 1.0's 30 of 30 and 18 of 20 of its default draw, with 16 of 16 bench runs and 24 of 24 gate-level runs each.
+Their sources and benches did not change, and their recorded figures did not move.
+
 Release 2.0 closed
 ------------------
 
